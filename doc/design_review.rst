@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before any design work, against the requirements alone, by engineers who
 had no part in it. Each finding below was shown with a concrete failing case. The plan was fixed
-as the table says, and every finding has a test or a run that covers it.
+as the table says, and every finding has a test or a run that covers it. Findings R10 to R12
+come from a second review of the plan, made the same way after the RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -91,3 +92,38 @@ as the table says, and every finding has a test or a run that covers it.
      - Medium
      - All four lanes are placed R0, so the bank rows are spread one to a lane.
      - The CI floorplan check holds each lane's orientation.
+   * - R10 Load over a waiting source
+     - With ``store_ready`` low and every credit taken, thread 2 sends ``STORE r4``, which is
+       accepted and waits at the pick. The core then loads r4, the queue writes it about ten
+       cycles later, and when a credit returns the store reads r4 and sends the loaded value. A
+       divide that waits for the divider reads a loaded source in the same way.
+     - High
+     - The load port has a rule for the core: no load to a register that an accepted
+       ``STORE``, ``FDIV`` or ``FSQRT`` reads until that operation's tag has appeared on the
+       store port or the late completion port. The unit does not check it.
+     - The bench's core model keeps to the rule and asserts it at every load.
+       ``test=review_hazard`` sends the load of a store's source and of a divide's source
+       only after their tags leave, and checks that each used the old value.
+       ``runs/load_rule_assertion.rst`` shows the assertion firing on a stimulus that breaks
+       the rule.
+   * - R11 Held heads stop every thread
+     - A ``STORE``, ``FDIV`` or ``FSQRT`` held at the head stays in the work count W. With
+       ``store_ready`` low, two held stores keep W at two and three keep it at three, so every
+       other thread issues at half rate or not at all until a credit returns.
+     - High
+     - A head that waits for a credit or the divider is parked and leaves W. One parked head
+       is released at a time, into an empty W, and every bit of ``issue_ready`` is low only
+       while a head that is free to go waits for W to fall to zero.
+     - ``test=review_throttle`` holds the stores of one, two and three threads, then a divide
+       as well, and checks that the other threads issue one operation every cycle and that
+       every conflict-free operation completes within 14 cycles.
+   * - R12 Four store credits
+     - A credit taken at the pick comes back only after the store has left and the return has
+       reached the pick, six to seven cycles later. With four credits a stream of stores from
+       all threads with ``store_ready`` high issues about four in seven cycles.
+     - High
+     - Eight credits and an eight-entry store buffer, with the credit return registered once
+       in the east band. This replaces the four credits of R4.
+     - ``test=store_stream`` checks 1000 stores in 1000 cycles, and the workload's measured
+       window ends with 600 cycles of stores from every thread. ``test=store`` checks that
+       exactly eight stores are picked while ``store_ready`` is low.

@@ -91,6 +91,13 @@ A load transfers when ``load_valid`` and ``load_ready`` are both high. The data 
 register ``load_dst`` of ``load_thread`` through the staging queue, and the load completes on the
 late completion port in the cycle after that write.
 
+A ``STORE``, ``FDIV`` or ``FSQRT`` reads its sources when it is picked, which can be long after it
+was accepted: a store waits for a credit while ``store_ready`` is low, and a divide waits for
+the divider. The core must not send a load to a register that such an operation reads until the
+operation's tag has appeared on the store port (a store) or the late completion port (a divide
+or square root). A load sent earlier can be written first, and the older operation then reads
+the load's data. The unit does not check this rule.
+
 .. list-table::
    :header-rows: 1
 
@@ -379,6 +386,9 @@ When requests meet
      - Never happens while the core keeps to its scoreboard, since completion comes after
        the write. The read would return the old value.
    * - A store and a full store buffer
-     - Never happens. A store takes one of four credits at pick and is held while none is free.
+     - Never happens. A store takes one of eight credits at pick and is held while none is free.
    * - Two divides or square roots
      - The second is held at the pick until the first result has entered the staging queue.
+   * - A load to a register that a waiting ``STORE``, ``FDIV`` or ``FSQRT`` reads
+     - Must not be sent until that operation's tag has left, as the load port says. Sent
+       earlier, the load can be written first and the older operation reads its data.

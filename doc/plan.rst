@@ -299,19 +299,38 @@ Issue ready
 ^^^^^^^^^^^
 
 ``issue_ready`` is a register, so the pick must keep every operation that it accepts within the
-bound before it knows what comes next. The top keeps a count W of pick slots owed to waiting
-operations. At every edge W falls by one when the edge picks an operation or is a held edge of
-an earlier pick's extra reads, and rises by 1 + e for the operation accepted at that edge. W
-never exceeds five. ``issue_ready[t]`` is high in the cycle after an edge exactly when, at that
-edge:
+bound before it knows what comes next. The top keeps a count W of pick slots owed to operations
+that the pick can take. At every edge W falls by one when the edge picks an operation or is a
+held edge of an earlier pick's extra reads, and rises by 1 + e for the operation accepted at that
+edge. W never exceeds five.
+
+A ``STORE`` at the head of its thread when no store credit is free, or an ``FDIV`` or ``FSQRT``
+at the head when the divider is busy, is parked at that edge. W falls by 1 + e for a parked
+head, and a parked head is not eligible. While a store is parked no credit counts as free for
+another store head, and while a divide or square root is parked the divider counts as busy for
+another, so a later head cannot take what a parked one waits for.
+
+At each edge at most one head parked at an earlier edge is released. It is the oldest, taken
+round-robin among equal ages as in the pick, of those whose credit or divider is free after the
+edge's pick, and it is released only when W after the edge is zero before counting it. W then
+rises by 1 + e. The released head is the only operation that the next edge can pick, so it
+takes its credit or the divider there and overtakes no operation accepted before it. While a
+parked head is free to go but W is above zero, every bit of ``issue_ready`` is low, so that W
+falls to zero and the head can be released. The credit or divider kept for the head released
+at an edge does not make another head free to go. A held store or divide therefore costs the
+other threads nothing while it waits, and at most two issue slots when it goes, plus one for
+each cycle in which a fill holds an operation that W counts.
+
+``issue_ready[t]`` is high in the cycle after an edge exactly when, at that edge:
 
 * ``rst_n`` was sampled high, the top's reset register is released, and the register
   initialisation has ended,
-* W is at most two,
+* W after the edge is at most two,
+* no parked head is free to go and waiting for W to fall,
 * thread t's buffer has room, counting the operation accepted at the edge and not the one
   picked at it,
-* thread t's buffer holds no ``STORE``, ``FDIV`` or ``FSQRT``, so nothing is accepted behind an
-  operation that can wait for a credit or the divider,
+* thread t's buffer, after the edge's pick, holds no ``STORE``, ``FDIV`` or ``FSQRT``, so nothing
+  is accepted behind an operation that can wait for a credit or the divider,
 * thread t's head was not held for its write slot in the cycle that the edge ends.
 
 An operation accepted at edge a is therefore picked by edge a + 3, plus one edge for each cycle
@@ -345,10 +364,13 @@ the bank write.
 Stores
 ^^^^^^
 
-A store takes one of four credits at the pick and returns it when ``store_valid`` and
-``store_ready`` are both high. Its register a leaves the lanes at edge 5, enters the four-entry
-store buffer in the east band, and leaves on the store port in pick order. The credits keep the
-buffer from overflowing while ``store_ready`` is low.
+A store takes one of eight credits at the pick and returns it when ``store_valid`` and
+``store_ready`` are both high. Its register a leaves the lanes at edge 5, enters the eight-entry
+store buffer in the east band, and leaves on the store port in pick order. The transfer is
+registered once in the east band before it reaches the credit count beside the pick, so a
+credit taken at edge p can be taken again at edge p + 8 at the earliest. Eight credits cover
+that loop with none to spare, so a stream of stores with ``store_ready`` high issues one a
+cycle. The credits keep the buffer from overflowing while ``store_ready`` is low.
 
 Divide and square root
 ^^^^^^^^^^^^^^^^^^^^^^

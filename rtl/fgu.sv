@@ -124,7 +124,12 @@ module fgu #(
   logic [3:0] free_near;
   logic [3:0] free_far;
   logic       queue_claim;
-  logic       credit_available;
+  logic [7:0] releasable;
+  logic [7:0] release_choice;
+  logic [7:0] released;
+  logic       store_open;
+  logic       divide_open;
+  logic       credit_return;
   logic       divide_idle;
   logic [3:0] inject_pick_lanes;
   logic [3:0] inject_claim_lanes;
@@ -192,6 +197,7 @@ module fgu #(
   logic [31:0]  request_data;
   logic [31:0]  request_inject_mask;
   logic         answer_toggle;
+  logic         answer_error;
   logic         write_pulse;
   logic [7:0]   write_address;
   logic [31:0]  write_data;
@@ -274,22 +280,36 @@ module fgu #(
     assign head_reserved[t] = head_entry[t][37];
   end
 
+  // Park held stores and divides, keep the work count and the credits
   fgu_issue_ready u_issue_ready (
-    .clk          (clk),
-    .reset        (reset),
-    .port_reset   (port_reset),
-    .init_done    (init_done),
-    .accept       (accept),
-    .accept_extra (new_extra),
-    .picked       (picked),
-    .hold_active  (hold_active),
-    .pop          (pop),
-    .room_kept    (room_kept),
-    .room_popped  (room_popped),
-    .long_kept    (long_kept),
-    .long_popped  (long_popped),
-    .held_write   (held_write),
-    .issue_ready  (issue_ready)
+    .clk            (clk),
+    .reset          (reset),
+    .port_reset     (port_reset),
+    .init_done      (init_done),
+    .accept         (accept),
+    .accept_extra   (new_extra),
+    .picked         (picked),
+    .picked_store   (picked_store),
+    .hold_active    (hold_active),
+    .pop            (pop),
+    .room_kept      (room_kept),
+    .room_popped    (room_popped),
+    .long_kept      (long_kept),
+    .long_popped    (long_popped),
+    .held_write     (held_write),
+    .head_valid     (head_valid),
+    .head_store     (head_store),
+    .head_divide    (head_divide),
+    .head_extra     (head_extra),
+    .release_choice (release_choice),
+    .credit_return  (credit_return),
+    .divide_idle    (divide_idle),
+    .divide_taken   (divide_taken),
+    .releasable     (releasable),
+    .released       (released),
+    .store_open     (store_open),
+    .divide_open    (divide_open),
+    .issue_ready    (issue_ready)
   );
 
   // Reserve write slots, the queue first
@@ -330,8 +350,10 @@ module fgu #(
     .free_far          (free_far),
     .queue_claim       (queue_claim),
     .queue_bank_select (queue_bank_select),
-    .credit_available  (credit_available),
-    .divide_idle       (divide_idle),
+    .store_open        (store_open),
+    .divide_open       (divide_open),
+    .released          (released),
+    .releasable        (releasable),
     .inject_lanes      (inject_pick_lanes),
     .picked            (picked),
     .pop               (pop),
@@ -356,7 +378,8 @@ module fgu #(
     .pick_reserved     (pick_reserved),
     .pick_inject       (pick_inject),
     .pick_tag          (pick_tag),
-    .line_enter        (line_enter)
+    .line_enter        (line_enter),
+    .release_choice    (release_choice)
   );
 
   fgu_thread_state u_thread_state (
@@ -557,21 +580,20 @@ module fgu #(
   );
 
   fgu_store_buffer u_store_buffer (
-    .clk              (clk),
-    .reset            (reset),
-    .port_reset       (port_reset),
-    .scan_en          (scan_en),
-    .take_credit      (picked && picked_store),
-    .capture          (store_capture),
-    .capture_thread   (store_capture_thread),
-    .capture_tag      (store_capture_tag),
-    .capture_data     (operand_a),
-    .credit_available (credit_available),
-    .store_valid      (store_valid),
-    .store_ready      (store_ready),
-    .store_thread     (store_thread),
-    .store_tag        (store_tag),
-    .store_data       (store_data)
+    .clk            (clk),
+    .reset          (reset),
+    .port_reset     (port_reset),
+    .scan_en        (scan_en),
+    .capture        (store_capture),
+    .capture_thread (store_capture_thread),
+    .capture_tag    (store_capture_tag),
+    .capture_data   (operand_a),
+    .credit_return  (credit_return),
+    .store_valid    (store_valid),
+    .store_ready    (store_ready),
+    .store_thread   (store_thread),
+    .store_tag      (store_tag),
+    .store_data     (store_data)
   );
 
   // Divide and square root
@@ -722,7 +744,7 @@ module fgu #(
     .request_data        (request_data),
     .request_inject_mask (request_inject_mask),
     .answer_toggle       (answer_toggle),
-    .clk_reset_active    (reset),
+    .answer_error        (answer_error),
     .read_status         (status),
     .read_round          (modes),
     .read_inject_ctrl    (inject_control),
@@ -735,15 +757,17 @@ module fgu #(
     .read_flags          (flags)
   );
 
+  // Refuse a control write from the first edge that samples rst_n low, as the ports do
   fgu_axi_bridge u_axi_bridge (
     .clk                 (clk),
-    .clk_reset_active    (reset),
+    .clk_reset_active    (port_reset),
     .axi_reset_active    (axi_reset_active),
     .request_toggle      (request_toggle),
     .request_address     (request_address),
     .request_data        (request_data),
     .request_inject_mask (request_inject_mask),
     .answer_toggle       (answer_toggle),
+    .answer_error        (answer_error),
     .write_pulse         (write_pulse),
     .write_address       (write_address),
     .write_data          (write_data),

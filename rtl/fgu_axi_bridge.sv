@@ -9,6 +9,7 @@ module fgu_axi_bridge (
   input  logic [31:0] request_data,
   input  logic [31:0] request_inject_mask,
   output logic        answer_toggle,
+  output logic        answer_error,
   output logic        write_pulse,
   output logic [7:0]  write_address,
   output logic [31:0] write_data,
@@ -17,8 +18,8 @@ module fgu_axi_bridge (
 
   logic request_capture;
   logic request_previous;
+  logic request_seen;
   logic axi_reset_delayed;
-  logic axi_reset_late;
   logic request_blocked;
 
   // Follow the request toggle
@@ -29,18 +30,30 @@ module fgu_axi_bridge (
     request_previous <= request_capture;
   end
 
-  // Stretch the aclk reset over the copies
-  // The toggle falls at the last aclk edge of a short reset and reaches the
-  // comparison two clk edges later, so the reset is held that much longer here.
+  // Stretch the aclk reset over the first copy
+  // The toggle falls at the last aclk edge of a short reset and differs from the
+  // first copy for one clk cycle after it, so the reset is held that much longer here.
   always_ff @(posedge clk) begin
     axi_reset_delayed <= axi_reset_active;
-    axi_reset_late <= axi_reset_delayed;
   end
 
-  assign request_blocked = clk_reset_active || axi_reset_active || axi_reset_late;
+  assign request_blocked = clk_reset_active || axi_reset_active || axi_reset_delayed;
 
   // Make one pulse a request
-  assign write_pulse = (request_capture != request_previous) && !request_blocked;
+  // The toggle is compared with its first copy, so that the write is applied at the
+  // first clk edge after the handshake.
+  assign request_seen = request_toggle != request_capture;
+  assign write_pulse = request_seen && !request_blocked;
+
+  // Answer one clk edge after the write, refusing one that met the clk reset
+  // The refusal is not reset, because the reset that caused it would clear it before
+  // the slave reads it with the answer.
+  always_ff @(posedge clk) begin
+    if (request_seen) begin
+      answer_error <= clk_reset_active;
+    end
+  end
+
   assign answer_toggle = request_previous;
 
   // Pass the held request through

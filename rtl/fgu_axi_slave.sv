@@ -26,7 +26,7 @@ module fgu_axi_slave (
   output logic [31:0] request_data,
   output logic [31:0] request_inject_mask,
   input  logic        answer_toggle,
-  input  logic        clk_reset_active,
+  input  logic        answer_error,
   input  logic [31:0] read_status,
   input  logic [15:0] read_round,
   input  logic [13:0] read_inject_ctrl,
@@ -74,7 +74,6 @@ module fgu_axi_slave (
   logic        request_flip;
   logic        request_pending;
   logic        request_answered;
-  logic        request_reset_seen;
   logic        response_valid;
   logic        response_error;
   logic        response_done;
@@ -177,21 +176,16 @@ module fgu_axi_slave (
     if (axi_reset_active) begin
       request_toggle <= 1'b0;
       request_pending <= 1'b0;
-      request_reset_seen <= 1'b0;
     end else if (request_flip) begin
       request_toggle <= !request_toggle;
       request_pending <= 1'b1;
-      request_reset_seen <= 1'b0;
     end else if (request_pending && request_answered) begin
       request_pending <= 1'b0;
-    end else if (request_pending) begin
-      request_reset_seen <= request_reset_seen || clk_reset_active;
     end
   end
 
   // Answer the write
-  // The clk reset is not sampled at the edge that sees the answer. A reset seen
-  // there began after the bridge had already made or blocked the pulse.
+  // The clk side's refusal is SLVERR, and it means exactly that the write was not applied.
   always_ff @(posedge aclk) begin
     if (axi_reset_active) begin
       response_valid <= 1'b0;
@@ -203,7 +197,7 @@ module fgu_axi_slave (
       response_error <= !write_mask;
     end else if (request_pending && request_answered) begin
       response_valid <= 1'b1;
-      response_error <= request_reset_seen;
+      response_error <= answer_error;
     end
   end
 

@@ -23,8 +23,10 @@ module fgu_pick (
   input  logic [3:0]      free_far,
   input  logic            queue_claim,
   input  logic [3:0]      queue_bank_select,
-  input  logic            credit_available,
-  input  logic            divide_idle,
+  input  logic            store_open,
+  input  logic            divide_open,
+  input  logic [7:0]      released,
+  input  logic [7:0]      releasable,
   input  logic [3:0]      inject_lanes,
   output logic            picked,
   output logic [7:0]      pop,
@@ -49,12 +51,14 @@ module fgu_pick (
   output logic            pick_reserved,
   output logic [3:0]      pick_inject,
   output logic [5:0]      pick_tag,
-  output logic            line_enter
+  output logic            line_enter,
+  output logic [7:0]      release_choice
 );
 
   logic [7:0]      eligible;
   logic [7:0][7:0] beaten;
   logic [7:0]      win;
+  logic [7:0][7:0] release_beaten;
   logic [2:0]      pointer;
   logic [1:0]      hold;
   logic            pending;
@@ -79,7 +83,8 @@ module fgu_pick (
 
     // Check the head against its write slot, the credits and the divider
     // Everything but the queue claim comes from registers, and the claim, itself a few gates
-    // from registers, enters last since the whole pick hangs on it.
+    // from registers, enters last since the whole pick hangs on it. A released store or
+    // divide has its credit or the divider kept for it.
     assign bank = head_dst[t][1:0];
 
     always_comb begin
@@ -93,24 +98,30 @@ module fgu_pick (
     assign claim_hit = head_writes[t] && head_extra[t] == 2'd0 && queue_bank_select[bank];
     assign early = enable && !hold_active && head_valid[t]
                    && (!head_writes[t] || table_free)
-                   && (!head_store[t] || credit_available)
-                   && (!head_divide[t] || divide_idle);
+                   && (!head_store[t] || store_open || released[t])
+                   && (!head_divide[t] || divide_open || released[t]);
     assign eligible[t] = early && !(queue_claim && claim_hit);
     assign held_write[t] = head_valid[t] && head_writes[t] && !(table_free && !(queue_claim && claim_hit));
 
     // Take the oldest eligible head, round-robin from the pointer among equal ages
+    // The same order chooses the parked head to release.
     for (genvar j = 0; j < 8; j++) begin : g_other
       if (j == t) begin : g_self
         assign beaten[t][j] = 1'b0;
+        assign release_beaten[t][j] = 1'b0;
       end else begin : g_pair
         logic ahead;
+        logic first;
 
         assign ahead = (3'(t) - pointer) < (3'(j) - pointer);
-        assign beaten[t][j] = eligible[j] && !(head_age[t] > head_age[j] || (head_age[t] == head_age[j] && ahead));
+        assign first = head_age[t] > head_age[j] || (head_age[t] == head_age[j] && ahead);
+        assign beaten[t][j] = eligible[j] && !first;
+        assign release_beaten[t][j] = releasable[j] && !first;
       end
     end
 
     assign win[t] = eligible[t] && !(|beaten[t]);
+    assign release_choice[t] = releasable[t] && !(|release_beaten[t]);
 
     // A mode operation sets its thread's mode from its a field at the pick
     assign mode_write[t] = win[t] && head_opcode[t] == fgu_pkg::OP_MODE;

@@ -1,16 +1,15 @@
-// Store buffer and credits
+// Store buffer
 
 module fgu_store_buffer (
   input  logic         clk,
   input  logic         reset,
   input  logic         port_reset,
   input  logic         scan_en,
-  input  logic         take_credit,
   input  logic         capture,
   input  logic [2:0]   capture_thread,
   input  logic [5:0]   capture_tag,
   input  logic [127:0] capture_data,
-  output logic         credit_available,
+  output logic         credit_return,
   output logic         store_valid,
   input  logic         store_ready,
   output logic [2:0]   store_thread,
@@ -18,12 +17,12 @@ module fgu_store_buffer (
   output logic [127:0] store_data
 );
 
-  // The head register drives the port and three more entries wait behind it in a ring, so
-  // only the head has an input select. Four credits keep the four places from overflowing.
-  localparam int WAITING = 3;
+  // The head register drives the port and seven more entries wait behind it in a ring, so
+  // only the head has an input select. The eight credits beside the pick keep the eight
+  // places from overflowing.
+  localparam int WAITING = 7;
   localparam int WIDTH = 137;
 
-  logic [2:0]         credits;
   logic               transfer;
   logic               head_valid;
   logic               head_free;
@@ -33,7 +32,7 @@ module fgu_store_buffer (
   logic [WIDTH-1:0]   head_next;
   logic [WIDTH-1:0]   head_clear;
   logic [WIDTH-1:0]   incoming;
-  logic [1:0]         count;
+  logic [2:0]         count;
   logic               waiting;
   logic               enqueue;
   logic               dequeue;
@@ -44,21 +43,21 @@ module fgu_store_buffer (
 
   assign transfer = store_valid && store_ready;
 
-  // Take a credit at the pick and return it at the transfer
+  // Register the returned credit
+  // Its wire crosses the lane column to the credit count beside the pick, so it is given a
+  // cycle of its own.
   always_ff @(posedge clk) begin
     if (reset) begin
-      credits <= 3'd4;
+      credit_return <= 1'b0;
     end else begin
-      credits <= credits - {2'd0, take_credit} + {2'd0, transfer};
+      credit_return <= transfer;
     end
   end
-
-  assign credit_available = credits != 3'd0;
 
   assign incoming = {capture_thread, capture_tag, capture_data};
 
   // Refill the head from the ring, or straight from the lanes when the ring is empty
-  assign waiting = count != 2'd0;
+  assign waiting = count != 3'd0;
   assign head_free = !head_valid || transfer;
   assign head_load = head_free && (waiting || capture);
   assign dequeue = head_free && waiting;
@@ -109,11 +108,11 @@ module fgu_store_buffer (
   // Ring of waiting entries with one-hot pointers
   always_ff @(posedge clk) begin
     if (reset) begin
-      count <= 2'd0;
-      write_select <= 3'b001;
-      read_select <= 3'b001;
+      count <= 3'd0;
+      write_select <= 7'b0000001;
+      read_select <= 7'b0000001;
     end else begin
-      count <= count + {1'b0, enqueue} - {1'b0, dequeue};
+      count <= count + {2'd0, enqueue} - {2'd0, dequeue};
       if (enqueue) begin
         write_select <= {write_select[WAITING-2:0], write_select[WAITING-1]};
       end

@@ -42,3 +42,8 @@ The rerun on the new bench caught all 30 of the first draw and 17 of 20 in contr
 92, 103 and 105 were identical over the conflicts, queue, divide and ecc runs. The three
 survivors are a weakness of the design's observability, not of the bench: at ``ISSUE_DEPTH`` 1
 the pick's write-slot check and the held-slot term of ``issue_ready`` cannot change any output.
+
+After the parked heads, the eight store credits and the bridge's one-edge control writes
+(run mutants-2, on the tree after 87eebb3), the same three mutants survive under the numbers
+93, 104 and 106, because the new RTL shifted the draw by one. Every other mutant was caught,
+and coverage stayed at 100% of lines and branches.

@@ -11,7 +11,10 @@ module fgu_tb;
   localparam int INIT_MAX_CYCLES = 100;
   localparam int FLIGHT_TIMEOUT = 4000;
   localparam int WINDOW_CYCLES = 2200;
+  localparam int STREAM_CYCLES = 600;
   localparam int DEEP_QUEUE = 48;
+  localparam int STORE_CREDITS = 8;
+  localparam int PICK_TO_COMPLETE = 11;
 
   localparam int KIND_OP = 0;
   localparam int KIND_LOAD = 1;
@@ -184,6 +187,7 @@ module fgu_tb;
   int         write_count [8][32];
   bit [31:0]  op_write [8];
   int         pending_reads [8][32];
+  int         pick_reads [8][32];
   bit [63:0]  tag_busy [8];
   bit [63:0]  tag_reserved [8];
   int         next_tag [8];
@@ -209,6 +213,8 @@ module fgu_tb;
   int         load_percent = 100;
   int         store_mode = 0;
   int         store_percent = 100;
+  int         store_grants = 0;
+  bit         ignore_load_rule = 1'b0;
 
   // Engine state
   bit         rst_next = 1'b0;
@@ -229,6 +235,13 @@ module fgu_tb;
   int         late_dependent_ahead [8];
   longint     last_issue_edge [8];
   longint     last_complete_edge [8];
+  longint     accepted_edge [8][64];
+  longint     done_edge [8][64];
+  longint     left_edge [8][64];
+  bit [127:0] left_data [8][64];
+  bit [7:0]   ready_history [256];
+  bit         accept_log = 1'b0;
+  longint     accept_log_edge [$];
 
   // Statistics
   int         issued_ops = 0;
@@ -255,6 +268,7 @@ module fgu_tb;
   int         window_credit = 0;
   int         window_in_turn = 0;
   int         window_cycles = 0;
+  int         window_thread_issues [8];
   string      test_name = "workload";
   int         seed = 1;
   longint     watchdog_limit = 60000;
@@ -264,6 +278,7 @@ module fgu_tb;
   bit [7:0]   feed_threads = 8'hFF;
   int         feed_conflict_percent = 0;
   bit         feed_plain = 1'b0;
+  bit         feed_stores = 1'b0;
   int         feed_probe = 0;
   int         feed_probe_thread = 0;
   int         avoid_dst_bank = -1;
@@ -322,6 +337,7 @@ module fgu_tb;
       for (int r = 0; r < 32; r++) begin
         write_count[t][r] = 0;
         pending_reads[t][r] = 0;
+        pick_reads[t][r] = 0;
       end
       tag_busy[t] = '0;
       tag_reserved[t] = '0;
@@ -422,7 +438,7 @@ module fgu_tb;
       model_mode[t] = it.src_a[1:0];
     end else if (it.opcode == OP_STORE) begin
       f.store_data = a;
-      f.exempt = stores_in_flight >= 4;
+      f.exempt = stores_in_flight >= STORE_CREDITS;
       stores_in_flight++;
     end else if (op_writes(it.opcode)) begin
       outcome = execute(it.opcode, a, b, c, model_mode[t]);
@@ -447,11 +463,17 @@ module fgu_tb;
   // Scoreboard: an operation goes when none of its sources or its destination
   // has a write outstanding. A load waits for operations that read or write
   // its destination, but not for older loads, which the queue keeps in order.
+  // A load also waits until every store or divide that reads its destination
+  // has shown its tag on the store or late completion port, because those read
+  // at their pick. +ignore_load_rule drops that wait, so that the check in
+  // load_transfer can be seen to fire.
   function automatic bit head_clear(int t, item_t it);
     bit [31:0] reads;
     if (it.not_before > cycle + 1) return 1'b0;
     if (tag_busy[t][it.tag]) return 1'b0;
-    if (it.is_load) return !op_write[t][it.dst] && pending_reads[t][it.dst] == 0;
+    if (it.is_load)
+      return !op_write[t][it.dst] && pending_reads[t][it.dst] == 0
+             && (ignore_load_rule || pick_reads[t][it.dst] == 0);
     reads = read_set(it.opcode, it.src_a, it.src_b, it.src_c);
     for (int r = 0; r < 32; r++) if (reads[r] && write_count[t][r] != 0) return 1'b0;
     if (op_writes(it.opcode) && write_count[t][it.dst] != 0) return 1'b0;
@@ -473,7 +495,12 @@ module fgu_tb;
       write_count[t][f.item.dst]--;
       if (f.kind != KIND_LOAD) op_write[t][f.item.dst] = 1'b0;
     end
-    for (int r = 0; r < 32; r++) if (f.reads[r]) pending_reads[t][r]--;
+    // Release the reads, except those of a store, which go when it leaves
+    if (!op_reads_at_pick(f.item.opcode)) begin
+      for (int r = 0; r < 32; r++) if (f.reads[r]) pending_reads[t][r]--;
+    end else if (f.kind == KIND_DIVIDE) begin
+      for (int r = 0; r < 32; r++) if (f.reads[r]) pick_reads[t][r]--;
+    end
     tag_busy[t][f.item.tag] = 1'b0;
     if (!f.item.from_file) tag_reserved[t][f.item.tag] = 1'b0;
     model_operations++;
@@ -530,11 +557,30 @@ module fgu_tb;
     if (f.item.expect_latency >= 0 && latency != f.item.expect_latency)
       bench_fail($sformatf("latency %0d, expected exactly %0d: %s", latency, f.item.expect_latency, describe(f)));
     if (f.item.expect_latency >= 0) idle_latency_measured = latency;
+    done_edge[t][f.item.tag] = cycle + 1;
     if (f.item.opcode == OP_STORE) begin
+      check_ready_while_held(f, cycle + 1);
       store_done_order.push_back({3'(t), f.item.tag});
       match_store_order();
     end
     retire(f, f.flags);
+  endfunction
+
+  // A store is picked PICK_TO_COMPLETE edges before its completion is seen.
+  // Until then its thread's buffer holds it, so issue_ready of that thread
+  // must stay low after every edge from its acceptance to the one before.
+  function automatic void check_ready_while_held(flight_t f, longint seen);
+    longint pick = seen - PICK_TO_COMPLETE;
+    longint first = f.issue_edge;
+    // The history keeps the last 256 cycles
+    if (pick - first > 240) first = pick - 240;
+    for (longint c = first; c < pick; c++) begin
+      if (ready_history[c % 256][f.thread]) begin
+        bench_fail($sformatf("issue_ready[%0d] high after edge %0d while its store waited for the pick at edge %0d: %s",
+                             f.thread, c, pick, describe(f)));
+        break;
+      end
+    end
   endfunction
 
   // An operation that writes bank b, accepted at edge a and seen complete at
@@ -572,6 +618,7 @@ module fgu_tb;
         bench_fail($sformatf("late completion out of order: %s before %s", describe(f), describe(late_queue[t][i])));
     end
     late_queue[t].delete(found);
+    done_edge[t][f.item.tag] = cycle + 1;
     if (complete_late_flags != f.flags || complete_late_error != f.error)
       bench_fail($sformatf("late completion flags %02h error %0d, expected %02h error %0d: %s",
                            complete_late_flags, complete_late_error, f.flags, f.error, describe(f)));
@@ -585,6 +632,7 @@ module fgu_tb;
 
   // Look at the outputs registered at the last clk edge
   function automatic void engine_observe();
+    ready_history[cycle % 256] = issue_ready;
     rst_edge_before = rst_edge;
     rst_edge = rst_next;
     if (!rst_edge) begin
@@ -704,6 +752,7 @@ module fgu_tb;
       end
       if (store_queue[t].size() > 0 && cycle - store_queue[t][0].issue_edge > FLIGHT_TIMEOUT) begin
         bench_fail($sformatf("store never left: %s", describe(store_queue[t][0])));
+        pick_reads[t][store_queue[t][0].item.src_a]--;
         void'(store_queue[t].pop_front());
       end
     end
@@ -766,6 +815,7 @@ module fgu_tb;
       0: store_ready = 1'b1;
       1: store_ready = chance(store_percent);
       2: store_ready = 1'b0;
+      4: store_ready = store_grants > 0;
       default: store_ready = ~store_ready;
     endcase
   endfunction
@@ -787,13 +837,17 @@ module fgu_tb;
       if (rst_edge && !init_pending) load_full_cycles++;
     end
     // A store_valid registered at the first reset edge is ignored
-    if (store_valid && store_ready && rst_edge) store_transfer();
+    if (store_valid && store_ready && rst_edge) begin
+      store_transfer();
+      if (store_mode == 4) store_grants--;
+    end
     if (work_watch) count_work(issue_valid && issue_ready[issue_thread]);
     if (probe_edge >= 0 && cycle + 1 > probe_edge) probe_step(issue_valid && issue_ready[issue_thread]);
     if (window_active) begin
       window_cycles++;
       if (issue_valid && issue_ready[issue_thread]) begin
         window_issues++;
+        window_thread_issues[issue_thread]++;
         if (int'(issue_thread) == (previous_thread + 1) % 8) window_in_turn++;
       end
     end
@@ -819,7 +873,12 @@ module fgu_tb;
     f.in_window = window_active;
     if (it.probe) start_probe(f.extra);
     tag_busy[t][it.tag] = 1'b1;
-    for (int r = 0; r < 32; r++) if (f.reads[r]) pending_reads[t][r]++;
+    accepted_edge[t][it.tag] = cycle + 1;
+    if (accept_log) accept_log_edge.push_back(cycle + 1);
+    for (int r = 0; r < 32; r++) begin
+      if (f.reads[r] && op_reads_at_pick(it.opcode)) pick_reads[t][r]++;
+      else if (f.reads[r]) pending_reads[t][r]++;
+    end
     if (op_writes(it.opcode)) begin
       write_count[t][it.dst]++;
       op_write[t][it.dst] = 1'b1;
@@ -856,11 +915,26 @@ module fgu_tb;
     f.queue_ahead = queue_entries;
     if (it.from_file && it.file_expect != 0)
       bench_fail($sformatf("vector line %0d: a load must expect 00", it.line));
+    // Check that the bench keeps to the load rule
+    load_rule: assert (reader_at_pick(t, it.dst) < 0)
+      else bench_fail($sformatf("load rule broken by the bench: load of thread %0d r%0d sent while tag %02h, which reads it, has not left",
+                                t, it.dst, reader_at_pick(t, it.dst)));
     queue_entries++;
+    accepted_edge[t][it.tag] = cycle + 1;
     write_register(t, it.dst, it.data);
     tag_busy[t][it.tag] = 1'b1;
     write_count[t][it.dst]++;
     late_queue[t].push_back(f);
+  endfunction
+
+  // Tag of a store or divide of the thread that reads r and has not shown its
+  // tag on the store or late completion port, else -1
+  function automatic int reader_at_pick(int t, bit [4:0] r);
+    foreach (store_queue[t][i]) if (store_queue[t][i].reads[r]) return int'(store_queue[t][i].item.tag);
+    foreach (late_queue[t][i]) begin
+      if (late_queue[t][i].kind == KIND_DIVIDE && late_queue[t][i].reads[r]) return int'(late_queue[t][i].item.tag);
+    end
+    return -1;
   endfunction
 
   function automatic void store_transfer();
@@ -873,6 +947,9 @@ module fgu_tb;
     end
     f = store_queue[t].pop_front();
     stores_in_flight--;
+    pick_reads[t][f.item.src_a]--;
+    left_edge[t][f.item.tag] = cycle + 1;
+    left_data[t][f.item.tag] = store_data;
     if (store_tag != f.item.tag || store_data != f.store_data)
       bench_fail($sformatf("store tag %02h data %032h, expected tag %02h data %032h: %s",
                            store_tag, store_data, f.item.tag, f.store_data, describe(f)));
@@ -919,6 +996,9 @@ module fgu_tb;
     while (tag_reserved[t] == '1) @(negedge clk);
     while (tag_reserved[t][next_tag[t]]) next_tag[t] = (next_tag[t] + 1) % 64;
     it.tag = 6'(next_tag[t]);
+    accepted_edge[t][it.tag] = -1;
+    done_edge[t][it.tag] = -1;
+    left_edge[t][it.tag] = -1;
     tag_reserved[t][next_tag[t]] = 1'b1;
     next_tag[t] = (next_tag[t] + 1) % 64;
     program_queue[t].push_back(it);
@@ -1037,6 +1117,7 @@ module fgu_tb;
       feed_probe = 0;
       return it;
     end
+    if (feed_stores) return make_op(OP_STORE, 0, pick_reg(t, CLASS_ANY, -1), 0, 0);
     if (chance(feed_conflict_percent)) return conflict_op(t, chance(50) ? 1 : 2);
     it = free_op(t);
     while (feed_plain && it.opcode == OP_STORE) it = free_op(t);
@@ -1297,7 +1378,8 @@ module fgu_tb;
     longint start = cycle + 40;
     $display("[%0d] progress: conflicts, a held divide, a held store and loads ahead of the window", cycle);
     store_mode = 2;
-    for (int t = 0; t < 8; t++) push_marked(t, make_op(OP_STORE, 0, pick_reg(t, CLASS_ANY, -1), 0, 0), 0);
+    for (int i = 0; i < STORE_CREDITS + 2; i++)
+      push_marked(i % 8, make_op(OP_STORE, 0, pick_reg(i % 8, CLASS_ANY, -1), 0, 0), 0);
     for (int t = 0; t < 6; t++) begin
       push_marked(t, conflict_op(t, 1 + t % 2), start);
       push_marked(t, conflict_op(t, 2 - t % 2), start + 12);
@@ -1321,6 +1403,8 @@ module fgu_tb;
     real    start_ns;
     real    end_ns;
     int     rate;
+    int     mixed_issues;
+    int     mixed_cycles;
     longint drain_start;
     reset_all();
     $display("[%0d] progress: loading every register", cycle);
@@ -1342,7 +1426,8 @@ module fgu_tb;
         break;
       end
     end
-    $display("[%0d] progress: measuring window of %0d cycles", cycle, WINDOW_CYCLES);
+    $display("[%0d] progress: measuring window of %0d cycles, the last %0d of them back-to-back stores", cycle,
+             WINDOW_CYCLES, STREAM_CYCLES);
     start_ns = $realtime;
     window_issues = 0;
     window_cycles = 0;
@@ -1352,10 +1437,22 @@ module fgu_tb;
     window_in_turn = 0;
     window_blocked = 0;
     window_active = 1'b1;
-    wait_cycles(WINDOW_CYCLES);
+    wait_cycles(WINDOW_CYCLES - STREAM_CYCLES);
+    mixed_issues = window_issues;
+    mixed_cycles = window_cycles;
+    $display("[%0d] progress: %0d operations accepted in %0d cycles of mixed traffic; stores from every thread next",
+             cycle, mixed_issues, mixed_cycles);
+    feed_stores = 1'b1;
+    wait_cycles(STREAM_CYCLES);
     window_active = 1'b0;
     end_ns = $realtime;
     feed_mode = 0;
+    feed_stores = 1'b0;
+    $display("[%0d] progress: %0d operations accepted in the %0d cycles of the store stream", cycle,
+             window_issues - mixed_issues, window_cycles - mixed_cycles);
+    if (window_issues - mixed_issues != window_cycles - mixed_cycles)
+      bench_fail($sformatf("%0d operations accepted in %0d cycles of the workload's store stream",
+                           window_issues - mixed_issues, window_cycles - mixed_cycles));
     wait_idle();
     rate = (window_cycles == 0) ? 0 : int'((longint'(window_issues) * 1000) / window_cycles);
     $display("[%0d] progress: %0d operations accepted in %0d cycles, %0d from the next thread in turn",
@@ -1610,10 +1707,10 @@ module fgu_tb;
       end
     end
     wait_cycles(150);
-    // Four credits: exactly four stores can be picked while nothing leaves
-    if (store_done_order.size() != 4)
-      bench_fail($sformatf("%0d stores completed while store_ready was low, expected the 4 that have credits",
-                           store_done_order.size()));
+    // Check that exactly one store a credit is picked while nothing leaves
+    if (store_done_order.size() != STORE_CREDITS)
+      bench_fail($sformatf("%0d stores completed while store_ready was low, expected the %0d that have credits",
+                           store_done_order.size(), STORE_CREDITS));
     store_mode = 0;
     wait_idle();
     $display("[%0d] progress: stores against a random store_ready", cycle);
@@ -1629,6 +1726,304 @@ module fgu_tb;
     for (int i = 0; i < 64; i++) push_op(i % 8, OP_STORE, 0, int'($urandom_range(31)), 0, 0);
     wait_idle();
     store_mode = 0;
+    sweep(8'hFF);
+    check_registers();
+  endtask
+
+  // Measured windows
+
+  task automatic measure_window(int length);
+    window_issues = 0;
+    window_cycles = 0;
+    window_bounded = 0;
+    window_exempt = 0;
+    window_credit = 0;
+    window_in_turn = 0;
+    window_blocked = 0;
+    max_latency_window = 0;
+    for (int t = 0; t < 8; t++) window_thread_issues[t] = 0;
+    window_active = 1'b1;
+    wait_cycles(length);
+    window_active = 1'b0;
+  endtask
+
+  // Back-to-back stores
+
+  task automatic test_store_stream();
+    reset_all();
+    preload(8'hFF, 3);
+    wait_idle();
+    $display("[%0d] progress: back-to-back stores from every thread with store_ready high", cycle);
+    store_mode = 0;
+    feed_threads = 8'hFF;
+    feed_stores = 1'b1;
+    feed_mode = 1;
+    wait_cycles(40);
+    measure_window(1000);
+    feed_mode = 0;
+    feed_stores = 1'b0;
+    wait_idle();
+    $display("[%0d] progress: %0d stores accepted in %0d cycles, %0d held to the bound, longest %0d cycles", cycle,
+             window_issues, window_cycles, window_bounded, max_latency_window);
+    if (window_issues != window_cycles)
+      bench_fail($sformatf("%0d stores accepted in %0d cycles of a stream from every thread with store_ready high",
+                           window_issues, window_cycles));
+    sweep(8'hFF);
+    check_registers();
+  endtask
+
+  // Held stores and divides
+
+  // Take the store credits with store_ready low, one store at a time from
+  // threads 5 to 7, and stop at the first store that is not picked
+  task automatic take_credits();
+    int taken = 0;
+    store_mode = 2;
+    for (int i = 0; i < STORE_CREDITS; i++) begin
+      int     t = 5 + i % 3;
+      int     done = store_done_order.size();
+      longint start = cycle;
+      push_op(t, OP_STORE, 0, pick_reg(t, CLASS_ANY, -1), 0, 0);
+      while (store_done_order.size() == done && cycle - start < 20) @(negedge clk);
+      if (store_done_order.size() == done) break;
+      taken++;
+    end
+    $display("[%0d] progress: %0d store credits taken with store_ready low", cycle, taken);
+  endtask
+
+  function automatic int last_tag(int t);
+    return int'(program_queue[t][$].tag);
+  endfunction
+
+  // A store of r4 waits for a credit; the load of r4 behind it must wait
+  // until the store has left, and the store must carry the old value
+  task automatic copy_loop_store();
+    bit [127:0] old_value;
+    int         held;
+    int         copy;
+    int         load;
+    wait_idle();
+    $display("[%0d] progress: copy loop, thread 2 stores r4 with no credit free and then loads r4", cycle);
+    take_credits();
+    old_value = model_reg[2][4];
+    push_op(2, OP_STORE, 0, 4, 0, 0);
+    held = last_tag(2);
+    push_load(2, 4, random_vector(4, 3));
+    load = last_tag(2);
+    push_op(2, OP_STORE, 0, 4, 0, 0);
+    copy = last_tag(2);
+    wait_cycles(40);
+    store_mode = 0;
+    wait_idle();
+    $display("[%0d] progress: store accepted at edge %0d, picked at %0d, left at %0d; load accepted at %0d", cycle,
+             accepted_edge[2][held], done_edge[2][held] - PICK_TO_COMPLETE, left_edge[2][held], accepted_edge[2][load]);
+    if (done_edge[2][held] - accepted_edge[2][held] <= BOUND_CYCLES)
+      bench_fail("the copy loop's store was never held for a credit");
+    if (left_data[2][held] != old_value)
+      bench_fail($sformatf("copy loop: the held store sent %032h, not the old r4 %032h", left_data[2][held], old_value));
+    if (left_data[2][copy] != model_reg[2][4])
+      bench_fail($sformatf("copy loop: the second store sent %032h, not the loaded r4 %032h", left_data[2][copy],
+                           model_reg[2][4]));
+  endtask
+
+  // A divide reading r5 waits for the divider; the load of r5 behind it must
+  // wait for the divide's late completion
+  task automatic copy_loop_divide();
+    longint start;
+    int     first;
+    int     held;
+    int     load;
+    wait_idle();
+    $display("[%0d] progress: copy loop, thread 2 divides r5 while the divider is busy and then loads r5", cycle);
+    start = cycle + 4;
+    push_op(0, OP_FDIV, 3, 1, 2, 0, start);
+    first = last_tag(0);
+    push_op(2, OP_FDIV, 7, 5, 6, 0, start + 3);
+    held = last_tag(2);
+    push_load(2, 5, random_vector(5, 3));
+    load = last_tag(2);
+    push_op(2, OP_FDIV, 8, 5, 6, 0);
+    push_op(2, OP_STORE, 0, 7, 0, 0);
+    push_op(2, OP_STORE, 0, 8, 0, 0);
+    wait_idle();
+    $display("[%0d] progress: divide accepted at edge %0d, done at %0d after the first divide at %0d; load accepted at %0d",
+             cycle, accepted_edge[2][held], done_edge[2][held], done_edge[0][first], accepted_edge[2][load]);
+    if (done_edge[2][held] <= done_edge[0][first])
+      bench_fail("the copy loop's divide was never held for the divider");
+  endtask
+
+  // No credit free and a store at the head of threads 1 and 2. Credits come
+  // back one at a time until one of the two stores is picked; the other
+  // thread must then refuse the operation behind its store.
+  task automatic credit_return();
+    int stores [2];
+    int adds [2];
+    int first;
+    int other;
+    wait_idle();
+    $display("[%0d] progress: one credit returns to two threads with a store waiting", cycle);
+    take_credits();
+    for (int i = 0; i < 2; i++) begin
+      push_op(i + 1, OP_STORE, 0, 9 + i, 0, 0);
+      stores[i] = last_tag(i + 1);
+      push_op(i + 1, OP_FADD, 12 + 4 * i, 13, 14, 0);
+      adds[i] = last_tag(i + 1);
+    end
+    wait_cycles(30);
+    if (done_edge[1][stores[0]] >= 0 || done_edge[2][stores[1]] >= 0)
+      bench_fail("a store was picked with no credit free");
+    store_mode = 4;
+    for (int grant = 0; grant < STORE_CREDITS + 2; grant++) begin
+      if (done_edge[1][stores[0]] >= 0 || done_edge[2][stores[1]] >= 0) break;
+      store_grants = 1;
+      wait_cycles(30);
+    end
+    if (done_edge[1][stores[0]] >= 0 && done_edge[2][stores[1]] >= 0) begin
+      bench_fail("one returned credit let the stores of both threads go");
+    end else if (done_edge[1][stores[0]] < 0 && done_edge[2][stores[1]] < 0) begin
+      bench_fail("neither store was picked after credits returned");
+    end else begin
+      first = (done_edge[1][stores[0]] >= 0) ? 0 : 1;
+      other = 1 - first;
+      wait_cycles(40);
+      $display("[%0d] progress: thread %0d's store took the credit, its FADD accepted at edge %0d; thread %0d waits", cycle,
+               first + 1, accepted_edge[first + 1][adds[first]], other + 1);
+      if (done_edge[other + 1][stores[other]] >= 0)
+        bench_fail($sformatf("thread %0d's store was picked with no credit returned for it", other + 1));
+      if (accepted_edge[other + 1][adds[other]] >= 0)
+        bench_fail($sformatf("thread %0d accepted an operation behind its store that waits for a credit", other + 1));
+    end
+    store_mode = 0;
+    wait_idle();
+  endtask
+
+  // The same with two divides waiting for the divider
+  task automatic divider_return();
+    int     divides [2];
+    int     adds [2];
+    int     head;
+    int     first;
+    int     other;
+    longint start;
+    wait_idle();
+    $display("[%0d] progress: the divider frees for two threads with a divide waiting", cycle);
+    start = cycle + 4;
+    push_op(0, OP_FDIV, 3, 1, 2, 0, start);
+    head = last_tag(0);
+    push_op(1, OP_FDIV, 7, 5, 6, 0, start + 3);
+    divides[0] = last_tag(1);
+    push_op(1, OP_FADD, 12, 13, 14, 0);
+    adds[0] = last_tag(1);
+    push_op(2, OP_FSQRT, 11, 9, 0, 0, start + 4);
+    divides[1] = last_tag(2);
+    push_op(2, OP_FADD, 16, 13, 14, 0);
+    adds[1] = last_tag(2);
+    wait_idle();
+    first = (done_edge[1][divides[0]] < done_edge[2][divides[1]]) ? 0 : 1;
+    other = 1 - first;
+    $display("[%0d] progress: divides done at edges %0d, %0d and %0d; FADDs accepted at %0d and %0d", cycle,
+             done_edge[0][head], done_edge[first + 1][divides[first]], done_edge[other + 1][divides[other]],
+             accepted_edge[first + 1][adds[first]], accepted_edge[other + 1][adds[other]]);
+    if (done_edge[first + 1][divides[first]] <= done_edge[0][head])
+      bench_fail("a waiting divide finished before the divide that held the divider");
+    // The later divide can be picked only once the earlier result has entered
+    // the queue, no more than 12 edges before that result's late completion.
+    // Allow two edges more.
+    if (accepted_edge[other + 1][adds[other]] < done_edge[first + 1][divides[first]] - 14)
+      bench_fail($sformatf("thread %0d accepted an operation behind its divide that waits for the divider", other + 1));
+  endtask
+
+  task automatic test_review_hazard();
+    reset_all();
+    preload(8'hFF, 3);
+    wait_idle();
+    copy_loop_store();
+    copy_loop_divide();
+    credit_return();
+    divider_return();
+    wait_idle();
+    sweep(8'hFF);
+    check_registers();
+  endtask
+
+  // Conflict-free traffic from threads 3 to 7 while stores of threads 0, 1
+  // and 2 wait for a credit, and then while a divide waits as well
+  task automatic test_review_throttle();
+    int     lengths [3] = '{400, 400, 1000};
+    int     divides [2];
+    int     counted = 0;
+    int     released = 0;
+    longint from;
+    longint to;
+    longint start;
+    reset_all();
+    preload(8'hFF, 3);
+    wait_idle();
+    $display("[%0d] progress: conflict-free traffic while stores wait for a credit", cycle);
+    take_credits();
+    feed_threads = 8'hF8;
+    feed_plain = 1'b1;
+    feed_mode = 1;
+    for (int held = 1; held <= 3; held++) begin
+      push_op(held - 1, OP_STORE, 0, pick_reg(held - 1, CLASS_ANY, -1), 0, 0);
+      push_op(held - 1, OP_FADD, 12, 13, 14, 0);
+      wait_cycles(20);
+      measure_window(lengths[held - 1]);
+      $display("[%0d] progress: %0d stores waiting: %0d operations accepted in %0d cycles, every bit of issue_ready low in %0d",
+               cycle, held, window_issues, window_cycles, window_blocked);
+      if (window_issues != window_cycles)
+        bench_fail($sformatf("%0d operations accepted in %0d cycles from threads with no store waiting, with %0d stores waiting",
+                             window_issues, window_cycles, held));
+      for (int t = 0; t < held; t++) begin
+        if (window_thread_issues[t] != 0)
+          bench_fail($sformatf("thread %0d accepted an operation behind its store that waits for a credit", t));
+      end
+    end
+
+    $display("[%0d] progress: a divide waits for the divider as well", cycle);
+    feed_threads = 8'hE0;
+    start = cycle;
+    while ((program_queue[3].size() != 0 || program_queue[4].size() != 0) && cycle - start < 200) @(negedge clk);
+
+    // Give both divides ordinary operands, so that each takes its full time
+    for (int t = 3; t < 5; t++) begin
+      push_load(t, 1, lane_vector(-1, 1'b0));
+      push_load(t, 2, lane_vector(-1, 1'b0));
+    end
+    accept_log_edge.delete();
+    accept_log = 1'b1;
+    push_op(4, OP_FDIV, 8, 1, 2, 0);
+    divides[0] = last_tag(4);
+    start = cycle;
+    while (accepted_edge[4][divides[0]] < 0 && cycle - start < 400) @(negedge clk);
+    push_op(3, OP_FDIV, 8, 1, 2, 0, cycle + 3);
+    divides[1] = last_tag(3);
+    start = cycle;
+    while (done_edge[3][divides[1]] < 0 && cycle - start < 400) @(negedge clk);
+    accept_log = 1'b0;
+    if (done_edge[3][divides[1]] < 0) begin
+      bench_fail("the divides did not finish while the stores waited");
+    end else begin
+      // Judge the edges in which thread 3's divide is parked, up to 14
+      // before the first result's late completion
+      from = accepted_edge[3][divides[1]] + 3;
+      to = done_edge[4][divides[0]] - 14;
+      foreach (accept_log_edge[i]) if (accept_log_edge[i] >= from && accept_log_edge[i] <= to) counted++;
+      $display("[%0d] progress: divides accepted at edges %0d and %0d, done at %0d and %0d; %0d operations accepted in edges %0d to %0d",
+               cycle, accepted_edge[4][divides[0]], accepted_edge[3][divides[1]], done_edge[4][divides[0]],
+               done_edge[3][divides[1]], counted, from, to);
+      foreach (accept_log_edge[i]) if (accept_log_edge[i] > to && accept_log_edge[i] <= to + 20) released++;
+      $display("[%0d] progress: %0d operations accepted in the 20 edges after, as the divide is released", cycle,
+               released);
+      if (to - from < 20) bench_fail($sformatf("the divide was parked for only %0d edges", to - from));
+      else if (counted != to - from + 1)
+        bench_fail($sformatf("%0d operations accepted in %0d edges while stores and a divide waited", counted,
+                             to - from + 1));
+    end
+    feed_mode = 0;
+    feed_plain = 1'b0;
+    store_mode = 0;
+    wait_idle();
     sweep(8'hFF);
     check_registers();
   endtask
@@ -2013,6 +2408,136 @@ module fgu_tb;
     check_registers();
   endtask
 
+  // Control writes against the parity of the toggle
+
+  int response_latency = -1;
+
+  // Write ROUND and hold its response time to that of the first such write
+  task automatic timed_round(bit [31:0] value, string label);
+    int latency;
+    expect_write(ADDR_ROUND, value, RESP_OKAY, 4'hF, 0);
+    for (int t = 0; t < 8; t++) model_mode[t] = value[2*t +: 2];
+    latency = int'(axi.response_cycle - axi.request_cycle);
+    if (response_latency < 0) response_latency = latency;
+    else if (latency != response_latency)
+      bench_fail($sformatf("ROUND write %s answered %0d cycles after its request, against %0d", label, latency,
+                           response_latency));
+  endtask
+
+  // Thread 3 adds 1.0 and 2^-30, which rounds up only in mode 3
+  task automatic rounding_operands();
+    push_load(3, 1, splat(32'h3F80_0000));
+    push_load(3, 2, splat(32'h3080_0000));
+    wait_idle();
+  endtask
+
+  task automatic rounding_probe();
+    push_op(3, OP_FADD, 4, 1, 2, 0);
+    push_op(3, OP_STORE, 0, 4, 0, 0);
+    wait_idle();
+  endtask
+
+  // A ROUND write whose request meets rst_n low, with the toggle at 0 or at 1
+  // before it; rst_n rises after the answer or one cycle after the request
+  task automatic write_in_clk_reset(int parity, bit early_release);
+    bit [1:0] response;
+    longint   previous_request;
+    string    rise = "after";
+    if (early_release) rise = "before";
+    reset_all();
+    if (parity == 1) timed_round(32'h0000_5A5A, "before rst_n");
+    $display("[%0d] progress: toggle at %0d, ROUND write while rst_n is low, rst_n rising %s the answer", cycle,
+             parity, rise);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(4);
+    previous_request = axi.request_cycle;
+    fork
+      axi_write(ADDR_ROUND, 32'h0000_FFFF, response, 4'hF, 0);
+      begin
+        if (early_release) begin
+          wait (axi.request_cycle != previous_request);
+          wait_cycles(1);
+        end else begin
+          wait_cycles(30);
+        end
+        rst_n = 1'b1;
+      end
+    join
+    if (response != RESP_SLVERR)
+      bench_fail($sformatf("ROUND write with rst_n low and the toggle at %0d: response %0d, expected SLVERR", parity,
+                           response));
+    wait_ready();
+    check_registers();
+    rounding_operands();
+    timed_round(32'h0000_00C0, "after rst_n");
+    rounding_probe();
+    check_registers();
+  endtask
+
+  // axi_rst_n alone with the answer toggle at 0 or 1, then a ROUND write in
+  // the first aclk cycle after it. An FADD accepted in the cycle after the
+  // request must already round in the new mode.
+  task automatic write_after_axi_reset(int parity);
+    bit [1:0] response;
+    longint   released;
+    longint   previous_request;
+    int       probe = -1;
+    int       copy = -1;
+    reset_all();
+    rounding_operands();
+    if (parity == 1) timed_round(32'h0000_0040, "before axi_rst_n");
+    $display("[%0d] progress: answer toggle at %0d, axi_rst_n alone, then a ROUND write in the first aclk cycle", cycle,
+             parity);
+    axi.tick();
+    axi_rst_n = 1'b0;
+    repeat (6) axi.tick();
+    axi_rst_n = 1'b1;
+    released = cycle + 1;
+    inject_data_mask = 0;
+    previous_request = axi.request_cycle;
+    fork
+      axi_write(ADDR_ROUND, 32'h0000_00C0, response, 4'hF, 0);
+      begin
+        wait (axi.request_cycle != previous_request);
+        for (int t = 0; t < 8; t++) model_mode[t] = (t == 3) ? 2'd3 : 2'd0;
+        push_op(3, OP_FADD, 4, 1, 2, 0);
+        probe = last_tag(3);
+        push_op(3, OP_STORE, 0, 4, 0, 0);
+        copy = last_tag(3);
+      end
+    join
+    wait_idle();
+    $display("[%0d] progress: aclk edge after the reset %0d, request %0d, FADD accepted %0d, response %0d", cycle,
+             released, axi.request_cycle, accepted_edge[3][probe], axi.response_cycle);
+    if (response != RESP_OKAY)
+      bench_fail($sformatf("ROUND write after axi_rst_n with the answer at %0d: response %0d", parity, response));
+    if (axi.request_cycle != released + 2)
+      bench_fail("the ROUND write was not accepted in the first aclk cycle after axi_rst_n");
+    if (int'(axi.response_cycle - axi.request_cycle) != response_latency)
+      bench_fail($sformatf("ROUND write after axi_rst_n with the answer at %0d answered %0d cycles after its request, against %0d",
+                           parity, axi.response_cycle - axi.request_cycle, response_latency));
+    if (accepted_edge[3][probe] >= axi.response_cycle)
+      bench_fail("the FADD that shows the new mode was not accepted before the write response");
+    if (left_data[3][copy] != splat(32'h3F80_0001))
+      bench_fail($sformatf("an FADD picked at edge %0d rounded in the old mode, so the ROUND write requested at edge %0d was not applied at edge %0d",
+                           accepted_edge[3][probe] + 1, axi.request_cycle, axi.request_cycle + 1));
+    check_registers();
+  endtask
+
+  task automatic test_reset_toggle();
+    reset_all();
+    timed_round(32'h0000_0000, "after reset");
+    $display("[%0d] progress: ROUND write answered %0d cycles after its request", cycle, response_latency);
+    for (int parity = 0; parity < 2; parity++) begin
+      write_in_clk_reset(parity, 1'b0);
+      write_in_clk_reset(parity, 1'b1);
+    end
+    for (int parity = 0; parity < 2; parity++) write_after_axi_reset(parity);
+    sweep(8'hFF);
+    check_registers();
+  endtask
+
   // Register interface
 
   task automatic round_mode_race();
@@ -2204,17 +2729,11 @@ module fgu_tb;
   task automatic test_vectors(bit random_timing);
     string list;
     string names [$];
-    int    first = 0;
     if (!$value$plusargs("vec=%s", list)) begin
       bench_fail("no vector file named (+vec=NAME)");
       return;
     end
-    for (int i = 0; i <= list.len(); i++) begin
-      if (i == list.len() || list[i] == ",") begin
-        if (i > first) names.push_back(list.substr(first, i - 1));
-        first = i + 1;
-      end
-    end
+    split_list(list, names);
     foreach (names[n]) begin
       int count;
       reset_all();
@@ -2237,34 +2756,45 @@ module fgu_tb;
     end
   endtask
 
-  // Run selection
+  // Run selection: +test takes one test or several, run in turn
   initial begin : main
-    string name;
-    if (!$value$plusargs("test=%s", name)) name = "workload";
-    test_name = name;
+    string list;
+    string names [$];
+    if (!$value$plusargs("test=%s", list)) list = "workload";
+    test_name = list;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
+    ignore_load_rule = $test$plusargs("ignore_load_rule");
     $display("[0] progress: test %s seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
-    case (test_name)
-      "workload":  test_workload();
-      "conflicts": test_conflicts();
-      "divide":    test_divide();
-      "store":     test_store();
-      "queue":     test_queue();
-      "ecc":       test_ecc();
-      "reset_clk": test_reset_clk();
-      "reset_axi": test_reset_axi();
-      "axi":       test_axi();
-      "mix": begin
-        watchdog_limit = 1000000;
-        test_vectors(1'b1);
-      end
-      "fp": begin
-        watchdog_limit = 1000000;
-        test_vectors(1'b0);
-      end
-      default: bench_fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (ignore_load_rule) $display("[0] progress: loads are sent without waiting for older stores and divides");
+    split_list(list, names);
+    foreach (names[n]) begin
+      if (names.size() > 1) $display("[%0d] progress: starting test %s", cycle, names[n]);
+      case (names[n])
+        "workload":        test_workload();
+        "conflicts":       test_conflicts();
+        "divide":          test_divide();
+        "store":           test_store();
+        "store_stream":    test_store_stream();
+        "queue":           test_queue();
+        "ecc":             test_ecc();
+        "reset_clk":       test_reset_clk();
+        "reset_axi":       test_reset_axi();
+        "reset_toggle":    test_reset_toggle();
+        "review_hazard":   test_review_hazard();
+        "review_throttle": test_review_throttle();
+        "axi":             test_axi();
+        "mix": begin
+          watchdog_limit = 1000000;
+          test_vectors(1'b1);
+        end
+        "fp": begin
+          watchdog_limit = 1000000;
+          test_vectors(1'b0);
+        end
+        default: bench_fail($sformatf("unknown test %s", names[n]));
+      endcase
+    end
     finish_run();
   end
 

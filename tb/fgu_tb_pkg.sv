@@ -105,6 +105,12 @@ package fgu_tb_pkg;
     return opcode == OP_FDIV || opcode == OP_FSQRT;
   endfunction
 
+  // Operations that read their sources at the pick, which can wait for a credit or the divider
+  function automatic bit op_reads_at_pick(bit [5:0] opcode);
+    /* verilator no_inline_task */
+    return opcode == OP_STORE || op_late(opcode);
+  endfunction
+
   function automatic bit op_is_fma(bit [5:0] opcode);
     /* verilator no_inline_task */
     return opcode inside {[OP_FADD:OP_FNMADD]};
@@ -771,6 +777,19 @@ package fgu_tb_pkg;
     opcode = chance(70) ? 6'(8'h0B + $urandom_range(3)) : OP_SHUF;
     dst = pick_from(last0, last1, last2, -1, opcode == OP_SHUF ? CLASS_PIXEL : CLASS_FLOAT, -1);
     return make_op(opcode, dst, regs[0], regs[1], regs[2]);
+  endfunction
+
+  // Names of a comma-separated plusarg
+  function automatic void split_list(string list, ref string names [$]);
+    /* verilator no_inline_task */
+    int first = 0;
+    names.delete();
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > first) names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
   endfunction
 
   // Vector file lines
