@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 export TMPDIR ?= /tmp
 
-.PHONY: all ci vectors model-check bench mutants early early-ci clean
+.PHONY: all ci vectors model-check bench mutants early early-ci signoff signoff-lane signoff-top clean
 all: ci
 
 include flow/flow.mk
@@ -44,6 +44,30 @@ early:
 # Continuous integration
 ci: mutants fourstate early-ci
 	$(MAKE) --no-print-directory scan-lane
+
+# Rebuild both levels to GDS and sign them off with the project's own checks
+# The lane's views for the top are written from its final database, one corner a session.
+# Each step runs even when an earlier one failed, and the target fails at the end if any did.
+signoff-lane:
+	$(MAKE) --no-print-directory flow-lane-finish
+	$(MAKE) --no-print-directory flow-lane-views FLOW_VIEW_STAGE=6_final
+	$(SIGNOFF) run signoff/fgu_lane.toml -j 4 --out build/signoff/fgu_lane.full
+
+signoff-top:
+	$(MAKE) --no-print-directory flow-top-finish
+	$(SIGNOFF) run signoff/fgu.toml -j 4 --out build/signoff/fgu.full
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-lane || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory fourstate || status=1; \
+	$(MAKE) --no-print-directory scan-lane || status=1; \
+	$(MAKE) --no-print-directory scan-top || status=1; \
+	$(MAKE) --no-print-directory targets-lane || status=1; \
+	$(MAKE) --no-print-directory targets-top || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -77,15 +77,15 @@
    "+test=workload",
    "+test=conflicts",
    "+test=divide",
-   "+test=store",
+   "+test=store,store_stream",
    "+test=queue",
    "+test=ecc",
-   "+test=reset_clk",
-   "+test=reset_axi",
-   "+test=mix +seed=1 +vec=random_mix,pixel_shuffle",
-   "+test=mix +seed=2 +vec=random_mix,divide_sqrt",
+   "+test=reset_clk,reset_axi,reset_toggle",
+   "+test=mix +seed=1 +vec=random_mix,pixel_shuffle,random_mix,divide_sqrt",
    "+test=fp +vec=fp_rne,fp_rtz,fp_rdn,fp_rup",
-   "+test=axi"
+   "+test=axi",
+   "+test=review_hazard",
+   "+test=review_throttle"
   ]
  },
  "spec": "doc/plan.rst",

@@ -26,7 +26,8 @@ flow-lane-%:
 # The views are written from the stage named by FLOW_VIEW_STAGE, with its SDC less
 # set_driving_cell, because write_timing_model would add the clock port's driver to
 # every arc. Views of the placed lane (3_place) let the top start early, and sign-off
-# takes them from 6_final.
+# takes them from 6_final. The top's clock tree needs views of 4_cts or later: before
+# the lane's own tree, its clock pin carries the whole clock net (run top-shake-1).
 FLOW_VIEW_STAGE ?= 3_place
 FLOW_VIEW = $(firstword $(subst _, ,$(FLOW_VIEW_STAGE)))_view
 FLOW_LANE_VIEWS = $(FLOW_LANE_RESULTS)/fgu_lane.lef
@@ -82,4 +83,5 @@ flow-report-top:
 flow-sources:
 	TOP_FLOORPLAN=$(FLOW_TOP_RESULTS)/2_floorplan.odb TOP_REPORTS=$(FLOW_WORK)/fgu/reports/asap7/fgu/base \
 	  TOP_SOURCES=$(FLOW_WORK)/fgu_sources.toml LANE_SOURCES=$(FLOW_WORK)/fgu_lane_sources.toml \
+	  LANE_DATABASE=$(FLOW_LANE_RESULTS)/6_final.odb \
 	  openroad -exit -no_init -no_splash flow/scripts/power_sources.tcl

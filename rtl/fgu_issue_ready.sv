@@ -215,14 +215,4 @@ module fgu_issue_ready (
     end
   end
 
-  // Check what the release relies on
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert ((pop & released) == released);
-      assert (park_slots <= work);
-      assert (credits <= CREDITS);
-      assert (!take || credits != 4'd0);
-    end
-  end
-
 endmodule

@@ -181,3 +181,123 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - 16,197 synthesized
      - 2,358 cells
      - :doc:`lane_route`; open: ``ir``, ``electrical``
+   * - lane-route-2
+     - fgu_lane
+     - 87eebb3 (tree)
+     - GDS: feed points on the straps, ``scan_out`` buffered
+     - +61.4 (global route)
+     - 0
+     - +10.0 (flow)
+     - 0
+     - 0 (router)
+     - 17,622
+     - 3,332
+     - :doc:`lane_route`
+   * - lane-signoff-2
+     - fgu_lane
+     - 87eebb3 (tree)
+     - whole sign-off run of lane-route-2, recorded
+     - +67.4
+     - 0
+     - +6.5
+     - 0
+     - 0 (deck)
+     - 17,622 placed
+     - 2,356 cells
+     - :doc:`lane_route`; open: ``electrical`` (two pins 0.1 and 0.9 ps over the slew limit)
+   * - top-grt-1
+     - fgu
+     - 87eebb3 (tree)
+     - global route, west band 26 um, density 0.60
+     - +7.3 after the tree
+     - not recorded
+     - +10.0 (flow) after 5,500 hold buffers
+     - not converged (north end of the west band)
+     - not run
+     - 28,195
+     - not recorded
+     - :doc:`top_route`
+   * - top-grt-2
+     - fgu
+     - 87eebb3 (tree)
+     - global route, west band 30 um, density 0.60
+     - -26.1
+     - -1,133
+     - -180.5 (flow, fast)
+     - 0 at first, not converged after repair
+     - not run
+     - not recorded
+     - not recorded
+     - :doc:`top_route`
+   * - top-grt-3
+     - fgu
+     - 87eebb3 (tree)
+     - global route, density 0.45
+     - -7.2
+     - -57.6
+     - +10.0 (flow) after 6,538 hold buffers
+     - 0
+     - not run
+     - 30,528
+     - not recorded
+     - :doc:`top_route`
+   * - bench-2
+     - both
+     - 87eebb3
+     - RTL testbench with the review tests, all twelve runs failing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`bench_review_cases`
+   * - bench-3
+     - both
+     - tree after 87eebb3
+     - RTL testbench with the review tests, all twelve runs passing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`bench_review_cases`, :doc:`load_rule_assertion`
+   * - lane-route-3
+     - fgu_lane
+     - ec5f8b1 (tree)
+     - GDS, rebuilt from synthesis with 10% slew and load margins
+     - +58.8 (global route), +75.6 (flow, final)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0 (router)
+     - 17,619
+     - 3,292
+     - :doc:`lane_route`
+   * - lane-signoff-3
+     - fgu_lane
+     - ec5f8b1 (tree)
+     - whole sign-off run of lane-route-3
+     - +75.6
+     - 0
+     - +6.1
+     - 0
+     - 0 (deck)
+     - 17,619
+     - 3,292
+     - :doc:`lane_route`; failed ``gatesim`` (assertions before reset), ``electrical`` (stale pending row)
+   * - lane-signoff-4
+     - fgu_lane
+     - ec5f8b1 (tree)
+     - whole sign-off run of lane-route-3, recorded: SIGNOFF PASS
+     - +75.6
+     - 0
+     - +6.1
+     - 0
+     - 0 (deck)
+     - 17,619
+     - 3,292
+     - :doc:`lane_route`

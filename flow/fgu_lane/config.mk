@@ -64,10 +64,16 @@ export PRE_IO_PLACEMENT_TCL = $(FGU_SCRIPTS)/fgu_lane_pins.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
+# Repair keeps slews and loads 10% inside Liberty's limits, so that sign-off's own
+# extraction finds no pin just over them (run lane-route-2: two pins at 320.9 ps of
+# slew against 320).
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 export POST_GLOBAL_PLACE_TCL = $(FGU_SCRIPTS)/post_global_place.tcl
 export PRE_RESIZE_TCL = $(FGU_SCRIPTS)/pre_resize.tcl
 export SCAN_CHAINS = 0 1 2 3
 export SCAN_CHAIN_CLOCKS = clk clk clk clk
+export FGU_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 
 # Clock tree
 # The banks' clock pins are taken off before the tree and clocked after it from the

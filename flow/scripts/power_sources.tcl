@@ -72,11 +72,36 @@ if {$lane eq "NULL" || [$lane getOrient] ne "R0"} {
 }
 set lane_box [$lane getBBox]
 lassign [$lane getLocation] lane_x lane_y
+# Keep the points that lie on the lane's own M5 straps: some vias land on its pin
+# shapes beyond the straps' ends.
+set lane_db [odb::dbDatabase_create]
+odb::read_db $lane_db $::env(LANE_DATABASE)
+set lane_block [[$lane_db getChip] getBlock]
 set file [open $::env(LANE_SOURCES) w]
 puts $file "# Written by make flow-sources from [file tail $::env(TOP_FLOORPLAN)]"
 foreach net_name {VDD VSS} {
-  set points [via_points $block $net_name M5 M6 [list [$lane_box xMin] [$lane_box yMin] [$lane_box xMax] [$lane_box yMax]]]
+  set straps {}
+  foreach swire [[$lane_block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M5"} {
+        lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  set points {}
+  foreach point [via_points $block $net_name M5 M6 [list [$lane_box xMin] [$lane_box yMin] [$lane_box xMax] [$lane_box yMax]]] {
+    lassign $point x y
+    set x [expr {$x - $lane_x}]
+    set y [expr {$y - $lane_y}]
+    foreach strap $straps {
+      lassign $strap x1 y1 x2 y2
+      if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+        lappend points [list $x $y]
+        break
+      }
+    }
+  }
   puts "Lane feed points on $net_name: [llength $points]"
-  write_points $file "sources.$net_name" M5 $points $lane_x $lane_y $dbu
+  write_points $file "sources.$net_name" M5 $points 0 0 $dbu
 }
 close $file

@@ -134,7 +134,17 @@ proc scan_stitch::stitch {chains clocks report} {
         odb::dbNet_destroy $old
       }
     }
-    $bterm connect $previous
+
+    # Buffer scan_out beside its pin, as every other output is
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(FGU_SCAN_OUT_BUFFER)] scan_out_buffer_$chain]
+    set out_net [odb::dbNet_create $block scan_out_$chain]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    $bterm connect $out_net
+    set pin_box [$bterm getBBox]
+    $buffer setLocation [expr {min(max([$pin_box xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - [[$buffer getMaster] getWidth])}] \
+      [expr {max([[$block getCoreArea] yMin], min([$pin_box yMin], [[$block getCoreArea] yMax] - [[$buffer getMaster] getHeight]))}]
+    $buffer setPlacementStatus PLACED
     puts "Scan chain $chain: [llength $order] flops, scan_out [expr {[llength $order] % 2 ? "inverted" : "true"}]"
   }
   close $file

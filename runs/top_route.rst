@@ -1,0 +1,77 @@
+Top floorplan, clock tree and routing
+=====================================
+
+The top was synthesized again on the views of the routed lane (19,698 cells) and taken from the
+floorplan towards GDS. Its floorplan, its clock tree and the crowding at the north end of the
+west band each needed a change.
+
+Floorplan
+---------
+
+The bands are now sized for their own synthesized cells at their own utilization: the east
+band at 25% (16 um), because the shuffle's byte select is wiring rather than area, and the west
+band at 35% (30 um with a queue bank). The three channels between the lanes stay at 8.0 um and
+carry soft placement blockages. In the placement before the clock tree, 23 cells lay in the
+channels, against 2,278 in top-place-3, and on the same netlist and lane views the placed
+setup slack rose from +13.0 ps to +66.6 ps. The die grew from 155.5 um to 165.5 um in width.
+
+The loose M1 pieces that the floorplan's grid analysis reported near the west edge were not rail
+pieces. They were the supply pins of 152 tie cells that floorplan repair had placed while the
+macros stood at the origin, left there unplaced when the macros moved. ``fgu_floorplan.tcl``
+now puts each of them on the nearest row, in the row's orientation, beside the macro pin that it
+ties. The analysis then found every supply shape connected::
+
+    [INFO PSM-0040] All shapes on net VDD are connected.
+    Percentage drop  : 1.27 %
+
+The estimate is 1.27% on VDD and 1.16% on VSS with bumps 40 um apart on each rail.
+
+Clock tree
+----------
+
+On the tree builder's own terms, the lanes' clock pins and the top's 81 clock gates share one
+macro tree, clustered four at a time over up to 56 um. One leaf of it took 229 ps to reach its
+clock gates, and scan hops between gated registers missed hold by up to 182 ps at the fast
+corner. Hold repair stopped at its buffer limit (RSZ-0060) after 4,987 buffers (top-cts-1).
+
+The tree is now built for the top's registers and clock gates alone. Each lane's clock pin then
+gets a ``BUFx12`` of its own from the root, and the queue banks hang on the register tree.
+``balance_blocks.tcl`` delays the register tree or the lanes until the top's registers meet the
+lanes' registers, which are clocked at the lane pin plus the 289.5 ps of insertion delay in the
+lane's slow view. ``balance_clocks.tcl`` then delays ``aclk`` at its root until its registers meet
+``clk``'s mean::
+
+    Block balance: registers at 428.8 ps, blocks' registers at 474.4 ps (insertion 289.5), 0 buffers added
+    Block balance: registers at 458.2 ps, blocks' registers at 449.8 ps (insertion 289.5), 1 buffers added
+    Clock balance: aclk 340.5 ps ahead of clk at the slow corner, 0 buffers added
+    Clock balance: aclk 3.7 ps ahead of clk at the slow corner, 14 buffers added
+
+The top's registers still spread over about 97 ps at the slow corner and 83 ps at the fast one,
+because the tree's branches to the east band cross the lane column with no buffer. Hold repair
+at a 10 ps margin added 5,500 to 6,700 buffers, against about 1,200 in a lane.
+
+Global routing
+--------------
+
+With the west band at 26 um (top-grt-1), global routing did not converge in five rounds of 30
+iterations at the band's north end, between 0 and 20 um from the west edge and 180 um to 200 um
+up, beside the load pins. That area held the staging queue's 1,280 tag registers, their 64
+gated clocks and about 1,300 hold buffers, over 80% of its area. Widening the band to 30 um
+(top-grt-2) let the first routing converge, but the repairs after it overflowed the same area
+again, and a scan hop in the shuffle kept 180 ps of hold violation that repair could not take.
+The placement density was lowered from 0.60 to 0.45 to spread that area (top-grt-3).
+
+With the density at 0.45 (top-grt-3), global routing converged on its first round and again
+after repair, with no overflow. Hold repair at the global route needed only 23 more buffers.
+The worst setup path at global route is the one recorded at placement, from the store credits
+in the east band through the pick to the injection mask, at -7.2 ps (TNS -57.6 ps)::
+
+    Startpoint: u_store_buffer/credits[1]$_SDFF_PP0_
+    Endpoint: u_injection.inject_mask[24]$_SDFFE_PN0P_
+                                     -7.21   slack (VIOLATED)
+
+Seven store-buffer pins were left at 362 ps of slew against 320 after timing repair.
+``post_global_route.tcl`` now repairs slew and load once more after timing repair, in later
+runs. Detailed routing started from this global route, since it had no overflow and the setup
+miss was small.
+
