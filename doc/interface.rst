@@ -312,11 +312,10 @@ Responses
    * - Write to a listed RW or RW1C register with ``axi_wstrb`` = 4'hF
      - OKAY
      - Applied.
-   * - Write to a ``clk``-domain register with ``rst_n`` asserted between the request and the
-       answer
+   * - Write to a ``clk``-domain register whose apply edge samples ``rst_n`` low
      - SLVERR. The write is applied at the first ``clk`` edge after its last handshake edge,
-       unless the ``clk`` domain is in reset at that edge, and SLVERR means exactly that it was
-       not applied.
+       unless that edge samples ``rst_n`` low or the top's reset register is still set, and
+       SLVERR means exactly that it was not applied.
      - None. A reset that starts later clears the applied value like any later reset.
    * - Write to a read-only or unmapped address, or with any ``axi_wstrb`` bit low
      - SLVERR

@@ -443,15 +443,15 @@ Power grid
 The lane grid is M1 and M2 rails under M5 straps, and its supply pins are on M5. The top carries
 M8 and M9 straps 1.6 um wide over the lane column and reaches the lanes' M5 pins with stacked
 vias through M6 and M7, at an M8 pitch that the floorplan fixes. Power enters from bumps on a
-50 um grid for each rail. Sign-off feeds each bump as points on the M9 straps under its 16 um
+40 um grid for each rail. Sign-off feeds each bump as points on the M9 straps under its 16 um
 pad, and feeds the lane at the landing points of the top's via stacks. The 3% static drop limit
 is shared as 1% inside a lane and 2% at the top. Each SRAM macro is counted at 3 mW.
 
 Sizes and margins
 -----------------
 
-The sizes below are from the first synthesis and placement of each level. They are the
-corrected plan, and the outline is fixed from them at RTL freeze.
+The RTL was frozen at commit dc230bf. The sizes below are measured on that RTL, and the
+outline they give is fixed: it never grows.
 
 .. list-table::
    :header-rows: 1
@@ -463,26 +463,32 @@ corrected plan, and the outline is fixed from them at RTL freeze.
      - 21,000
      - 13,000
    * - Cells at synthesis
-     - 16,211
-     - 20,976
-   * - Cells placed
-     - 15,980
-     - 21,153
+     - 16,201
+     - 21,686
+   * - Cell area at synthesis
+     - 2,068 um2
+     - 3,081 um2 (west band 1,810, east band 1,271)
    * - SRAM macros
-     - 4 banks, 917 um2
-     - 2 queue macros and 4 lanes
-   * - Outline
-     - 117.45 um by 58.57 um
-     - 155.52 um by 260.82 um
-   * - Setup slack placed, slow corner
-     - +169.3 ps
-     - +13.0 ps
+     - 4 banks, 936 um2
+     - 2 queue macros, 468 um2, and 4 lanes
+   * - Utilization that sizes the outline
+     - 46%
+     - west band 35%, east band 25%
+   * - Core
+     - 115.40 um by 56.43 um
+     - 168.48 um by 258.66 um
+   * - Outline (die)
+     - 117.43 um by 58.56 um
+     - 170.53 um by 260.82 um
 
-A lane's core is sized so that its cells and banks fill 46% of it, which gives 115.40 um by
-56.43 um inside a 1 um margin, close to the 116 um by 57 um first estimated. The top's outline
-follows from four lanes with 8.04 um channels and a west band of 27 um and an east band of
-9 um. With four lanes and the top, the placed design holds about 85,000 cells and 18 macros,
-against the 97,000 cells first estimated.
+A lane's core is sized so that its synthesized cells and banks fill 46% of it, which gives
+115.40 um by 56.43 um inside a 1 um margin. The top's column holds the four lanes with 8.0 um
+channels, 258.66 um tall with one spare row. The west band is 31 um wide, its cells at 35% beside
+one queue macro, and the east band 20 um, its cells at 25%. The bands are looser than the lane,
+because at the top the clock tree, hold repair and repeaters add about a third again to the
+synthesized cells (28,189 cells after global routing, run top-grt-4), and the shuffle's byte
+select is wiring rather than area. With four lanes and the top, the design holds about 99,000
+placed cells and 18 macros, against the 97,000 first estimated.
 
 At the slow corner the period of 1,176.4 ps leaves 1,141.4 ps after the 35 ps setup
 uncertainty. In OC the bank's read takes about 240 ps with the 10% derate on its typical view,

@@ -22,6 +22,7 @@ LANE_CHANNEL_MAX_UM = 12.0
 TARGETS = {
     "fgu_lane": {
         "utilization": 46.0,
+        "outline_um": (117.428, 58.56),
         "max_routing_layer": "M5",
         "supply_pin_layers": {"M5"},
         "pin_sides": {
@@ -34,6 +35,7 @@ TARGETS = {
     },
     "fgu": {
         "utilization": None,
+        "outline_um": (170.532, 260.82),
         "max_routing_layer": "M7",
         "supply_pin_layers": {"M9"},
         "pin_sides": {
@@ -127,6 +129,13 @@ def main():
         utilization = 100 * area(insts, units) / core_area
         check(utilization <= PLACED_UTILIZATION_MAX, f"placed utilization {utilization:.1f}% is at most {PLACED_UTILIZATION_MAX}%")
     print(f"     die {die.dx() / units:.2f} x {die.dy() / units:.2f} um, core {core.dx() / units:.2f} x {core.dy() / units:.2f} um")
+
+    # Hold the die to the outline fixed at RTL freeze
+    width, height = targets["outline_um"]
+    check(
+        die.dx() / units <= width + 0.001 and die.dy() / units <= height + 0.001,
+        f"die {die.dx() / units:.3f} x {die.dy() / units:.3f} um lies within the frozen outline {width} x {height} um",
+    )
 
     # Macro orientation, order and legality
     for master, orients in targets["macro_orients"].items():

@@ -301,3 +301,63 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - 17,619
      - 3,292
      - :doc:`lane_route`
+   * - top-shake-1
+     - fgu
+     - 87eebb3 (tree)
+     - placement on views of the placed lane; clock tree stopped at the block balance
+     - +31.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 19,976
+     - 3,620
+     - :doc:`top_shake`
+   * - top-shake-2
+     - fgu
+     - 87eebb3 (tree)
+     - clock tree and global route of top-shake-1's placement on views of the routed lane, HB cells for hold; detailed route stopped in its second pass
+     - +7.8 (global route)
+     - 0
+     - +10.0 (flow) after 3,215 HB4xp67 and 315 BUFx2
+     - 0
+     - 12,069 after the router's first pass
+     - 24,916
+     - 4,294
+     - :doc:`top_shake`
+   * - top-shake-3
+     - fgu
+     - ec5f8b1 (tree)
+     - clock tree and balance only, on the placement of the main work folder, to test the balance's turn on overshoot
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`top_shake`
+   * - top-place-5
+     - fgu
+     - dc230bf (tree)
+     - placement on the routed lane's views, frozen RTL
+     - +34.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 21,853
+     - 3,972
+     - :doc:`rtl_freeze`
+   * - top-grt-4
+     - fgu
+     - dc230bf (tree)
+     - global route after the tree, HB delay cells free for hold repair
+     - +0.02
+     - 0
+     - +8.6 (flow) after 2,541 hold insertions
+     - 0
+     - not run
+     - 28,189
+     - 4,792
+     - :doc:`rtl_freeze`

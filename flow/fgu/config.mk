@@ -47,9 +47,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # The outline is derived from the lane's size in the floorplan hook.
 export PRE_FLOORPLAN_TCL = $(FGU_SCRIPTS)/fgu_outline.tcl
 export POST_FLOORPLAN_TCL = $(FGU_SCRIPTS)/fgu_floorplan.tcl
-# The east band holds the shuffle, a 32-way byte select whose wiring, more than its
-# area, sets its size. Sized at the lane's 46% the band was 9 um wide, and 2,278 of
-# the shuffle's cells were placed in the channels between the lanes.
+# The bands are sized for their synthesized cells, below the lane's 46% because the
+# tree, hold repair and repeaters add about half as many cells again at the top. The
+# east band holds the shuffle, a 32-way byte select whose wiring, more than its area,
+# sets its size: at 46% it was 9 um wide, and 2,278 of the shuffle's cells were placed
+# in the channels between the lanes. At 46% the west band's north end, where the
+# queue's tags meet the load pins, overflowed in global routing (run top-grt-1).
+export FGU_WEST_UTILIZATION = 0.35
 export FGU_EAST_UTILIZATION = 0.25
 export MACRO_PLACE_HALO = 1.0 1.0
 export MACRO_ROWS_HALO_X = 1.0
@@ -71,11 +75,19 @@ export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(FGU_SCRIPTS)/fgu_pins.tcl
 
 # Placement
-export PLACE_DENSITY = 0.60
+# The queue's tags and their hold buffers packed the west band's north end to over
+# 80% at a density of 0.60, and global routing overflowed there (run top-grt-2).
+export PLACE_DENSITY = 0.45
+# Repair keeps slews and loads 10% inside Liberty's limits, so that sign-off's own
+# extraction finds no pin just over them (run lane-route-2: two pins at 320.9 ps of
+# slew against 320).
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 export POST_GLOBAL_PLACE_TCL = $(FGU_SCRIPTS)/post_global_place.tcl
 export PRE_RESIZE_TCL = $(FGU_SCRIPTS)/pre_resize.tcl
 export SCAN_CHAINS = 16 17 18 19
 export SCAN_CHAIN_CLOCKS = clk clk clk aclk
+export FGU_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_CHAIN_END_AVOID = *request_capture* *axi_reset_delayed*
 
 # Clock tree
@@ -105,6 +117,13 @@ export HOLD_SLACK_MARGIN = 10
 # Hold repair may add buffers up to 40% of the instances: the top's scan hops between
 # registers on different clock-gate branches need about 3,000.
 export FGU_MAX_BUFFER_PERCENT = 40
+# Hold repair may also use the HB delay cells, each worth several buffers of delay,
+# because the top's registers spread over 60 to 85 ps at the slow corner and every scan
+# hop across that spread needs delay (run top-shake-2).
+export FGU_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+
+# Global routing
+export POST_GLOBAL_ROUTE_TCL = $(FGU_SCRIPTS)/post_global_route.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FGU_SCRIPTS)/pre_final_report.tcl

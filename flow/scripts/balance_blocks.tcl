@@ -5,10 +5,20 @@
 # of its slow view (max_clock_tree_path, rise and fall averaged).
 source /opt/signoff/sdc.tcl
 set file [open $::env(FGU_BLOCK_SLOW_VIEW)]
-set insertion [regexp -all -inline {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $file]]
+set view [read $file]
 close $file
+set insertion [regexp -all -inline {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $view]
 if {[llength $insertion] != 3} {
   utl::error FLW 960 "No max_clock_tree_path in $::env(FGU_BLOCK_SLOW_VIEW)"
+}
+
+# Stop on a view written before the block's clock tree
+# Its clock pin then loads the whole unbuffered clock net and its earliest register
+# sits at the pin. Views of the placed lane gave 664 fF there, the lanes' registers
+# read 354 ps after the top's, and the balance began to delay the whole register tree
+# to meet them (run top-shake-1).
+if {[regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("0\.0*"\)} $view]} {
+  utl::error FLW 961 "$::env(FGU_BLOCK_SLOW_VIEW) has no clock tree: write the views from 4_cts or later"
 }
 set insertion [expr {([lindex $insertion 1] + [lindex $insertion 2]) / 2}]
 set block [ord::get_db_block]
@@ -31,7 +41,7 @@ proc block_arrival {blocks insertion} {
 # Delay the earlier side until the means meet
 # The registers are delayed ahead of the tree's root, the blocks ahead of their own
 # buffers, each new buffer next to the loads. The first buffer shows the step, and the
-# gap then gets as many as it holds, again until none fits.
+# gap then gets four fifths of what it holds, again until none fits.
 set port_net [[$block findBTerm $::env(FGU_BLOCK_CLOCK)] getNet]
 set block_buffers {}
 foreach inst $blocks {
@@ -62,15 +72,21 @@ while {1} {
   puts [format "Block balance: registers at %.1f ps, blocks' registers at %.1f ps (insertion %.1f), %d buffers added" \
     $registers $blocks_mean $insertion $added]
   set gap [expr {$blocks_mean - $registers}]
-  if {!$sign} {
+
+  # Turn round on an overshoot
+  # A buffer ahead of the blocks also takes their load off the root net, which once
+  # sped the register tree up by 70 ps and left the blocks' registers 75.8 ps late
+  # (run top-shake-3).
+  if {!$sign || $sign * $gap < -$::env(FGU_BALANCE_TOLERANCE)} {
     set sign [expr {$gap > 0 ? 1 : -1}]
+    set previous ""
   }
   set gap [expr {$sign * $gap}]
   if {$previous eq ""} {
     set count [expr {$gap > $::env(FGU_BALANCE_TOLERANCE) ? 1 : 0}]
   } else {
     set step [expr {($previous - $gap) / $count}]
-    set count [expr {$step > 0 ? int(round($gap / $step)) : 0}]
+    set count [expr {$step > 0 ? int(round(0.8 * $gap / $step)) : 0}]
   }
   if {$count < 1 || $added >= 80} break
   set loads [expr {$sign > 0 ? $tree_roots : $block_buffers}]

@@ -3,7 +3,8 @@
 # Delay the follower at its root until its registers meet the leader's mean arrival
 # The trees are built apart, so the smaller one comes out early. Buffers go in at the
 # root, beside the tree's first buffer. The first buffer shows the step, and the gap
-# then gets as many as it holds, again until none fits.
+# then gets four fifths of what it holds, again until none fits, because each buffer
+# added to the chain delays a little more than the one before.
 source /opt/signoff/sdc.tcl
 lassign $::env(FGU_BALANCE_CLOCKS) follower leader
 set block [ord::get_db_block]
@@ -21,7 +22,7 @@ while {1} {
     set count [expr {$gap > $::env(FGU_BALANCE_TOLERANCE) ? 1 : 0}]
   } else {
     set step [expr {($previous - $gap) / $count}]
-    set count [expr {$step > 0 ? int(round($gap / $step)) : 0}]
+    set count [expr {$step > 0 ? int(round(0.8 * $gap / $step)) : 0}]
   }
   if {$count < 1 || $added >= 80} break
   for {set i 0} {$i < $count} {incr i} {

@@ -7,7 +7,7 @@ set lane [[ord::get_db] findMaster fgu_lane]
 set lane_width [expr {double([$lane getWidth]) / $dbu}]
 set lane_height [expr {double([$lane getHeight]) / $dbu}]
 set channel 8.0
-set band_utilization 0.46
+set west_utilization $::env(FGU_WEST_UTILIZATION)
 set east_utilization $::env(FGU_EAST_UTILIZATION)
 set row_height 0.27
 set site_width 0.054
@@ -33,12 +33,11 @@ foreach inst [$block getInsts] {
 }
 
 # Size the column and the bands
-# Each band's width follows from its own cells, the west band's at the lane's
-# utilization with a queue bank beside them, the east band's at its own. The core is
-# one row taller than the lane column and its margins are whole sites and rows, so
-# that snapping to rows never cuts a lane.
+# Each band's width follows from its own cells at its own utilization, and the west
+# band also holds a queue bank. The core is one row taller than the lane column and its
+# margins are whole sites and rows, so that snapping to rows never cuts a lane.
 set column_height [expr {(ceil((4 * $lane_height + 3 * $channel) / $row_height) + 1) * $row_height}]
-set west_width [expr {ceil($west_area / $band_utilization / $column_height + $macro_width + 2.0)}]
+set west_width [expr {ceil($west_area / $west_utilization / $column_height + $macro_width + 2.0)}]
 set east_width [expr {ceil($east_area / $east_utilization / $column_height)}]
 set core_width [expr {ceil(($west_width + $lane_width + $east_width) / $site_width) * $site_width}]
 set margin_x [expr {19 * $site_width}]

@@ -19,6 +19,13 @@ source $::env(FGU_SDC_FILE)
 estimate_parasitics -placement
 report_clock_skew
 
+# Free the delay cells for hold repair
+# The platform's *xp* pattern bars the HB delay cells too, and with only buffers the
+# top's hold repair took 5,500 to 6,700 of them.
+if {[info exists ::env(FGU_HOLD_CELLS)]} {
+  unset_dont_use [get_lib_cells $::env(FGU_HOLD_CELLS)]
+}
+
 # Repair setup and hold, then legalize
 repair_timing_helper -max_buffer_percent $::env(FGU_MAX_BUFFER_PERCENT)
 detailed_placement
