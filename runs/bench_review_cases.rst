@@ -120,3 +120,10 @@ its runs stand for the files as they were at the time. In the workload's store s
 others are in flight and the bench cannot see the credits. ``test=store_stream`` runs with W at
 one and holds all 1000 stores to the bound. The release of a parked head is reported but not
 held to the plan's two slots, because a fill lands in the same edges.
+
+Coverage and mutants were run afterwards with this bench on the RTL of ec5f8b1 (run mutants-2,
+:doc:`mutants`). ``test=review_throttle`` passes with its default seed only. With seeds 2 to 7
+its own check fails with "the divide was parked for only 7 edges": the test expects the second
+divide to stay parked for at least eight edges, and with other operands the first divide ends
+sooner. The RTL accepted an operation at every edge of those windows, so the miss is the test's
+assumption, and it stands as a known weakness of the test.

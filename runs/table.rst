@@ -361,3 +361,27 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - 28,189
      - 4,792
      - :doc:`rtl_freeze`
+   * - top-grt-5
+     - fgu
+     - 53b74e3 (tree)
+     - global route of top-grt-4's tree with M2 to M5 held back; first detailed pass stopped at 80%
+     - +0.27
+     - 0
+     - +8.7 (flow)
+     - 0
+     - 6,232 (router, first pass at 80%)
+     - not recorded
+     - not recorded
+     - :doc:`top_route`
+   * - top-route-1
+     - fgu
+     - dc230bf (tree)
+     - detailed routing of top-grt-4
+     - +0.02 (global route)
+     - 0
+     - +8.6 (flow, global route)
+     - 0
+     - 12,296 after pass 0, 2,288 after pass 1
+     - 28,189
+     - 4,792
+     - :doc:`top_route`

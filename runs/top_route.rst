@@ -75,3 +75,39 @@ Seven store-buffer pins were left at 362 ps of slew against 320 after timing rep
 runs. Detailed routing started from this global route, since it had no overflow and the setup
 miss was small.
 
+
+Detailed routing on the frozen RTL
+----------------------------------
+
+The top was placed, clocked and globally routed again on the frozen RTL and on the views of the
+routed lane (top-place-5, top-grt-4), with the HB delay cells free for hold repair. Global
+routing had no overflow, setup +0.02 ps and hold +8.6 ps in the flow, and 28,189 cells.
+Detailed routing (top-route-1, eight threads) is slow at the top. Its passes so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Time
+     - Violations after it
+   * - 0
+     - 45 minutes
+     - 12,296
+   * - 1
+     - 54 minutes
+     - 2,288
+
+Nine tenths of the first pass's violations lay on M2 and M3 in the two bands (eol keep-out,
+spacing and shorts, as top-shake-2 also showed), where the placer packs the band's cells
+against the lane column and leaves the bands' far ends empty (the picture in the README).
+M6 and M7 carry little of the wiring.
+
+A second global route from the same clock tree with the lower layers held back
+(adjustments of 0.50 on M2, 0.45 on M3, 0.30 on M4, 0.25 on M5 and 0.15 on M6 and M7, in
+place of the platform's flat 0.25, top-grt-5) moved about a fifth of the M2 and M3 demand up
+(M2 83,627 against 105,111, M3 155,397 against 204,020), with no overflow, setup +0.27 ps and
+hold +8.7 ps. Its first detailed pass was no faster and stood at 6,232 violations at 80%,
+against 7,549 for top-route-1 at the same point, so it was stopped an hour behind top-route-1.
+The bands' cell density, not the layer split, sets the router's work. Spreading the bands'
+cells over their whole length (a lower target density inside the bands, or fences over the
+empty ends) is the next change to judge at global route.

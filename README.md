@@ -8,47 +8,49 @@ and completes in order within 14 cycles when it meets no bank conflict. The desi
 levels: the lane partition `fgu_lane`, hardened once and placed four times, and the top `fgu`,
 with 18 SRAM macros in all.
 
-![Placed top: four lanes (blue-grey) in one column, staging-queue macros (dark) in the west band](doc/pictures/fgu_placed.png)
+![Top after the clock tree: four lanes (blue-grey) in one column, staging-queue macros (dark) in the west band](doc/pictures/fgu_placed.png)
 
-The picture is the placed top of run top-place-3 (`runs/table.rst`), drawn by
-`flow/scripts/layout_picture.py`: lanes as their abstracts, the west band with the staging queue
-(blue), divider (yellow), pick and issue buffers (green), the east band with the shuffle (red)
-and store buffer (violet). `doc/pictures/fgu_lane_placed.png` shows a placed lane.
+The picture is the top of run top-grt-4 (`runs/table.rst`) after its clock tree and global
+routing, drawn by `flow/scripts/layout_picture.py`: lanes as their abstracts, the west band with
+the staging queue (blue), divider (yellow), pick and issue buffers (green), the east band with
+the shuffle (red) and store buffer (violet). `doc/pictures/fgu_lane_routed.png` shows the
+routed lane of lane-route-3.
 
 ## Status
 
-Closed: the specification, model, RTL, testbench (twelve runs, coverage, mutants), constraints
-by mode, and both levels through placement at the specification's clock. The lane has been
-routed to GDS, and its whole `signoff` run passes every check but two (IR feed points and the
-scan outputs' buffers). The top's clock tree is not closed yet, and
-the top has not been routed. The design is **not signed off**. Every open item is in
-`signoff/pending`, and the RTL is not frozen.
+The RTL is frozen at commit dc230bf, and `doc/plan.rst` records the outline that it fixes.
+The lane `fgu_lane` is signed off: its whole `signoff` run on the routed lane gives
+**SIGNOFF PASS** (run lane-signoff-4, recorded in `runs/signoff.csv`), and the project's own
+scan shift and target checks pass on it. The top `fgu` has been taken through its clock tree
+and global routing on the frozen RTL with no overflow and no negative slack, and is in
+detailed routing. The top has no GDS and no sign-off run yet, so the design as a whole is
+**not signed off**. Every open item is in `signoff/pending`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Issue rate, conflict-free | 1000 per 1000 cycles | 1000 | bench `test=workload`, b78204f |
-| Issue to completion, no bank conflict | at most 14 cycles | 13 | bench `test=workload`, b78204f |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | mutants, b78204f |
-| Coverage, lines and branches | 90% | 100%, 100% | mutants, b78204f |
-| Placed WNS, slow corner, `func`, lane | at least -59 ps | +169.3 ps | lane-place-2, 4fd01d1 (tree) |
-| Placed WNS, slow corner, `func`, top | at least -59 ps | +13.0 ps | top-place-3, 4fd01d1 (tree) |
-| Routed lane, flow's slow setup and fast hold | no negative slack | +60.8 ps, +5.3 ps | lane-route-1, b78204f |
-| Routed lane, router violations | 0 | 0 | lane-route-1, b78204f |
-| Cells, lane | 21,000 planned | 15,980 placed, 17,625 routed | lane-place-2, lane-route-1 |
-| Cells, top | 13,000 planned | 21,153 placed | top-place-3 |
-| Lane utilization | 46% | 46.1% at sizing, 48.0% placed | lane-place-2 |
-| Top channels | at most 12 um | 8.01 um | top-place-3 |
-| SLVT share | at most 32% of cells | lane 0%, top 19.6% | lane-place-2, top-place-3 |
-| Static IR drop, top | 2% share of 3% | 1.27% VDD, 1.15% VSS, floorplan estimate | top-ir-floorplan |
-| Lane sign-off, whole run | SIGNOFF PASS | 25 checks pass; open: `ir` (feed points off the straps), `electrical` (`scan_out` unbuffered) | lane-signoff-1, b78204f |
-| Setup and hold at SS and FF, both modes, extracted, lane | no negative slack | +60.8 ps setup, +5.4 ps hold | lane-signoff-1, b78204f |
-| Lane power, workload | | 36.5 mW | lane-signoff-1, b78204f |
-| Static IR drop, lane | 1% share of 3% | not judged: the feed points missed the straps | lane-signoff-1, b78204f |
-| Setup and hold, top | no negative slack | not run: the top's clock tree is not closed | top-cts-1 |
+| Issue rate, conflict-free | 1000 per 1000 cycles | 1000 | bench `test=workload`, dc230bf |
+| Issue to completion, no bank conflict | at most 14 cycles | 13 | bench `test=workload`, dc230bf |
+| Store stream, `store_ready` high | one operation a cycle | 1000 per 1000 cycles | bench `test=store_stream`, dc230bf |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | mutants-2, ec5f8b1 |
+| Coverage, lines and branches | 90% | 100%, 100% | mutants-2, ec5f8b1 |
+| Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 27 checks | lane-signoff-4, dc230bf |
+| Setup and hold at SS and FF, both modes, extracted, lane | no negative slack | +75.6 ps setup, +6.1 ps hold | lane-signoff-4, dc230bf |
+| Static IR drop, lane | 1% share of 3% | 0.66% VDD, 0.64% VSS | lane-signoff-4, dc230bf |
+| Lane power, workload, TT | | 36.4 mW | lane-signoff-4, dc230bf |
+| Lane utilization | 46% | 46.1% at sizing, 51.2% routed | lane-route-3, dc230bf |
+| Cells, lane | 21,000 planned | 16,201 synthesized, 17,619 routed | lane-route-3, dc230bf |
+| Cells, top | 13,000 planned | 21,686 synthesized, 28,189 at global route | top-grt-4, dc230bf |
+| Top channels | at most 12 um | 8.02 um | top-grt-4, dc230bf |
+| SLVT share | at most 32% of cells | lane 0%, top 19.3% placed | lane-route-3, top-place-5 |
+| Placed WNS, slow corner, `func`, top | at least -59 ps | +34.8 ps | top-place-5, dc230bf |
+| Top at global route, flow's slow setup and fast hold | no negative slack | +0.02 ps, +8.6 ps, no overflow | top-grt-4, dc230bf |
+| Static IR drop, top | 2% share of 3% | 1.27% VDD, 1.16% VSS, floorplan estimate | top-shake-1 |
+| Top sign-off, whole run | SIGNOFF PASS | not run: the top is not routed yet | |
 
-Figures that rest on the banks' typical-only Liberty or on views of the placed lane are
-estimates. The cells figures count standard cells without taps and fill. "Tree" means the run
-was made on the working tree from which that commit was taken.
+Figures that rest on the banks' typical-only Liberty are estimates, as are the top's figures
+before routing, which rest on the lane's Liberty views. The cells figures count standard cells
+without taps and fill. "Tree" in `runs/table.rst` means the run was made on the working tree
+from which that commit was taken.
 
 ## What you need
 
@@ -65,14 +67,25 @@ The test command, which CI runs:
 It runs `signoff run signoff/fgu.toml --only lock,design,bench,coverage,mutants`, the
 four-state simulation, the lane's flow through placement with its flow check and floorplan
 check, `signoff run --early` on each level (the placed lane, and the top's synthesized netlist
-on the placed lane's views), and the scan shift simulation of the placed lane. It takes about
-20 minutes.
+on the placed lane's views), and the scan shift simulation of the placed lane. It took
+27 minutes on a clean clone of dc230bf, with other runs loading the machine.
+
+The whole build, which is the project's sign-off:
+
+    make signoff
+
+It rebuilds the lane to GDS, writes its views from the final database one corner a session,
+runs `signoff` on it, rebuilds the top to GDS and runs `signoff` on it, and then runs the
+four-state simulation, the scan shift of both final netlists, the target checks and the flat
+timing. It takes several hours, and it fails at the end if any step failed. The lane alone took
+55 minutes to GDS on eight threads and 25 minutes to sign off.
 
 Other targets:
 
 | Target | Does |
 |---|---|
 | `make bench` | the testbench's twelve runs through `signoff` |
+| `make signoff-lane`, `make signoff-top` | one level to GDS and its whole `signoff` run |
 | `make vectors`, `make model-check` | regenerate the model's vectors, check the model |
 | `make flow-lane-place`, `make flow-top-place` | a level through placement (any ORFS target works after `flow-lane-` or `flow-top-`) |
 | `make flow-lane-views` | the lane's LEF and Liberty views for the top |
