@@ -111,3 +111,23 @@ against 7,549 for top-route-1 at the same point, so it was stopped an hour behin
 The bands' cell density, not the layer split, sets the router's work. Spreading the bands'
 cells over their whole length (a lower target density inside the bands, or fences over the
 empty ends) is the next change to judge at global route.
+
+Flat timing of the top's global route together with the routed lane (flat-grt-1, ``make
+flat-timing`` with ``--top-db`` on 5_1_grt and ``--lane-db`` on the lane's 6_final) could not
+run. The parasitics that openroad estimated for the top miss the nets of the ``aclk`` balance
+buffers, and the script stops every session on that::
+
+    FAIL: parasitics miss 22 driven nets, first aclk_delay4367/Y
+
+The scan shift simulation of the same database (``tests/scan/scan_shift.py fgu --odb`` on
+5_1_grt) failed to compile for the same cause::
+
+    fgu.v:39294: error: 'aclk_delay4374' has already been declared in this scope.
+
+``balance_clocks.tcl`` gave each buffer and its output net the same prefix, and
+``insert_buffer`` numbers both from one counter, so 11 of the ``aclk`` balance buffers share
+their names with nets. A Verilog netlist has one scope for both, so the netlist does not
+compile, and the SPEF writer's names no longer match. The lane has no such clash. The balance
+scripts now name the nets ``aclk_delayed``, ``tree_delayed`` and ``block_delayed``. The top of
+top-route-1 still carries the clash, so its netlist needs the nets renamed, or the top a new
+clock tree, before sign-off can simulate it.

@@ -93,7 +93,7 @@ while {1} {
   set name [expr {$sign > 0 ? "tree_delay" : "block_delay"}]
   for {set i 0} {$i < $count} {incr i} {
     insert_buffer -buffer_cell $::env(FGU_BALANCE_BUFFER) -net [get_nets -of_objects [lindex $loads 0]] \
-      -load_pins $loads -buffer_name $name -net_name $name
+      -load_pins $loads -buffer_name $name -net_name ${name}ed
   }
   incr added $count
   set previous $gap

@@ -26,8 +26,9 @@ while {1} {
   }
   if {$count < 1 || $added >= 80} break
   for {set i 0} {$i < $count} {incr i} {
+    # Name the nets apart from the buffers: a Verilog netlist has one scope for both
     insert_buffer -buffer_cell $::env(FGU_BALANCE_BUFFER) -net [get_nets [$root getName]] -location $location \
-      -buffer_name ${follower}_delay -net_name ${follower}_delay
+      -buffer_name ${follower}_delay -net_name ${follower}_delayed
   }
   incr added $count
   set previous $gap
