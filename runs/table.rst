@@ -381,7 +381,7 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - 0
      - +8.6 (flow, global route)
      - 0
-     - 12,296 after pass 0, 2,288 after pass 1
+     - 12,296 after pass 0, 2,288 after pass 1, 1,770 after pass 2
      - 28,189
      - 4,792
      - :doc:`top_route`

@@ -96,6 +96,16 @@ Detailed routing (top-route-1, eight threads) is slow at the top. Its passes so 
    * - 1
      - 54 minutes
      - 2,288
+   * - 2
+     - 47 minutes
+     - 1,770
+
+After pass 2 the violations were mostly spacing on M3 (422) and end-of-line keep-out on M2
+(432), with 115 spacing violations on M1, which routing alone may not clear::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    Metal Spacing      115     22      0    422      0     22      0      6      0      1
+    eolKeepOut           0    432      0    129      0     77      0      9      0      0
 
 Nine tenths of the first pass's violations lay on M2 and M3 in the two bands (eol keep-out,
 spacing and shorts, as top-shake-2 also showed), where the placer packs the band's cells
