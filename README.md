@@ -68,7 +68,7 @@ It runs `signoff run signoff/fgu.toml --only lock,design,bench,coverage,mutants`
 four-state simulation, the lane's flow through placement with its flow check and floorplan
 check, `signoff run --early` on each level (the placed lane, and the top's synthesized netlist
 on the placed lane's views), and the scan shift simulation of the placed lane. It took
-27 minutes on a clean clone of dc230bf, with other runs loading the machine.
+22 minutes on a clean clone of 5207254, with a detailed routing run loading the machine.
 
 The whole build, which is the project's sign-off:
 
