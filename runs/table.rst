@@ -376,12 +376,12 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
    * - top-route-1
      - fgu
      - dc230bf (tree)
-     - detailed routing of top-grt-4
-     - +0.02 (global route)
+     - detailed routing of top-grt-4, flow's final report
+     - -14.0
+     - -131.6
+     - -2.0 (flow)
      - 0
-     - +8.6 (flow, global route)
-     - 0
-     - 12,296 after pass 0, 2,288 after pass 1, 1,770 after pass 2
+     - 0 (router, after 7 passes), 0 antenna
      - 28,189
      - 4,792
      - :doc:`top_route`

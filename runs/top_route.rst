@@ -82,7 +82,8 @@ Detailed routing on the frozen RTL
 The top was placed, clocked and globally routed again on the frozen RTL and on the views of the
 routed lane (top-place-5, top-grt-4), with the HB delay cells free for hold repair. Global
 routing had no overflow, setup +0.02 ps and hold +8.6 ps in the flow, and 28,189 cells.
-Detailed routing (top-route-1, eight threads) is slow at the top. Its passes so far:
+Detailed routing (top-route-1, eight threads) took 3 hours 28 minutes and ended with no
+violation and no antenna violation. Its passes:
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +100,9 @@ Detailed routing (top-route-1, eight threads) is slow at the top. Its passes so 
    * - 2
      - 47 minutes
      - 1,770
+   * - 3 to 6
+     - 63 minutes
+     - 42, 9, 9, 0
 
 After pass 2 the violations were mostly spacing on M3 (422) and end-of-line keep-out on M2
 (432), with 115 spacing violations on M1, which routing alone may not clear::
@@ -141,3 +145,22 @@ compile, and the SPEF writer's names no longer match. The lane has no such clash
 scripts now name the nets ``aclk_delayed``, ``tree_delayed`` and ``block_delayed``. The top of
 top-route-1 still carries the clash, so its netlist needs the nets renamed, or the top a new
 clock tree, before sign-off can simulate it.
+
+Final report
+------------
+
+The flow's final report on the routed top (6_final of top-route-1, with the lanes as their
+views) reads, in ``func``::
+
+    tns max -131.57
+    worst slack max -13.96
+    Startpoint: load_data[107] (input port clocked by clk)
+    Endpoint: u_staging_queue/u_high/u_macro
+    Startpoint: u_completion.tag[17]$_DFF_P_
+    Endpoint: u_completion.store_tag[5]$_DFF_P_
+                                     -1.97   slack (VIOLATED)
+
+Setup misses by 14.0 ps at SS on the load port's input path into a queue macro, and hold by
+2.0 ps at FF on a completion register. The GDS merge, ``signoff`` on the top, the scan shift,
+the target checks and flat timing were not run on it. Its netlist also carries the 11 name
+clashes of the ``aclk`` balance buffers, made before that fix.

@@ -8,23 +8,23 @@ and completes in order within 14 cycles when it meets no bank conflict. The desi
 levels: the lane partition `fgu_lane`, hardened once and placed four times, and the top `fgu`,
 with 18 SRAM macros in all.
 
-![Top after the clock tree: four lanes (blue-grey) in one column, staging-queue macros (dark) in the west band](doc/pictures/fgu_placed.png)
+![Routed top: four lanes (blue-grey) in one column, staging-queue macros (dark) in the west band](doc/pictures/fgu_routed.png)
 
-The picture is the top of run top-grt-4 (`runs/table.rst`) after its clock tree and global
-routing, drawn by `flow/scripts/layout_picture.py`: lanes as their abstracts, the west band with
-the staging queue (blue), divider (yellow), pick and issue buffers (green), the east band with
-the shuffle (red) and store buffer (violet). `doc/pictures/fgu_lane_routed.png` shows the
-routed lane of lane-route-3.
+The picture is the routed top of run top-route-1 (`runs/table.rst`), drawn by
+`flow/scripts/layout_picture.py`: lanes as their abstracts, the west band with the staging
+queue (blue), divider (yellow), pick and issue buffers (green), the east band with the shuffle
+(red) and store buffer (violet). `doc/pictures/fgu_lane_routed.png` shows the routed lane of
+lane-route-3.
 
 ## Status
 
 The RTL is frozen at commit dc230bf, and `doc/plan.rst` records the outline that it fixes.
 The lane `fgu_lane` is signed off: its whole `signoff` run on the routed lane gives
 **SIGNOFF PASS** (run lane-signoff-4, recorded in `runs/signoff.csv`), and the project's own
-scan shift and target checks pass on it. The top `fgu` has been taken through its clock tree
-and global routing on the frozen RTL with no overflow and no negative slack, and is in
-detailed routing. The top has no GDS and no sign-off run yet, so the design as a whole is
-**not signed off**. Every open item is in `signoff/pending`.
+scan shift and target checks pass on it. The top `fgu` has been routed on the frozen RTL with
+no router or antenna violation (top-route-1), but the flow's final report misses setup by
+14.0 ps and hold by 2.0 ps, and the top has no GDS merge and no sign-off run yet. The design as
+a whole is **not signed off**. Every open item is in `signoff/pending`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -45,7 +45,9 @@ detailed routing. The top has no GDS and no sign-off run yet, so the design as a
 | Placed WNS, slow corner, `func`, top | at least -59 ps | +34.8 ps | top-place-5, dc230bf |
 | Top at global route, flow's slow setup and fast hold | no negative slack | +0.02 ps, +8.6 ps, no overflow | top-grt-4, dc230bf |
 | Static IR drop, top | 2% share of 3% | 1.27% VDD, 1.16% VSS, floorplan estimate | top-shake-1 |
-| Top sign-off, whole run | SIGNOFF PASS | not run: the top is not routed yet | |
+| Routed top, flow's slow setup and fast hold | no negative slack | -14.0 ps (TNS -131.6 ps), -2.0 ps | top-route-1, dc230bf |
+| Routed top, router and antenna violations | 0 | 0, 0 | top-route-1, dc230bf |
+| Top sign-off, whole run | SIGNOFF PASS | not run yet | |
 
 Figures that rest on the banks' typical-only Liberty are estimates, as are the top's figures
 before routing, which rest on the lane's Liberty views. The cells figures count standard cells
