@@ -101,7 +101,7 @@ export SCAN_CHAIN_END_AVOID = *request_capture* *axi_reset_delayed*
 # the tree builder's own macro tree, lane pins and clock gates were clustered together,
 # and some gated registers came out 180 ps from their neighbours.
 export PRE_CTS_TCL = $(FGU_SCRIPTS)/pre_cts.tcl
-export FGU_CLOCK_HANG = fakeregfile_64x64 leaves fgu_lane root
+export FGU_CLOCK_HANG = fakeregfile_64x64 leaf_buffer fgu_lane root
 export FGU_CLOCK_HANG_BUFFER = BUFx12_ASAP7_75t_L
 export FGU_BLOCK_MASTER = fgu_lane
 export FGU_BLOCK_CLOCK = clk
@@ -113,9 +113,20 @@ export FGU_BLOCK_SLOW_VIEW = $(FGU_LANE_VIEWS)/fgu_lane_slow.lib
 export FGU_BALANCE_CLOCKS = aclk clk
 export FGU_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export FGU_BALANCE_TOLERANCE = 10
+# Port registers more than 25 ps after the registers' mean move to a register leaf
+# within 30 um that is nearer the mean (port_register_skew.tcl). Smaller leaves from the
+# tree builder (16 registers within 20 um) left single registers on the tree's upper
+# nets, with up to 281 ps of clock slew at SS (trial at global route, not kept).
+export FGU_PORT_SKEW_CLOCK = clk
+export FGU_PORT_SKEW_TARGET = 25
+export FGU_PORT_SKEW_REACH = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FGU_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# The lanes' clock-to-output arcs are taken 10% early (against 5% in the SDC) during
+# hold repair after the tree: flat timing read hold on lane outputs into the top about
+# 10 ps worse than the lane's view did, and missed by 2.5 ps at FF (flat-route-3).
+export FGU_BLOCK_HOLD_DERATE = 0.90
 # Hold repair may add buffers up to 40% of the instances: the top's scan hops between
 # registers on different clock-gate branches need about 3,000.
 export FGU_MAX_BUFFER_PERCENT = 40

@@ -73,10 +73,16 @@ dict for {name items} $by_macro {
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# Connect each pin of the leaves mode to the register leaf whose driver is nearest
+# Connect each pin of the leaves and leaf_buffer modes to the register leaf whose
+# driver is nearest. In the leaf_buffer mode the pin gets a buffer of its own, a twin
+# of the leaf's driver beside it and fed from the same net: so the macro is clocked with
+# the registers there, and the leaf's registers don't share their net with the wire to
+# the macro (run top-signoff-4: 60.07 ps of clock slew at TT on a leaf whose net also
+# ran 30 um to a bank's clock pin).
+set leaf_buffers 0
 foreach item $::hung_clock_pins {
   lassign $item iterm root_name pin mode
-  if {$mode ne "leaves"} continue
+  if {$mode ne "leaves" && $mode ne "leaf_buffer"} continue
   set leaves [hang_leaf_nets [$block findNet $root_name]]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
@@ -95,8 +101,36 @@ foreach item $::hung_clock_pins {
   if {$best eq ""} {
     utl::error FLW 940 "No register leaf on $root_name for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  $iterm connect $best
-  puts [format "Clock pin %s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  if {$mode eq "leaves"} {
+    $iterm connect $best
+    puts [format "Clock pin %s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+    continue
+  }
+  set driver ""
+  foreach candidate [$best getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set driver [$candidate getInst]
+    }
+  }
+  set feed ""
+  foreach input [$driver getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      set feed [$input getNet]
+    }
+  }
+  if {$feed eq ""} {
+    utl::error FLW 941 "No input net on [$driver getName], the driver of [$best getName]"
+  }
+  $iterm connect $feed
+  set box [$driver getBBox]
+  incr leaf_buffers
+  insert_buffer -buffer_cell [[$driver getMaster] getName] -net [get_nets [$feed getName]] \
+    -load_pins [list $pin] \
+    -location [list [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+    -buffer_name macro_leafbuf_$leaf_buffers -net_name macro_leaf_clk_$leaf_buffers
+  puts [format "Clock pin %s/%s through its own %s beside %s, fed from %s, %.1f um from it" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$driver getMaster] getName] \
+    [$driver getName] [$feed getName] [expr {double($best_distance) / $dbu}]]
 }
 estimate_parasitics -placement

@@ -12,6 +12,11 @@ if {[info exists ::env(FGU_BALANCE_CLOCKS)]} {
   source $::env(FGU_SCRIPTS)/balance_clocks.tcl
 }
 
+# Bring late port registers towards the mean
+if {[info exists ::env(FGU_PORT_SKEW_CLOCK)]} {
+  source $::env(FGU_SCRIPTS)/port_register_skew.tcl
+}
+
 # Read the constraints again with the tree built
 # at_mean_arrival then gives each port budget a reference pin at the registers' mean
 # clock arrival, as sign-off times it.
@@ -27,7 +32,19 @@ if {[info exists ::env(FGU_HOLD_CELLS)]} {
 }
 
 # Repair setup and hold, then legalize
+# The hardened blocks' clock-to-output arcs are taken early by FGU_BLOCK_HOLD_DERATE
+# during this repair alone, in place of the SDC's 0.95: timed flat, hold on the lanes'
+# outputs into the top read about 10 ps worse than through the lane's Liberty view
+# (flat-route-3), and only the top can add delay there.
+if {[info exists ::env(FGU_BLOCK_HOLD_DERATE)]} {
+  set block_cells [get_cells -filter "ref_name == $::env(FGU_BLOCK_MASTER)"]
+  set_timing_derate -early -cell_delay $::env(FGU_BLOCK_HOLD_DERATE) $block_cells
+}
 repair_timing_helper -max_buffer_percent $::env(FGU_MAX_BUFFER_PERCENT)
+if {[info exists ::env(FGU_BLOCK_HOLD_DERATE)]} {
+  report_worst_slack -min
+  set_timing_derate -early -cell_delay 0.95 $block_cells
+}
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

@@ -1,0 +1,182 @@
+# Bring late port registers back towards the port registers' mean clock arrival
+
+# Sign-off holds each port register's clock arrival within 5% of the period (58.8 ps
+# for clk) of the mean arrival at all registers. On top-route-1, u_completion's
+# complete_error sat on a leaf 89.6 ps after that mean at SS and failed (run
+# top-signoff-4). On the tree's placement parasitics it read only 41.7 ps after the
+# mean: routing lengthened its leaf's feed and moved the mean 17 ps earlier.
+# Here each port register of FGU_PORT_SKEW_CLOCK whose arrival lies more than
+# FGU_PORT_SKEW_TARGET ps after the mean moves to the register leaf, within
+# FGU_PORT_SKEW_REACH um of it, whose arrival is nearest the mean. Arrivals and the
+# mean are measured as sign-off measures them (/opt/signoff/sdc.tcl), at the slow corner.
+
+source /opt/signoff/sdc.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set skew_clock $::env(FGU_PORT_SKEW_CLOCK)
+set skew_target $::env(FGU_PORT_SKEW_TARGET)
+set skew_reach [expr {$::env(FGU_PORT_SKEW_REACH) * $dbu}]
+
+# Port registers: those whose data input a port reaches through logic alone, or that
+# reach a port so, found on the netlist: a walk from each port through standard cells
+# other than registers, clock gates and macros. Scan inputs and enables don't count.
+proc port_skew_registers {} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set clock_ports [get_full_name $source] 1
+    }
+  }
+  set registers {}
+  foreach direction {forward backward} {
+    set pending {}
+    foreach bterm [$block getBTerms] {
+      if {[dict exists $clock_ports [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+      set io [$bterm getIoType]
+      if {($direction eq "forward" && $io eq "INPUT") || ($direction eq "backward" && $io eq "OUTPUT")} {
+        lappend pending [$bterm getNet]
+      }
+    }
+    set seen {}
+    while {[llength $pending]} {
+      set net [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      if {[dict exists $seen [$net getId]]} continue
+      dict set seen [$net getId] 1
+      foreach iterm [$net getITerms] {
+        if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} {
+          if {[[$iterm getMTerm] getName] ni {SI SE}} {
+            dict set registers [$inst getName] 1
+          }
+          continue
+        }
+        if {[[$inst getMaster] isBlock] || [regexp {^ICG} $master]} continue
+        foreach other [$inst getITerms] {
+          if {[$other getNet] eq "NULL" || [[$other getNet] getSigType] ne "SIGNAL"} continue
+          if {$direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]} {
+            lappend pending [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+proc port_skew_clock_pin {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  return [sta::find_pin "$name/CLK"]
+}
+
+# A register's arrival as sign-off measures it: midway between early and late, at the
+# slow corner, in ps
+proc port_skew_arrival {pin} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict get $times $::env(FGU_PORT_SKEW_CLOCK) slow] * 1e12}]
+}
+
+# The port registers of the clock and their arrivals
+proc port_skew_table {clock} {
+  sta::worst_slack_cmd max
+  set table {}
+  foreach name [port_skew_registers] {
+    set pin [port_skew_clock_pin $name]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times $clock]} continue
+    dict set table $name [port_skew_arrival $pin]
+  }
+  return $table
+}
+# The mean over all the clock's registers, as sign-off and the SDC's port budgets take it
+proc port_skew_mean {table} {
+  return [mean_clock_arrival $::env(FGU_PORT_SKEW_CLOCK) slow]
+}
+
+set table [port_skew_table $skew_clock]
+if {[dict size $table] == 0} {
+  utl::error FLW 970 "No port registers on $skew_clock"
+}
+set mean [port_skew_mean $table]
+puts [format "Port skew: %d port registers on %s, mean arrival %.1f ps" [dict size $table] $skew_clock $mean]
+
+# The register leaves and their arrivals
+# Only registers on these leaves move, and only among them: a register behind a clock
+# gate stays there.
+set leaves {}
+set leaf_names {}
+foreach net [hang_leaf_nets [[$block findBTerm $skew_clock] getNet]] {
+  set driver ""
+  set arrival ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {$arrival eq "" && [[$iterm getMTerm] getName] eq "CLK"} {
+      set arrival [port_skew_arrival [sta::find_pin "[[$iterm getInst] getName]/CLK"]]
+    }
+  }
+  if {$driver ne "" && $arrival ne ""} {
+    lappend leaves [list $net $driver $arrival]
+    dict set leaf_names [$net getName] 1
+  }
+}
+
+# Move each late register
+set moved 0
+dict for {name arrival} $table {
+  if {$arrival - $mean <= $skew_target} continue
+  set inst [$block findInst $name]
+  if {![dict exists $leaf_names [[[$inst findITerm CLK] getNet] getName]]} {
+    puts [format "Port skew: %s at %.1f ps (%.1f after the mean) is not on a register leaf" $name $arrival [expr {$arrival - $mean}]]
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net driver leaf_arrival
+    set dbox [$driver getBBox]
+    set distance [expr {abs(([$dbox xMin] + [$dbox xMax]) / 2 - $x) + abs(([$dbox yMin] + [$dbox yMax]) / 2 - $y)}]
+    if {$distance > $skew_reach} continue
+    set gap [expr {abs($leaf_arrival - $mean)}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $leaf
+      set best_gap $gap
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    puts [format "Port skew: %s at %.1f ps (%.1f after the mean) has no leaf within reach" $name $arrival [expr {$arrival - $mean}]]
+    continue
+  }
+  lassign $best net driver leaf_arrival
+  if {$leaf_arrival > $arrival - 10} {
+    puts [format "Port skew: %s at %.1f ps has no leaf 10 ps earlier within reach" $name $arrival]
+    continue
+  }
+  set clk [$inst findITerm CLK]
+  set old [[$clk getNet] getName]
+  $clk disconnect
+  $clk connect $net
+  incr moved
+  puts [format "Port skew: %s moved from %s (%.1f ps) to %s (%.1f ps), %.1f um away" $name $old $arrival \
+    [$net getName] $leaf_arrival [expr {double($best_distance) / $dbu}]]
+}
+estimate_parasitics -placement
+
+# The result
+set table [port_skew_table $skew_clock]
+set mean [port_skew_mean $table]
+set worst 0.0
+set worst_name ""
+dict for {name arrival} $table {
+  if {abs($arrival - $mean) > abs($worst)} {
+    set worst [expr {$arrival - $mean}]
+    set worst_name $name
+  }
+}
+puts [format "Port skew: %d registers moved; mean %.1f ps, farthest %s at %+.1f ps" $moved $mean $worst_name $worst]

@@ -1,0 +1,55 @@
+Top clock tree, second routing
+==============================
+
+The whole sign-off of the first routed top (top-signoff-4) left the check clocks open on two
+pins of the top's register tree, and flat timing of both levels (flat-route-3) missed hold at
+FF on five paths out of a lane. None of them could be reached without new cells, so the top was
+taken again from its placed database (``3_place`` of top-route-1, unchanged) through the clock
+tree, global and detailed routing, with three changes in the tree step (``post_cts.tcl``,
+``hang_clock_pins.tcl``, ``port_register_skew.tcl``):
+
+- The staging queue's two banks get their clock through a buffer of their own, a twin of the
+  nearest register leaf's driver, fed from that driver's input net (``FGU_CLOCK_HANG`` mode
+  ``leaf_buffer``). On top-route-1 each bank's clock pins sat on a register leaf, and the
+  high bank's 30 um of wire on ``clkbuf_leaf_57_clk_regs`` gave ``u_divide/result[2]``
+  60.07 ps of clock slew at TT, against 60.
+- Port registers more than 25 ps after the mean clock arrival at the registers move to a
+  register leaf within 30 um whose arrival is nearest that mean (``FGU_PORT_SKEW_*``). Arrival
+  and mean are measured as sign-off measures them, by ``/opt/signoff/sdc.tcl``, at the slow
+  corner on placement parasitics. Registers behind a clock gate are left where they are. On
+  top-route-1, ``u_completion.complete_error`` was clocked 89.6 ps after the mean at SS,
+  against 58.8 ps allowed; on the tree's placement parasitics it read 41.7 ps, so the target is
+  set well inside the limit.
+- During hold repair after the tree, the lanes' arcs are taken 10% early
+  (``FGU_BLOCK_HOLD_DERATE``) in place of the SDC's 5%, and set back afterwards. Flat timing
+  read hold on the lanes' outputs about 10 ps worse than the lane's Liberty view did.
+
+Trial with smaller leaves (top-grt-6, not kept)
+-----------------------------------------------
+
+The first trial also set the tree builder's leaves to at most 16 registers within 20 um
+(``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``), in place of its own choice of 20 within 50.
+It reached global route with no overflow, but four registers were left alone on the tree's
+upper nets (``u_shuffle/source[81]`` on ``clknet_4_13__leaf_clk_regs``, a net of 105 um that
+feeds six leaf buffers), with 132 to 281 ps of clock slew at SS on placement parasitics, and
+the east band's registers came 57 ps after the mean. Its detailed routing was stopped in the
+first pass, and the leaf settings were dropped.
+
+Kept run (top-grt-7)
+--------------------
+
+With the tree builder's own leaves, the tree is that of top-route-1. The tree step
+reported:
+
+- banks: ``u_staging_queue/u_high`` behind a BUFx24 beside ``clkbuf_leaf_57_clk_regs``, and
+  ``u_low`` beside ``clkbuf_leaf_43_clk_regs``;
+- port skew: 1,586 port registers on ``clk`` (the count that sign-off gives), 21 moved, among
+  them ``u_completion.complete_error`` from ``clknet_leaf_63_clk_regs`` (485.3 ps) to
+  ``clknet_leaf_60_clk_regs`` (431.0 ps), with the mean at 440.2 ps; 19 port registers behind
+  the issue buffers' clock gates lie 25 to 28 ps after the mean and stay;
+- hold repair: 1,255 buffers at the tree step, 869 more at global route.
+
+On the tree's database, the highest clock slew at a register pin at SS is 37.8 ps on placement
+parasitics (58.1 ps on top-route-1's tree). Global route: no overflow, the flow's setup
++0.43 ps at SS and hold +9.7 ps at FF, 32,697 standard-cell instances with taps (32,481 on
+top-grt-4).
