@@ -220,11 +220,23 @@ module fgu_lane_pipeline
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start once a reset has been seen. The lane's rst_n comes from a register of
+  // the top, which powers up in any state, so before the first reset the schedule that
+  // these checks rely on does not exist yet. This register feeds the checks alone.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check that the multiply-add result lines up
   always_ff @(posedge clk) begin
-    if (rst_n && stage_fp[5]) begin
+    if (checks_on && rst_n && stage_fp[5]) begin
       assert (fma_result_valid);
     end
   end
+`endif
 
 endmodule

@@ -164,11 +164,23 @@ module fgu_lane_write_port
                             | ({WORD_WIDTH{fill_enable[bank]}} & fill_stored);
   end
 
+`ifndef SYNTHESIS
+  // Checks start once a reset has been seen. The lane's rst_n comes from a register of
+  // the top, which powers up in any state, so before the first reset the schedule that
+  // these checks rely on does not exist yet. This register feeds the checks alone.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // The top never schedules an operation and a fill into one bank slot
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on && rst_n) begin
       assert ((result_enable & fill_enable) == '0);
     end
   end
+`endif
 
 endmodule

@@ -276,16 +276,28 @@ module fgu_operand_collector
     uncorrected <= uncorrectable_a || uncorrectable_b || uncorrectable_c;
   end
 
+`ifndef SYNTHESIS
+  // Checks start once a reset has been seen. The lane's rst_n comes from a register of
+  // the top, which powers up in any state, so before the first reset the schedule that
+  // these checks rely on does not exist yet. This register feeds the checks alone.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check the top's schedule
   logic [1:0] reads_needed;
 
   assign reads_needed = uses_c ? ((index_c > index_b) ? index_c : index_b) : (uses_b ? index_b : 2'd0);
 
   always_ff @(posedge clk) begin
-    if (rst_n && pick_valid) begin
+    if (checks_on && rst_n && pick_valid) begin
       assert (!busy || (remaining == 2'd0));
       assert (pick_extra == reads_needed);
     end
   end
+`endif
 
 endmodule

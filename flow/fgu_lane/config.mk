@@ -45,9 +45,12 @@ export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Floorplan
-export CORE_UTILIZATION = 46
-export CORE_ASPECT_RATIO = 0.49
-export CORE_MARGIN = 1.0
+# The outline is fixed at the RTL freeze (doc/plan.rst): the core that 46% utilization
+# at an aspect ratio of 0.49 and a 1 um margin gave on the frozen RTL. Derived from
+# utilization, it grew by 0.09 um after a change of 41 cells (run lane-route-4, not kept),
+# and every lane copy at the top would have moved.
+export DIE_AREA = 0 0 117.428 58.56
+export CORE_AREA = 1.026 1.08 116.424 57.51
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export MACRO_PLACE_HALO = 1.0 1.0
@@ -88,7 +91,9 @@ export FGU_CLOCK_HANG = fakeregfile_64x64 root
 export FGU_CLOCK_HANG_BUFFER = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FGU_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# Hold repair keeps 15 ps: at 10, sign-off missed hold at FF by 0.1 ps from the input
+# fill_dst[4], whose register sits on a leaf 40 ps after the mean (run lane-signoff-5).
+export HOLD_SLACK_MARGIN = 15
 export FGU_MAX_BUFFER_PERCENT = 20
 
 # Fill
