@@ -125,7 +125,13 @@ def main():
             abs(sizing - target) <= UTILIZATION_TOLERANCE,
             f"utilization of the synthesized netlist {sizing:.1f}% is {target}% +- {UTILIZATION_TOLERANCE}",
         )
-        check(settings.get("CORE_UTILIZATION") == str(int(target)), f"CORE_UTILIZATION is {int(target)}")
+        # Before the RTL freeze the core was sized by CORE_UTILIZATION; since then it is
+        # fixed by CORE_AREA, and the synthesized netlist's utilization above carries the
+        # target
+        if "CORE_AREA" in settings:
+            check("CORE_UTILIZATION" not in settings, "the core is fixed by CORE_AREA, with no CORE_UTILIZATION beside it")
+        else:
+            check(settings.get("CORE_UTILIZATION") == str(int(target)), f"CORE_UTILIZATION is {int(target)}")
         utilization = 100 * area(insts, units) / core_area
         check(utilization <= PLACED_UTILIZATION_MAX, f"placed utilization {utilization:.1f}% is at most {PLACED_UTILIZATION_MAX}%")
     print(f"     die {die.dx() / units:.2f} x {die.dy() / units:.2f} um, core {core.dx() / units:.2f} x {core.dy() / units:.2f} um")
