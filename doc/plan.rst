@@ -482,7 +482,9 @@ outline they give is fixed: it never grows.
      - 170.53 um by 260.82 um
 
 A lane's core is sized so that its synthesized cells and banks fill 46% of it, which gives
-115.40 um by 56.43 um inside a 1 um margin. The top's column holds the four lanes with 8.0 um
+115.40 um by 56.43 um inside a 1 um margin. The lane's configuration sets this die and core
+(``DIE_AREA``, ``CORE_AREA``) since the lane's assertions were held until reset (ced99e6),
+which took its synthesis to 16,238 cells, 46.2% of the same core. The top's column holds the four lanes with 8.0 um
 channels, 258.66 um tall with one spare row. The west band is 31 um wide, its cells at 35% beside
 one queue macro, and the east band 20 um, its cells at 25%. The bands are looser than the lane,
 because at the top the clock tree, hold repair and repeaters add about a third again to the

@@ -565,3 +565,159 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - 28,189
      - 4,792
      - :doc:`top_eco`
+   * - lane-route-4
+     - fgu_lane
+     - ced99e6 (tree, outline from utilization)
+     - GDS with the assertion guards; die 117.522 um by 58.606 um, over the frozen outline; not kept
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0 (router)
+     - not recorded
+     - not recorded
+     - :doc:`lane_guard`
+   * - lane-route-5
+     - fgu_lane
+     - ced99e6 (tree, hold margin 10 ps)
+     - GDS on the frozen outline
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0 (router)
+     - not recorded
+     - not recorded
+     - :doc:`lane_guard`
+   * - lane-signoff-5
+     - fgu_lane
+     - ced99e6 (tree, hold margin 10 ps)
+     - sign-off of lane-route-5, stopped after slack
+     - not recorded
+     - 0
+     - -0.1 (FF, fill_dst[4])
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - :doc:`lane_guard`
+   * - lane-route-6
+     - fgu_lane
+     - ced99e6
+     - GDS on the frozen outline, hold repair at 15 ps
+     - +109.1 (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - 0
+     - 0 (router)
+     - 18,103
+     - 3,331
+     - :doc:`lane_guard`
+   * - lane-signoff-6
+     - fgu_lane
+     - ced99e6
+     - whole sign-off run of lane-route-6, recorded: SIGNOFF PASS
+     - +109.1
+     - 0
+     - +3.6
+     - 0
+     - pass (deck)
+     - 18,103
+     - 3,331
+     - :doc:`lane_guard`
+   * - mutants-3
+     - fgu
+     - ced99e6
+     - ``make mutants`` with the lane's assertion guards (-j 3)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 30 of 30 mutants, 17 of 20 in control, coverage 100% lines and branches
+   * - top-grt-6
+     - fgu
+     - 934e7cc (tree with leaves of 16 registers within 20 um, not kept)
+     - clock tree and global route on top-route-1's placement; four registers alone on upper tree nets (132 to 281 ps of clock slew at SS on placement parasitics); detailed routing stopped in its first pass
+     - +0.24 (flow)
+     - 0
+     - +10.0 (flow)
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - :doc:`top_tree`
+   * - top-grt-7
+     - fgu
+     - 934e7cc
+     - clock tree (banks on own leaf buffers, 21 port registers moved, 10% lane derate in hold repair) and global route on top-route-1's placement
+     - +0.43 (flow)
+     - 0
+     - +9.7 (flow)
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - :doc:`top_tree`
+   * - top-route-2
+     - fgu
+     - 934e7cc
+     - detailed routing of top-grt-7 (2 h 35 min on ten threads) and fill
+     - -5.24 (ECO stage, extracted, before swaps)
+     - not recorded
+     - -14.28 (ECO stage, extracted, before swaps)
+     - 0
+     - 0 (router, after 7 passes), 0 antenna
+     - 28,405
+     - 4,828
+     - :doc:`top_tree`
+   * - top-eco-15
+     - fgu
+     - 934e7cc (tree)
+     - metal-neutral ECO of top-route-2 on lane-route-3's views (52 flavour swaps), final report and GDS
+     - +5.65 (stage)
+     - 0
+     - +0.07 (stage)
+     - 0
+     - 0 (router of top-route-2)
+     - 28,405
+     - 4,828
+     - :doc:`top_tree`
+   * - top-clocks-1
+     - fgu
+     - 934e7cc (tree)
+     - ``signoff --only clocks,slack`` on top-eco-15
+     - +2.1 (sign-off)
+     - 0
+     - +0.07 (sign-off)
+     - not run
+     - not run
+     - 28,405
+     - 4,828
+     - :doc:`top_tree`; clocks pass (port skew 58.35 ps against 58.8, clock slew 41.7 ps)
+   * - top-eco-16
+     - fgu
+     - ced99e6
+     - metal-neutral ECO of top-route-2 on lane-route-6's views (55 flavour swaps), final report and GDS
+     - +5.65 (stage)
+     - 0
+     - +0.07 (stage)
+     - 0
+     - 0 (router of top-route-2)
+     - 28,405
+     - 4,828
+     - :doc:`top_tree`
+   * - top-signoff-5
+     - fgu
+     - ced99e6 (tree)
+     - whole sign-off of top-eco-16, both modes, recorded; SIGNOFF FAIL (macros, lvs: top routed on the earlier lane abstract)
+     - +2.1 (sign-off)
+     - 0
+     - +0.07 (sign-off)
+     - 0
+     - pass (98 of 486 windows)
+     - 28,405
+     - 4,828
+     - :doc:`top_tree`

@@ -53,3 +53,34 @@ On the tree's database, the highest clock slew at a register pin at SS is 37.8 p
 parasitics (58.1 ps on top-route-1's tree). Global route: no overflow, the flow's setup
 +0.43 ps at SS and hold +9.7 ps at FF, 32,697 standard-cell instances with taps (32,481 on
 top-grt-4).
+
+Detailed routing, ECO and sign-off
+----------------------------------
+
+Detailed routing of top-grt-7 (top-route-2) took 2 hours 35 minutes on ten threads, against
+3 hours 28 minutes on eight for top-route-1, and ended with no router or antenna violation
+after seven passes (12,963 violations after the first). On its extracted parasitics the ECO
+stage read setup -5.24 ps at SS and hold -14.28 ps at FF before any swap. Its swaps (52 on
+lane-route-3's views, top-eco-15; 55 on lane-route-6's, top-eco-16) left +5.65 ps of setup and
++0.07 ps of hold: the hold path from ``u_completion.tag[17]`` to ``u_completion.store_tag[5]``,
+all inside the top, keeps four endpoints under the stage's 8 ps margin that no flavour swap
+reaches.
+
+A sign-off run of top-eco-15 with clocks and slack alone (top-clocks-1) passed both: port skew
+58.35 ps at SS against 58.8 (``u_completion.complete_tag[2]``, a neighbour of the moved
+registers, which the tree step read 25 ps or less after the mean), clock slew 41.7 ps at TT
+against 60.
+
+The whole sign-off of top-eco-16 with lane-route-6 (top-signoff-5, recorded) passed 27
+checks, among them clocks, gatesim (24 of 24, with the lane's assertions held until reset),
+slack (setup +2.1 ps at SS, hold +0.07 ps at FF), ir (1.31% VDD, 1.24% VSS), drc (98 of 486
+windows), routing, equivalence, levels, bench, coverage and mutants. It failed two:
+
+- macros, ``lef/fgu_lane``: the top was placed and routed on lane-route-3's abstract. The
+  abstract of lane-route-6 has the same size and pins, but its obstructions on M1 to M5 and the
+  threshold-voltage layers span y 0.469 to 58.064 um, against 1.057 to 58.253 um.
+- lvs, shorts: ``net3140`` (``place3141`` to ``u_staging_queue/complete_late_flags[4]``) runs
+  into ``u_lane0`` where the earlier abstract left room and lane-route-6 has metal.
+
+Both need the top placed and routed again on the new abstract. The verdict is SIGNOFF FAIL,
+because the two rows went into ``signoff/pending`` after the run.

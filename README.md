@@ -10,64 +10,71 @@ with 18 SRAM macros in all.
 
 ![Routed top: four lanes (blue-grey) in one column, staging-queue macros (dark) in the west band](doc/pictures/fgu_routed.png)
 
-The picture is the routed top of run top-route-1 (`runs/table.rst`), whose wiring the ECO
-stage leaves unchanged, drawn by
+The picture is the routed top of run top-route-2 after its ECO stage (top-eco-16,
+`runs/table.rst`), drawn by
 `flow/scripts/layout_picture.py`: lanes as their abstracts, the west band with the staging
 queue (blue), divider (yellow), pick and issue buffers (green), the east band with the shuffle
 (red) and store buffer (violet). `doc/pictures/fgu_lane_routed.png` shows the routed lane of
-lane-route-3.
+lane-route-6.
 
 ## Status
 
-The RTL is frozen at commit dc230bf, and `doc/plan.rst` records the outline that it fixes.
-The lane `fgu_lane` is signed off: its whole `signoff` run on the routed lane gives
-**SIGNOFF PASS** (run lane-signoff-4, recorded in `runs/signoff.csv`), and the project's own
-scan shift and target checks pass on it.
+The RTL was frozen at commit dc230bf, and `doc/plan.rst` records the outline that it fixes.
+One change followed, with its reason from a failing check: the lane's three assertion blocks
+wait until a reset has been seen (ced99e6), because the top's gate-level runs stopped on them
+at the first clock edge (top-signoff-4; `runs/lane_guard.rst`). The lane's outline is now set
+to the frozen die and core in its configuration.
 
-The top `fgu` is routed on the frozen RTL (top-route-1) and closed by a metal-neutral ECO stage
-(`make flow-top-eco`, top-eco-12, `runs/top_eco.rst`): net renames and 70 threshold-voltage
-swaps, with the wiring unchanged. Its whole `signoff` run (top-signoff-4, recorded) gives
-**SIGNOFF OPEN**, with 27 checks passed: setup, hold, IR drop, DRC, LVS, routing, equivalence,
-the bench, coverage and mutants among them. Two checks stay open. In clocks, one port register
-is clocked 90 ps after the port registers' mean (58.8 ps allowed) and one register clock pin
-has 60.07 ps of slew (60 allowed); both sit on the top's clock tree, which a metal-neutral ECO
-cannot reach. In gatesim, every run stops at the first clock edge on the lane RTL's own
-assertions, before reset reaches them. Flat timing of both levels (flat-route-3) misses hold
-at FF by 2.5 ps on five paths out of a lane, which the lane's Liberty view times 10 ps
-kinder. The design as a whole is **not signed off**. Every open item is in
-`signoff/pending`.
+The lane `fgu_lane` is signed off: its whole `signoff` run on the routed lane gives
+**SIGNOFF PASS** (run lane-signoff-6 on lane-route-6, recorded in `runs/signoff.csv`).
+
+The top `fgu` was taken again from its placed database through a new clock tree, global and
+detailed routing (top-route-2, `runs/top_tree.rst`) and the metal-neutral ECO stage
+(`make flow-top-eco`, top-eco-16). Its whole `signoff` run with lane-route-6 (top-signoff-5,
+recorded) passes 27 checks, among them clocks (port skew 58.35 ps against 58.8, clock slew
+41.7 ps against 60), gatesim (24 of 24), slack, IR drop, DRC, routing, equivalence and levels.
+It fails two, macros and lvs, and gives **SIGNOFF FAIL**: the top was placed and routed on the
+abstract of the earlier lane (lane-route-3), whose obstructions end 0.59 um higher than
+lane-route-6's, and one top wire (`net3140`) runs into `u_lane0` there. Both now stand in
+`signoff/pending` (a run of those two checks with the rows, top-pending-1, reads them as open);
+they need the top placed and routed again on the new abstract. Flat timing of both levels
+(flat-route-4) misses hold at FF by 11.1 ps (81 endpoints) and at SS by 0.8 ps: the top's tree
+was balanced to the earlier lane's insertion delay, 11 ps longer than lane-route-6's. The
+design as a whole is **not signed off**. Every open item is in `signoff/pending`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Issue rate, conflict-free | 1000 per 1000 cycles | 1000 | bench `test=workload`, dc230bf |
 | Issue to completion, no bank conflict | at most 14 cycles | 13 | bench `test=workload`, dc230bf |
 | Store stream, `store_ready` high | one operation a cycle | 1000 per 1000 cycles | bench `test=store_stream`, dc230bf |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | mutants-2, ec5f8b1 |
-| Coverage, lines and branches | 90% | 100%, 100% | mutants-2, ec5f8b1 |
-| Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 27 checks | lane-signoff-4, dc230bf |
-| Setup and hold at SS and FF, both modes, extracted, lane | no negative slack | +75.6 ps setup, +6.1 ps hold | lane-signoff-4, dc230bf |
-| Static IR drop, lane | 1% share of 3% | 0.66% VDD, 0.64% VSS | lane-signoff-4, dc230bf |
-| Lane power, workload, TT | | 36.4 mW | lane-signoff-4, dc230bf |
-| Lane utilization | 46% | 46.1% at sizing, 51.2% routed | lane-route-3, dc230bf |
-| Cells, lane | 21,000 planned | 16,201 synthesized, 17,619 routed | lane-route-3, dc230bf |
-| Cells, top | 13,000 planned | 21,686 synthesized, 28,189 routed | top-grt-4, top-eco-12 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | mutants-3, ced99e6 |
+| Coverage, lines and branches | 90% | 100%, 100% | mutants-3, ced99e6 |
+| Lane sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 27 checks | lane-signoff-6, ced99e6 |
+| Setup and hold at SS and FF, both modes, extracted, lane | no negative slack | +109.1 ps setup, +3.6 ps hold | lane-signoff-6, ced99e6 |
+| Static IR drop, lane | 1% share of 3% | 0.66% VDD, 0.64% VSS | lane-signoff-6, ced99e6 |
+| Lane power, workload, TT | | 36.5 mW | lane-signoff-6, ced99e6 |
+| Lane utilization | 46% | 46.2% at sizing, 51.8% placed | lane-route-6, ced99e6 |
+| Cells, lane | 21,000 planned | 16,238 synthesized, 18,103 placed | lane-route-6, ced99e6 |
+| Cells, top | 13,000 planned | 21,686 synthesized, 28,405 routed | top-grt-4, top-eco-16 |
 | Top channels | at most 12 um | 8.02 um | top-grt-4, dc230bf |
-| SLVT share | at most 32% of cells | lane 0%, top 15.6% | lane-route-3, top-eco-12 (`make targets-top`) |
+| SLVT share | at most 32% of cells | lane 0%, top 15.5% | lane-route-6, top-eco-16 (`make targets-top`) |
 | Placed WNS, slow corner, `func`, top | at least -59 ps | +34.8 ps | top-place-5, dc230bf |
 | Top at global route, flow's slow setup and fast hold | no negative slack | +0.02 ps, +8.6 ps, no overflow | top-grt-4, dc230bf |
-| Static IR drop, top | 2% share of 3% | 1.31% VDD, 1.24% VSS at 40 um bumps | top-signoff-4, b3730b1 |
-| Routed top, flow's slow setup and fast hold | no negative slack | -14.0 ps (TNS -131.6 ps), -2.0 ps before the ECO | top-route-1, dc230bf |
-| Top after the ECO stage, its own slow setup and fast hold on extracted parasitics | no negative slack | +5.94 ps, +8.01 ps | top-eco-12, b3730b1 |
-| Routed top, router and antenna violations | 0 | 0, 0 | top-route-1, dc230bf |
-| Setup and hold at SS, TT and FF, both modes, extracted, top | no negative slack | +6.1 ps setup (SS), +6.8 ps hold (FF) | top-signoff-4, b3730b1 |
-| DRC, LVS, routing, top | clean | pass (deck on 98 of 486 windows), pass, pass | top-signoff-4, b3730b1 |
-| Top power, workload, TT | | 169.5 mW, lanes counted at 36.45 mW each | top-signoff-4, b3730b1 |
-| Clock slew at register pins, top, TT | at most 60 ps | 60.07 ps, 1 of 4824 pins over | top-signoff-4, b3730b1 |
-| Port register skew, top, `clk` | at most 58.8 ps from the mean | 89.6 ps, 1 of 1586 registers over | top-signoff-4, b3730b1 |
-| Gate-level simulation, top | every run passes | 0 of 24: stops at the first edge on the lane RTL's assertions; 24 of 24 with those checks held until reset (not committed) | top-signoff-4, gatesim-probe-1 (on top-eco-9) |
-| Flat timing, both levels, SS and FF, both modes | no negative slack | setup +3.3 ps (SS); hold -2.5 ps at FF on five lane-to-top paths (+8.0 ps with the lane as its Liberty view) | flat-route-3, b3730b1 |
-| Scan shift, top, four chains | every chain shifts and compares | pass | `make scan-top`, top-eco-12 |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, clocks and gatesim open | top-signoff-4, b3730b1 |
+| Static IR drop, top | 2% share of 3% | 1.31% VDD, 1.24% VSS at 40 um bumps | top-signoff-5, ced99e6 |
+| Top at global route on the new clock tree, flow's slow setup and fast hold | no negative slack | +0.43 ps, +9.7 ps, no overflow | top-grt-7, 934e7cc |
+| Routed top, extracted, before the ECO's swaps | no negative slack | -5.24 ps setup (SS), -14.28 ps hold (FF) | top-route-2, 934e7cc |
+| Top after the ECO stage, its own slow setup and fast hold on extracted parasitics | no negative slack | +5.65 ps, +0.07 ps (55 flavour swaps) | top-eco-16, ced99e6 |
+| Routed top, router and antenna violations | 0 | 0, 0 (2 h 35 min on ten threads) | top-route-2, 934e7cc |
+| Setup and hold at SS, TT and FF, both modes, extracted, top | no negative slack | +2.1 ps setup (SS), +0.07 ps hold (FF) | top-signoff-5, ced99e6 |
+| DRC, LVS, routing, top | clean | DRC pass (deck on 98 of 486 windows); LVS one short, `net3140` into `u_lane0` (routed on the earlier lane abstract); routing pass | top-signoff-5, ced99e6 |
+| Lane abstract at the top | the LEF that the layout was made with | differs: obstructions of lane-route-6 span y 0.469 to 58.064 um, the top was routed on lane-route-3's (1.057 to 58.253) | top-signoff-5, ced99e6 |
+| Top power, workload, TT | | 169.8 mW, lanes counted at 36.5 mW each | top-signoff-5, ced99e6 |
+| Clock slew at register pins, top, TT | at most 60 ps | 41.7 ps | top-signoff-5, ced99e6 |
+| Port register skew, top, `clk` | at most 58.8 ps from the mean | 58.35 ps (SS) | top-signoff-5, ced99e6 |
+| Gate-level simulation, top | every run passes | 24 of 24 | top-signoff-5, ced99e6 |
+| Flat timing, both levels, SS and FF, both modes | no negative slack | setup +24.6 ps (SS); hold -11.1 ps at FF (81 endpoints) and -0.8 ps at SS (1); top alone with the lane views +0.1 ps | flat-route-4, ced99e6 |
+| Scan shift, top, four chains | every chain shifts and compares | pass | `make scan-top`, top-eco-16 |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, macros and lvs fail (both now pending) | top-signoff-5, ced99e6 |
 
 Figures that rest on the banks' typical-only Liberty are estimates, as are the top's figures
 before routing, which rest on the lane's Liberty views. The cells figures count standard cells
@@ -90,7 +97,7 @@ It runs `signoff run signoff/fgu.toml --only lock,design,bench,coverage,mutants`
 four-state simulation, the lane's flow through placement with its flow check and floorplan
 check, `signoff run --early` on each level (the placed lane, and the top's synthesized netlist
 on the placed lane's views), and the scan shift simulation of the placed lane. It took
-19 minutes on a clean clone of 85bc02a.
+20 minutes on a clean clone of ffd715b.
 
 The whole build, which is the project's sign-off:
 
@@ -101,10 +108,10 @@ runs `signoff` on it, rebuilds the top to GDS, closes it by the ECO stage (`make
 flow-top-eco`) and runs `signoff` on that, and then runs the
 four-state simulation, the scan shift of both final netlists, the target checks and the flat
 timing. It takes several hours, and it fails at the end if any step failed. The lane alone took
-55 minutes to GDS on eight threads and 25 minutes to sign off. The top took about an hour
-from synthesis to global routing and 3 hours 28 minutes of detailed routing on eight threads
-(top-route-1), 20 minutes for the ECO stage with its final report and GDS (top-eco-12), and
-32 minutes to sign off on ten (top-signoff-4).
+55 minutes to GDS on eight threads (lane-route-3) and 17 minutes to sign off on five (lane-signoff-6). The top took about an hour
+from synthesis to global routing, and 2 hours 35 minutes of detailed routing on ten threads
+(top-route-2; 3 hours 28 minutes on eight for top-route-1), 15 minutes for the ECO stage with
+its final report and GDS (top-eco-16), and 32 minutes to sign off on ten (top-signoff-5).
 
 Other targets:
 
