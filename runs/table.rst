@@ -721,3 +721,27 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - 28,405
      - 4,828
      - :doc:`top_tree`
+   * - flat-route-4
+     - fgu with four fgu_lane
+     - ced99e6 (tree)
+     - ``make flat-timing`` on top-signoff-5 and lane-signoff-6; hold missed at FF (81 endpoints) and SS (1)
+     - +24.6 (flat, SS)
+     - 0
+     - -11.1 (flat, FF, TNS -290.3)
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - :doc:`top_tree`
+   * - top-pending-1
+     - fgu
+     - ced99e6 (tree with the two pending rows)
+     - ``signoff --only macros,lvs`` on top-eco-16: both open under their rows, SIGNOFF PARTIAL
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 28,405
+     - 4,828
+     - :doc:`top_tree`

@@ -84,3 +84,23 @@ windows), routing, equivalence, levels, bench, coverage and mutants. It failed t
 
 Both need the top placed and routed again on the new abstract. The verdict is SIGNOFF FAIL,
 because the two rows went into ``signoff/pending`` after the run.
+
+With the rows listed, a run of macros and lvs alone (top-pending-1) reads both as open.
+
+Flat timing (flat-route-4)
+--------------------------
+
+``make flat-timing`` on the netlists and parasitics of top-signoff-5 and lane-signoff-6:
+
+- setup passes flat in every mode and corner (+24.6 ps at SS in ``func``);
+- hold misses flat at FF by 11.1 ps in both modes (81 endpoints, TNS -290.3 ps), worst on
+  ``store_ready`` into ``u_store_buffer/read_select[1]``, and out of the lanes by 5.3 ps
+  (``u_lane3`` ``operand_a[24]`` into ``u_store_buffer``); at SS by 0.8 ps on one input path
+  (``issue_opcode[0]``);
+- the top alone, with the lanes as their views, passes (+0.1 ps hold at FF).
+
+The top's tree was balanced to the insertion delay of lane-route-3's slow view (264.4 ps); that
+of lane-route-6 is 253.1 ps, so in flat timing the lanes launch 11 ps earlier and the port
+budgets, which count from the mean arrival of all registers, move with them. Lane-to-top hold
+at SS, +30.6 ps flat, shows what the 10% lane derate in hold repair bought; flat-route-3 had
+-2.5 ps on those paths at FF. The next top tree balances to lane-route-6's views.
