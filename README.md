@@ -97,7 +97,7 @@ It runs `signoff run signoff/fgu.toml --only lock,design,bench,coverage,mutants`
 four-state simulation, the lane's flow through placement with its flow check and floorplan
 check, `signoff run --early` on each level (the placed lane, and the top's synthesized netlist
 on the placed lane's views), and the scan shift simulation of the placed lane. It took
-20 minutes on a clean clone of ffd715b.
+15 minutes on a clean clone of e702684 (20 on ffd715b).
 
 The whole build, which is the project's sign-off:
 
