@@ -103,6 +103,11 @@ export SCAN_CHAIN_END_AVOID = *request_capture* *axi_reset_delayed*
 export PRE_CTS_TCL = $(FGU_SCRIPTS)/pre_cts.tcl
 export FGU_CLOCK_HANG = fakeregfile_64x64 leaf_buffer fgu_lane root
 export FGU_CLOCK_HANG_BUFFER = BUFx12_ASAP7_75t_L
+# Upper nets of clk's register tree whose leaf buffers cluster more than 80 um from
+# the net's driver have that driver moved to the cluster (clock_driver_moves.tcl).
+export FGU_DRIVER_MOVE_CLOCK = clk
+export FGU_DRIVER_MOVE_DISTANCE = 80
+export FGU_DRIVER_MOVE_SPREAD = 1.0
 export FGU_BLOCK_MASTER = fgu_lane
 export FGU_BLOCK_CLOCK = clk
 export FGU_BLOCK_CLOCK_PIN = clk
@@ -120,9 +125,14 @@ export FGU_BALANCE_TOLERANCE = 10
 export FGU_PORT_SKEW_CLOCK = clk
 export FGU_PORT_SKEW_TARGET = 25
 export FGU_PORT_SKEW_REACH = 30
+export FGU_PORT_SKEW_FAR = 40
+export FGU_PORT_SKEW_FAR_REACH = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FGU_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired 15 ps over: at 10, top-signoff-5 kept +0.07 ps of hold after
+# routing (u_completion.tag[17] to store_tag[5]), and flat timing needs more at the
+# lanes' edges (flat-route-4).
+export HOLD_SLACK_MARGIN = 15
 # The lanes' clock-to-output arcs are taken 10% early (against 5% in the SDC) during
 # hold repair after the tree: flat timing read hold on lane outputs into the top about
 # 10 ps worse than the lane's view did, and missed by 2.5 ps at FF (flat-route-3).

@@ -1,4 +1,4 @@
-# Bring late port registers back towards the port registers' mean clock arrival
+# Bring port registers back towards the registers' mean clock arrival
 
 # Sign-off holds each port register's clock arrival within 5% of the period (58.8 ps
 # for clk) of the mean arrival at all registers. On top-route-1, u_completion's
@@ -6,16 +6,38 @@
 # top-signoff-4). On the tree's placement parasitics it read only 41.7 ps after the
 # mean: routing lengthened its leaf's feed and moved the mean 17 ps earlier.
 # Here each port register of FGU_PORT_SKEW_CLOCK whose arrival lies more than
-# FGU_PORT_SKEW_TARGET ps after the mean moves to the register leaf, within
+# FGU_PORT_SKEW_TARGET ps after or before the mean moves to the register leaf, within
 # FGU_PORT_SKEW_REACH um of it, whose arrival is nearest the mean. Arrivals and the
 # mean are measured as sign-off measures them (/opt/signoff/sdc.tcl), at the slow corner.
+# The script runs twice: after the tree on placement parasitics, and after global
+# routing on the global routes' parasitics. On top-route-2's global routes,
+# complete_tag[2] read +54.9 ps, where the placement estimate had +24.7 and sign-off of
+# the routed top +58.3 (top-signoff-5).
+# A register more than FGU_PORT_SKEW_FAR ps from the mean may reach
+# FGU_PORT_SKEW_FAR_REACH um: at global route of the third top placement, every leaf
+# within 30 um of u_shuffle/result[116] came 57 to 66 ps after the mean, since the
+# tree fed that corner's leaves over 120 to 150 um from the die's middle.
 
 source /opt/signoff/sdc.tcl
+source $::env(FGU_SCRIPTS)/clock_leaves.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set skew_clock $::env(FGU_PORT_SKEW_CLOCK)
 set skew_target $::env(FGU_PORT_SKEW_TARGET)
 set skew_reach [expr {$::env(FGU_PORT_SKEW_REACH) * $dbu}]
+# FGU_PORT_SKEW_PARASITICS: placement (after the tree) or global_routing (after global
+# routing, where the moved clock pins are routed again incrementally)
+set port_skew_parasitics placement
+if {[info exists ::env(FGU_PORT_SKEW_PARASITICS)]} {
+  set port_skew_parasitics $::env(FGU_PORT_SKEW_PARASITICS)
+}
+estimate_parasitics -$port_skew_parasitics
+set skew_far 1e9
+set skew_far_reach $skew_reach
+if {[info exists ::env(FGU_PORT_SKEW_FAR)]} {
+  set skew_far $::env(FGU_PORT_SKEW_FAR)
+  set skew_far_reach [expr {$::env(FGU_PORT_SKEW_FAR_REACH) * $dbu}]
+}
 
 # Port registers: those whose data input a port reaches through logic alone, or that
 # reach a port so, found on the netlist: a walk from each port through standard cells
@@ -103,6 +125,10 @@ if {[dict size $table] == 0} {
 set mean [port_skew_mean $table]
 puts [format "Port skew: %d port registers on %s, mean arrival %.1f ps" [dict size $table] $skew_clock $mean]
 
+if {$port_skew_parasitics eq "global_routing"} {
+  global_route -start_incremental
+}
+
 # The register leaves and their arrivals
 # Only registers on these leaves move, and only among them: a register behind a clock
 # gate stays there.
@@ -124,24 +150,30 @@ foreach net [hang_leaf_nets [[$block findBTerm $skew_clock] getNet]] {
   }
 }
 
-# Move each late register
+# Move each register that lies more than the target from the mean, late or early
+# An early register moves only to a leaf at least 10 ps later, a late one only to a
+# leaf at least 10 ps earlier.
 set moved 0
 dict for {name arrival} $table {
-  if {$arrival - $mean <= $skew_target} continue
+  set offset [expr {$arrival - $mean}]
+  if {abs($offset) <= $skew_target} continue
+  set side [expr {$offset > 0 ? "after" : "before"}]
   set inst [$block findInst $name]
   if {![dict exists $leaf_names [[[$inst findITerm CLK] getNet] getName]]} {
-    puts [format "Port skew: %s at %.1f ps (%.1f after the mean) is not on a register leaf" $name $arrival [expr {$arrival - $mean}]]
+    puts [format "Port skew: %s at %.1f ps (%.1f %s the mean) is not on a register leaf" $name $arrival [expr {abs($offset)}] $side]
     continue
   }
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
+  set reach [expr {abs($offset) > $skew_far ? $skew_far_reach : $skew_reach}]
   foreach leaf $leaves {
     lassign $leaf net driver leaf_arrival
+    if {$offset > 0 ? $leaf_arrival > $arrival - 10 : $leaf_arrival < $arrival + 10} continue
     set dbox [$driver getBBox]
     set distance [expr {abs(([$dbox xMin] + [$dbox xMax]) / 2 - $x) + abs(([$dbox yMin] + [$dbox yMax]) / 2 - $y)}]
-    if {$distance > $skew_reach} continue
+    if {$distance > $reach} continue
     set gap [expr {abs($leaf_arrival - $mean)}]
     if {$best eq "" || $gap < $best_gap} {
       set best $leaf
@@ -150,14 +182,11 @@ dict for {name arrival} $table {
     }
   }
   if {$best eq ""} {
-    puts [format "Port skew: %s at %.1f ps (%.1f after the mean) has no leaf within reach" $name $arrival [expr {$arrival - $mean}]]
+    puts [format "Port skew: %s at %.1f ps (%.1f %s the mean) has no leaf 10 ps nearer the mean within reach" \
+      $name $arrival [expr {abs($offset)}] $side]
     continue
   }
   lassign $best net driver leaf_arrival
-  if {$leaf_arrival > $arrival - 10} {
-    puts [format "Port skew: %s at %.1f ps has no leaf 10 ps earlier within reach" $name $arrival]
-    continue
-  }
   set clk [$inst findITerm CLK]
   set old [[$clk getNet] getName]
   $clk disconnect
@@ -166,7 +195,15 @@ dict for {name arrival} $table {
   puts [format "Port skew: %s moved from %s (%.1f ps) to %s (%.1f ps), %.1f um away" $name $old $arrival \
     [$net getName] $leaf_arrival [expr {double($best_distance) / $dbu}]]
 }
-estimate_parasitics -placement
+if {$port_skew_parasitics eq "global_routing"} {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_port_skew.rpt
+  # The clock pins' new connections leave their nets marked in the parasitics
+  # estimator, and the global-route estimate does not clear the marks: the next repair
+  # then stopped with EST-0104 (inconsistent parasitics state). The placement
+  # estimate clears them, and the global-route estimate follows.
+  estimate_parasitics -placement
+}
+estimate_parasitics -$port_skew_parasitics
 
 # The result
 set table [port_skew_table $skew_clock]

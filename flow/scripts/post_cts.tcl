@@ -3,6 +3,11 @@
 # Hang the macros' clock pins back on the clock
 source $::env(FGU_SCRIPTS)/hang_clock_pins.tcl
 
+# Move the drivers of the long upper nets of the register tree
+if {[info exists ::env(FGU_DRIVER_MOVE_CLOCK)]} {
+  source $::env(FGU_SCRIPTS)/clock_driver_moves.tcl
+}
+
 # Balance the clock trees
 set ::clock_tree_built 1
 if {[info exists ::env(FGU_BLOCK_MASTER)]} {
