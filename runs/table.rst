@@ -745,3 +745,27 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - 28,405
      - 4,828
      - :doc:`top_tree`
+   * - top-grt-8
+     - fgu
+     - f459b79
+     - floorplan to global route on lane-route-6's abstract and views; three upper clock drivers moved to their leaf clusters, port registers moved after the tree (48) and after global route (23), hold repaired 15 ps over; three earlier tries on the same placement not kept
+     - +0.29 (flow)
+     - 0
+     - +14.94 (flow)
+     - 0
+     - not run
+     - 28,050 (with buffers, before fill)
+     - not recorded
+     - :doc:`top_third`
+   * - top-route-3
+     - fgu
+     - f459b79
+     - detailed routing of top-grt-8 on ten threads: 9 violations on M2 and M3 beside the supply rails after six passes (3 h 9 min), not finished at the time of this record
+     - not run
+     - not run
+     - not run
+     - 0
+     - 9 (router)
+     - not recorded
+     - not recorded
+     - :doc:`top_third`

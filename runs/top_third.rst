@@ -1,0 +1,75 @@
+Top, third placement and routing on lane-route-6
+=================================================
+
+The whole sign-off of the second routed top (top-signoff-5) failed macros and lvs because the
+top had been placed and routed on the abstract of lane-route-3, and the lane is now
+lane-route-6 (``runs/lane_guard.rst``). Flat timing of both levels (flat-route-4) missed hold
+at FF by 11.1 ps, since the top's tree had been balanced to lane-route-3's insertion delay.
+The top was therefore taken again from its floorplan, on lane-route-6's abstract and timing
+views, through placement, the clock tree, global and detailed routing, the ECO stage and
+sign-off. Its synthesized netlist is unchanged.
+
+Global route, four tries
+------------------------
+
+All four ran on the same placement (``3_place`` of top-grt-8). The first three are not kept.
+
+- First try, the tree step of top-route-2 unchanged: no overflow, the flow's setup -3.57 ps
+  (one endpoint, the enable of a staging-queue clock gate), hold +10.0 ps. The port-skew step
+  left ``u_shuffle/result[116]`` 66.2 ps after the registers' mean arrival on placement
+  parasitics, against 58.8 ps allowed: every register leaf within 30 um of it came 57 to 66 ps
+  after the mean.
+- Second try, with hold repaired 15 ps over (``HOLD_SLACK_MARGIN``, from 10) and the port-skew
+  step reaching 60 um for registers more than 40 ps from the mean: the register moved to a
+  leaf 57.6 um away and read +53.9 ps on placement parasitics. A second port-skew pass after
+  global routing (below) stopped the stage with EST-0104 (inconsistent parasitics state).
+- Third try, with a buffer added at the far cluster of each long upper clock net: the
+  south-east leaves came only 8 ps earlier, and on global-route parasitics the register read
+  +60.1 ps.
+- Kept (top-grt-8), with the upper drivers moved to their clusters (below): no overflow, the
+  flow's setup +0.29 ps at SS, hold +14.94 ps at FF, farthest port register 28.8 ps from the
+  mean on global-route parasitics (``g_thread[1].u_issue_buffer.entry[12]``, behind a clock
+  gate, early), 28,050 cells after the tree and repair, 1,913 hold buffers in all.
+
+What the tree step does now
+---------------------------
+
+The tree builder keeps its upper buffers near the die's middle row. On this placement,
+``clknet_4_5__leaf_clk_regs`` ran from its driver at (121.0, 128.4) to nine leaf buffers within
+47 um of (157.3, 33.8), 131 um away, and ``clknet_4_7__leaf_clk_regs`` from (65.9, 129.5) to nine
+within 46 um of (156.6, 96.8): the far end of each wire carried the whole cluster's load.
+
+- ``clock_driver_moves.tcl``: an upper net of ``clk``'s register tree whose leaf buffers lie more
+  than 80 um from its driver, in a box of at most that half-perimeter, has the driver moved to
+  the buffers' centroid. Three nets qualified on top-grt-8 (``clknet_3_5_0``, ``clknet_4_7``,
+  ``clknet_4_5``). ``u_shuffle/result[116]`` then read +41.3 ps on placement parasitics on its own
+  leaf, from +66.2.
+- ``port_register_skew.tcl`` moves early port registers as well as late ones, and runs twice:
+  after the tree on placement parasitics (48 registers moved on top-grt-8), and after global
+  routing on the global routes' parasitics, with the moved clock pins routed again and timing
+  repaired (``post_global_route.tcl``; 23 moved, 139 hold buffers). On top-route-2's global
+  routes this estimate read ``u_completion.complete_tag[2]`` at +54.9 ps, where sign-off of the
+  routed top read +58.3 ps and the placement estimate +24.7 ps; the placement estimate alone had
+  not seen that register.
+- The global-route estimate does not clear the estimator's marks on nets whose pins were
+  connected anew, and the repair after it stopped with EST-0104. A placement estimate clears
+  them and the global-route estimate follows it.
+
+Detailed routing (top-route-3, not finished)
+--------------------------------------------
+
+Detailed routing of top-grt-8 ran on ten threads. Its violations fell from 12,982 after the
+first pass (36 minutes) to 2,238, 1,836 (55 and 49 minutes), 75 (29 minutes), 10 and 9, and
+stayed at 9 through the sixth pass, 3 hours 9 minutes in. top-route-2 had reached 0 after its
+seventh pass in 2 hours 35 minutes. The nine left, from the router's report after the fifth
+pass:
+
+- three end-of-line keep-outs on M2 at (17.2, 114.6), net ``divide_result[113]`` at the pins of
+  ``u_divide/result[112]``;
+- three M3 spacings to the supply rails: ``net4243`` to VSS at (16.6, 183.6), ``net6817`` to VSS
+  at (5.1, 175.5), ``u_divide/_2668_`` to VDD at (8.1, 159.0);
+- three M3 shorts of ``u_shuffle/_04775_`` to VSS at (163.5, 162.0 to 163.1).
+
+All lie in the west and east bands beside the supply straps, none on a clock net. The router
+had started its stubborn-tile passes when this record was written; no figure past global route
+comes from this run, and the top's sign-off figures stay those of top-signoff-5.

@@ -35,12 +35,23 @@ recorded) passes 27 checks, among them clocks (port skew 58.35 ps against 58.8, 
 41.7 ps against 60), gatesim (24 of 24), slack, IR drop, DRC, routing, equivalence and levels.
 It fails two, macros and lvs, and gives **SIGNOFF FAIL**: the top was placed and routed on the
 abstract of the earlier lane (lane-route-3), whose obstructions end 0.59 um higher than
-lane-route-6's, and one top wire (`net3140`) runs into `u_lane0` there. Both now stand in
-`signoff/pending` (a run of those two checks with the rows, top-pending-1, reads them as open);
-they need the top placed and routed again on the new abstract. Flat timing of both levels
-(flat-route-4) misses hold at FF by 11.1 ps (81 endpoints) and at SS by 0.8 ps: the top's tree
-was balanced to the earlier lane's insertion delay, 11 ps longer than lane-route-6's. The
-design as a whole is **not signed off**. Every open item is in `signoff/pending`.
+lane-route-6's, and one top wire (`net3140`) runs into `u_lane0` there. Both stand in
+`signoff/pending`. Flat timing of both levels (flat-route-4) misses hold at FF by 11.1 ps
+(81 endpoints) and at SS by 0.8 ps: the top's tree was balanced to the earlier lane's
+insertion delay, 11 ps longer than lane-route-6's.
+
+The top is being placed and routed a third time, on lane-route-6's abstract and views
+(`runs/top_third.rst`). Its tree step now moves an upper clock driver whose leaf buffers
+cluster far from it to that cluster, and moves port registers again after global routing on
+the global routes' parasitics, which on top-route-2 read within 3.4 ps of sign-off where the
+placement estimate had missed by 34 ps. At global route (top-grt-8, f459b79) the top has no
+overflow, the flow's setup +0.29 ps at SS and hold +14.94 ps at FF, and its farthest port
+register lies 28.8 ps from the registers' mean arrival on global-route parasitics. Its
+detailed routing (top-route-3) was left with nine violations on M2 and M3 beside the supply
+rails after six passes (3 hours 9 minutes on ten threads) and had not finished at this
+commit; no figure past global route comes from it.
+
+The design as a whole is **not signed off**. Every open item is in `signoff/pending`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -62,6 +73,8 @@ design as a whole is **not signed off**. Every open item is in `signoff/pending`
 | Top at global route, flow's slow setup and fast hold | no negative slack | +0.02 ps, +8.6 ps, no overflow | top-grt-4, dc230bf |
 | Static IR drop, top | 2% share of 3% | 1.31% VDD, 1.24% VSS at 40 um bumps | top-signoff-5, ced99e6 |
 | Top at global route on the new clock tree, flow's slow setup and fast hold | no negative slack | +0.43 ps, +9.7 ps, no overflow | top-grt-7, 934e7cc |
+| Top at global route on lane-route-6's abstract, flow's slow setup and fast hold | no negative slack | +0.29 ps, +14.94 ps, no overflow; farthest port register 28.8 ps from the mean (global-route parasitics) | top-grt-8, f459b79 |
+| Third routing of the top, router violations | 0 | 9 after six passes (not finished) | top-route-3, f459b79 |
 | Routed top, extracted, before the ECO's swaps | no negative slack | -5.24 ps setup (SS), -14.28 ps hold (FF) | top-route-2, 934e7cc |
 | Top after the ECO stage, its own slow setup and fast hold on extracted parasitics | no negative slack | +5.65 ps, +0.07 ps (55 flavour swaps) | top-eco-16, ced99e6 |
 | Routed top, router and antenna violations | 0 | 0, 0 (2 h 35 min on ten threads) | top-route-2, 934e7cc |
@@ -97,7 +110,7 @@ It runs `signoff run signoff/fgu.toml --only lock,design,bench,coverage,mutants`
 four-state simulation, the lane's flow through placement with its flow check and floorplan
 check, `signoff run --early` on each level (the placed lane, and the top's synthesized netlist
 on the placed lane's views), and the scan shift simulation of the placed lane. It took
-15 minutes on a clean clone of e702684 (20 on ffd715b).
+22 minutes on a clean clone of f459b79, beside a detailed routing on ten threads (15 on e702684).
 
 The whole build, which is the project's sign-off:
 
