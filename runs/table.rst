@@ -760,12 +760,12 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
    * - top-route-3
      - fgu
      - f459b79
-     - detailed routing of top-grt-8 on ten threads: 9 violations on M2 and M3 beside the supply rails after six passes (3 h 9 min), not finished at the time of this record
+     - detailed routing of top-grt-8 on ten threads, 3 h 24 min; 9 violations on M2 and M3 beside the supply rails from the fifth to the sixth pass, 0 after the seventh
      - not run
      - not run
      - not run
      - 0
-     - 9 (router)
+     - 0 (router), 0 antenna
      - not recorded
      - not recorded
      - :doc:`top_third`

@@ -55,14 +55,14 @@ within 46 um of (156.6, 96.8): the far end of each wire carried the whole cluste
   connected anew, and the repair after it stopped with EST-0104. A placement estimate clears
   them and the global-route estimate follows it.
 
-Detailed routing (top-route-3, not finished)
---------------------------------------------
+Detailed routing (top-route-3)
+------------------------------
 
-Detailed routing of top-grt-8 ran on ten threads. Its violations fell from 12,982 after the
-first pass (36 minutes) to 2,238, 1,836 (55 and 49 minutes), 75 (29 minutes), 10 and 9, and
-stayed at 9 through the sixth pass, 3 hours 9 minutes in. top-route-2 had reached 0 after its
-seventh pass in 2 hours 35 minutes. The nine left, from the router's report after the fifth
-pass:
+Detailed routing of top-grt-8 ran on ten threads and took 3 hours 24 minutes, against 2 hours
+35 minutes for top-route-2. Its violations fell from 12,982 after the first pass (36 minutes)
+to 2,238, 1,836 (55 and 49 minutes), 75 (29 minutes), 10 and 9, stayed at 9 through the sixth
+pass, and reached 0 in the seventh, a stubborn-tile pass of 20 minutes. The nine, from the
+router's report after the fifth pass:
 
 - three end-of-line keep-outs on M2 at (17.2, 114.6), net ``divide_result[113]`` at the pins of
   ``u_divide/result[112]``;
@@ -70,6 +70,4 @@ pass:
   at (5.1, 175.5), ``u_divide/_2668_`` to VDD at (8.1, 159.0);
 - three M3 shorts of ``u_shuffle/_04775_`` to VSS at (163.5, 162.0 to 163.1).
 
-All lie in the west and east bands beside the supply straps, none on a clock net. The router
-had started its stubborn-tile passes when this record was written; no figure past global route
-comes from this run, and the top's sign-off figures stay those of top-signoff-5.
+All lay in the west and east bands beside the supply straps, none on a clock net.

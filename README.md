@@ -47,9 +47,8 @@ the global routes' parasitics, which on top-route-2 read within 3.4 ps of sign-o
 placement estimate had missed by 34 ps. At global route (top-grt-8, f459b79) the top has no
 overflow, the flow's setup +0.29 ps at SS and hold +14.94 ps at FF, and its farthest port
 register lies 28.8 ps from the registers' mean arrival on global-route parasitics. Its
-detailed routing (top-route-3) was left with nine violations on M2 and M3 beside the supply
-rails after six passes (3 hours 9 minutes on ten threads) and had not finished at this
-commit; no figure past global route comes from it.
+detailed routing (top-route-3) ended with no router or antenna violation after seven passes
+(3 hours 24 minutes on ten threads).
 
 The design as a whole is **not signed off**. Every open item is in `signoff/pending`.
 
@@ -74,7 +73,7 @@ The design as a whole is **not signed off**. Every open item is in `signoff/pend
 | Static IR drop, top | 2% share of 3% | 1.31% VDD, 1.24% VSS at 40 um bumps | top-signoff-5, ced99e6 |
 | Top at global route on the new clock tree, flow's slow setup and fast hold | no negative slack | +0.43 ps, +9.7 ps, no overflow | top-grt-7, 934e7cc |
 | Top at global route on lane-route-6's abstract, flow's slow setup and fast hold | no negative slack | +0.29 ps, +14.94 ps, no overflow; farthest port register 28.8 ps from the mean (global-route parasitics) | top-grt-8, f459b79 |
-| Third routing of the top, router violations | 0 | 9 after six passes (not finished) | top-route-3, f459b79 |
+| Third routing of the top, router and antenna violations | 0 | 0, 0 (3 h 24 min on ten threads) | top-route-3, f459b79 |
 | Routed top, extracted, before the ECO's swaps | no negative slack | -5.24 ps setup (SS), -14.28 ps hold (FF) | top-route-2, 934e7cc |
 | Top after the ECO stage, its own slow setup and fast hold on extracted parasitics | no negative slack | +5.65 ps, +0.07 ps (55 flavour swaps) | top-eco-16, ced99e6 |
 | Routed top, router and antenna violations | 0 | 0, 0 (2 h 35 min on ten threads) | top-route-2, 934e7cc |
