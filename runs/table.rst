@@ -769,3 +769,63 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - not recorded
      - not recorded
      - :doc:`top_third`
+   * - top-eco-17
+     - fgu
+     - f459b79
+     - ECO stage on top-route-3 (``make flow-top-eco``): 4 flavour swaps for data slew at SS, none for timing
+     - +15.16 (extracted, SS)
+     - 0
+     - +8.68 (extracted, FF)
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - :doc:`top_third`
+   * - top-signoff-6
+     - fgu
+     - f459b79 (tree)
+     - whole sign-off of top-eco-17, both modes, recorded; SIGNOFF FAIL (electrical: ``u_pick/_1861_/Y`` 346.9 ps of slew at SS against 320); macros and lvs pass
+     - +14.5 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - 0
+     - pass (98 of 486 windows)
+     - 28,050
+     - 4,802
+     - :doc:`top_third`
+   * - top-eco-18
+     - fgu
+     - f459b79 (tree, ECO slew swaps repeated)
+     - ECO stage on top-route-3 again: second slew round took ``u_pick/_1861_`` to SLVT, third found none over at SS; 5 flavour swaps
+     - +15.16 (extracted, SS)
+     - 0
+     - +8.68 (extracted, FF)
+     - 0
+     - not run
+     - 28,050
+     - not recorded
+     - :doc:`top_third`
+   * - flat-route-5
+     - fgu with four fgu_lane
+     - f459b79 (tree)
+     - ``make flat-timing`` on top-signoff-6 and lane-signoff-6; hold missed at FF in ``func`` on one endpoint (``scan_in[17]`` into an SI pin)
+     - +32.4 (flat, SS)
+     - 0
+     - -3.6 (flat, FF, TNS -3.6)
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - :doc:`top_third`
+   * - top-electrical-1
+     - fgu
+     - f459b79 (tree, ECO slew swaps repeated)
+     - ``signoff run --only electrical`` on top-eco-18: 13 of 13 items pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 28,050
+     - not recorded
+     - :doc:`top_third`

@@ -71,3 +71,48 @@ router's report after the fifth pass:
 - three M3 shorts of ``u_shuffle/_04775_`` to VSS at (163.5, 162.0 to 163.1).
 
 All lay in the west and east bands beside the supply straps, none on a clock net.
+
+ECO stage (top-eco-17)
+----------------------
+
+On top-route-3's extracted parasitics the ECO stage read setup +15.16 ps at SS and hold
++8.68 ps at FF before any swap (top-route-2: -5.24 ps and -14.28 ps). It swapped the flavour
+of four drivers over their slew limit at SS (``u_pick/_1861_``, ``place3284``, ``place2997``,
+``place2978``) and needed no swap for timing; slack was unchanged after them.
+
+Sign-off (top-signoff-6)
+------------------------
+
+The whole sign-off of top-eco-17 with lane-route-6 (top-signoff-6, recorded in
+``runs/signoff.csv``, 27 minutes on twelve jobs) passed 28 checks and failed one:
+
+- macros and lvs pass: the top is now placed and routed on the abstract that sign-off reads;
+- clocks: port skew 31.7 ps at SS against 58.8 (``u_completion.complete_tag[2]``, 442.3 ps
+  against a mean of 410.6 ps), clock slew 57.9 ps at TT against 60
+  (``u_staging_queue/complete_late_tag[3]``, one of the registers moved 56 um to an earlier leaf
+  after global route);
+- slack: setup +14.5 ps at SS (``load_data[85]`` into the high bank's write data), hold +8.7 ps
+  at FF (``u_pick/pick_opcode[1]`` to ``u_completion.divide[1]``), in both modes;
+- ir 1.31% VDD and 1.24% VSS, power 169.4 mW at TT, drc on 98 of 486 windows, gatesim 24 of 24,
+  routing, equivalence, levels, bench, coverage and mutants;
+- electrical fails: ``u_pick/_1861_/Y`` drives 346.9 ps of slew at SS against Liberty's 320, in
+  both modes. The ECO stage had found it over its limit and swapped it one flavour faster
+  (INVx2, R to L), then not measured it again.
+
+The ECO stage now repeats its slew swaps, one flavour at a time, until no driver is over or none
+has a faster flavour. Run again on top-route-3 (top-eco-18), its second round took
+``u_pick/_1861_`` to SLVT and its third found no driver over at SS; setup and hold were
+unchanged (+15.16 ps, +8.68 ps).
+
+A run of the electrical check alone on top-eco-18 (top-electrical-1, ``signoff run --only
+electrical`` into its own folder) passed 13 of 13 items.
+
+Flat timing (flat-route-5)
+--------------------------
+
+``make flat-timing`` on top-signoff-6 and lane-signoff-6 timed both netlists with their
+extracted parasitics, each lane copy by its path. In ``func`` at SS it passed (setup +32.4 ps,
+hold +12.2 ps); at FF it missed hold by 3.6 ps on one endpoint, ``scan_in[17]`` into the SI pin
+of ``g_thread[0].u_issue_buffer.entry[23]``, where the top timed alone with the lane views read
++8.7 ps as its worst hold. Hold on paths into the lanes kept 60.8 ps at FF and on paths out of
+them 19.6 ps; on the second routing (flat-route-4) these had missed by up to 11.1 ps.

@@ -224,18 +224,26 @@ proc eco_data_pin {iterm} {
 
 if {$step eq "clock"} {
   # Data slew at the slow corner, against Liberty's limits less the flow's margin
+  # Each round swaps every driver still over its limit one flavour faster, until none
+  # is over or none has a faster flavour: after one round, u_pick/_1861_ (INVx2, R to L)
+  # still drove 346.9 ps against 320 at SS in sign-off (top-signoff-6).
   set report $::env(REPORTS_DIR)/eco_slew_slow.rpt
-  report_check_types -scenes slow -max_slew -violators -max_count 1000000 > $report
-  set data_drivers [eco_slew_drivers $report eco_data_pin]
-  dict for {name inst} $data_drivers {
-    set master [eco_flavour $inst 1]
-    if {$master eq ""} {
-      puts "ECO: driver $name has no faster flavour"
-      continue
+  for {set round 1} {$round <= 3} {incr round} {
+    report_check_types -scenes slow -max_slew -violators -max_count 1000000 > $report
+    set data_drivers [eco_slew_drivers $report eco_data_pin]
+    puts "ECO: round $round, [dict size $data_drivers] data drivers over their slew limit at the slow corner"
+    set swapped 0
+    dict for {name inst} $data_drivers {
+      set master [eco_flavour $inst 1]
+      if {$master eq ""} {
+        puts "ECO: driver $name has no faster flavour"
+        continue
+      }
+      eco_record $inst [eco_swap $inst $master] "slew"
+      incr swapped
     }
-    eco_record $inst [eco_swap $inst $master] "slew"
+    if {$swapped == 0} break
   }
-  puts "ECO: [dict size $data_drivers] data drivers over their slew limit at the slow corner"
 
   # Clock slew at the typical corner
   # The limit is set on the whole design, and the registers' clock pins are kept. A

@@ -10,7 +10,7 @@ with 18 SRAM macros in all.
 
 ![Routed top: four lanes (blue-grey) in one column, staging-queue macros (dark) in the west band](doc/pictures/fgu_routed.png)
 
-The picture is the routed top of run top-route-2 after its ECO stage (top-eco-16,
+The picture is the routed top of run top-route-3 after its ECO stage (top-eco-17,
 `runs/table.rst`), drawn by
 `flow/scripts/layout_picture.py`: lanes as their abstracts, the west band with the staging
 queue (blue), divider (yellow), pick and issue buffers (green), the east band with the shuffle
@@ -28,27 +28,30 @@ to the frozen die and core in its configuration.
 The lane `fgu_lane` is signed off: its whole `signoff` run on the routed lane gives
 **SIGNOFF PASS** (run lane-signoff-6 on lane-route-6, recorded in `runs/signoff.csv`).
 
-The top `fgu` was taken again from its placed database through a new clock tree, global and
-detailed routing (top-route-2, `runs/top_tree.rst`) and the metal-neutral ECO stage
-(`make flow-top-eco`, top-eco-16). Its whole `signoff` run with lane-route-6 (top-signoff-5,
-recorded) passes 27 checks, among them clocks (port skew 58.35 ps against 58.8, clock slew
-41.7 ps against 60), gatesim (24 of 24), slack, IR drop, DRC, routing, equivalence and levels.
-It fails two, macros and lvs, and gives **SIGNOFF FAIL**: the top was placed and routed on the
-abstract of the earlier lane (lane-route-3), whose obstructions end 0.59 um higher than
-lane-route-6's, and one top wire (`net3140`) runs into `u_lane0` there. Both stand in
-`signoff/pending`. Flat timing of both levels (flat-route-4) misses hold at FF by 11.1 ps
-(81 endpoints) and at SS by 0.8 ps: the top's tree was balanced to the earlier lane's
-insertion delay, 11 ps longer than lane-route-6's.
-
-The top is being placed and routed a third time, on lane-route-6's abstract and views
-(`runs/top_third.rst`). Its tree step now moves an upper clock driver whose leaf buffers
+The top `fgu` was placed and routed a third time, on lane-route-6's abstract and views
+(`runs/top_third.rst`): its tree step now moves an upper clock driver whose leaf buffers
 cluster far from it to that cluster, and moves port registers again after global routing on
-the global routes' parasitics, which on top-route-2 read within 3.4 ps of sign-off where the
-placement estimate had missed by 34 ps. At global route (top-grt-8, f459b79) the top has no
-overflow, the flow's setup +0.29 ps at SS and hold +14.94 ps at FF, and its farthest port
-register lies 28.8 ps from the registers' mean arrival on global-route parasitics. Its
-detailed routing (top-route-3) ended with no router or antenna violation after seven passes
-(3 hours 24 minutes on ten threads).
+the global routes' parasitics. Global route (top-grt-8) had no overflow; detailed routing
+(top-route-3) ended with no router or antenna violation after seven passes, 3 hours 24 minutes
+on ten threads; the ECO stage (top-eco-17) swapped four drivers for slew and none for timing.
+Its whole `signoff` run with lane-route-6 (top-signoff-6, recorded) passes 28 checks, among
+them macros and lvs (open on the second routing, top-signoff-5), clocks (port skew 31.7 ps
+against 58.8, clock slew 57.9 ps against 60), slack (setup +14.5 ps at SS, hold +8.7 ps at
+FF), gatesim (24 of 24), IR drop, DRC, routing, equivalence and levels. It fails one,
+electrical: `u_pick/_1861_/Y` drives 346.9 ps of slew at SS against 320, in both modes, and the
+verdict is **SIGNOFF FAIL**. The ECO stage had swapped that inverter one flavour faster and
+not measured it again; it now repeats its slew swaps until no driver is over, and on
+top-route-3 a second round took that inverter to SLVT (top-eco-18). A run of the electrical
+check alone on top-eco-18 is in `runs/top_third.rst`; the whole sign-off of top-eco-18 has not
+been run. The two rows stand in `signoff/pending`.
+
+Flat timing of both levels on top-signoff-6 and lane-signoff-6 (flat-route-5, `make
+flat-timing`) passes at SS in `func` (setup +32.4 ps, hold +12.2 ps) and misses hold at FF by
+3.6 ps on one endpoint, `scan_in[17]` into the SI pin of
+`g_thread[0].u_issue_buffer.entry[23]`, a path inside the top from a scan port, where the top
+timed alone with the lane views reads +8.7 ps at FF; paths into and out of the lanes keep
+60.8 ps and 19.6 ps of hold at FF. On the second routing (flat-route-4) flat hold had missed by
+11.1 ps at 81 endpoints. The miss stands in `signoff/pending` under `flat_timing`.
 
 The design as a whole is **not signed off**. Every open item is in `signoff/pending`.
 
@@ -65,28 +68,27 @@ The design as a whole is **not signed off**. Every open item is in `signoff/pend
 | Lane power, workload, TT | | 36.5 mW | lane-signoff-6, ced99e6 |
 | Lane utilization | 46% | 46.2% at sizing, 51.8% placed | lane-route-6, ced99e6 |
 | Cells, lane | 21,000 planned | 16,238 synthesized, 18,103 placed | lane-route-6, ced99e6 |
-| Cells, top | 13,000 planned | 21,686 synthesized, 28,405 routed | top-grt-4, top-eco-16 |
+| Cells, top | 13,000 planned | 21,686 synthesized, 28,050 routed | top-grt-4, top-route-3 (f459b79) |
 | Top channels | at most 12 um | 8.02 um | top-grt-4, dc230bf |
-| SLVT share | at most 32% of cells | lane 0%, top 15.5% | lane-route-6, top-eco-16 (`make targets-top`) |
+| SLVT share | at most 32% of cells | lane 0%, top 15.7% | lane-route-6, top-eco-17 (`make targets-top`) |
 | Placed WNS, slow corner, `func`, top | at least -59 ps | +34.8 ps | top-place-5, dc230bf |
 | Top at global route, flow's slow setup and fast hold | no negative slack | +0.02 ps, +8.6 ps, no overflow | top-grt-4, dc230bf |
-| Static IR drop, top | 2% share of 3% | 1.31% VDD, 1.24% VSS at 40 um bumps | top-signoff-5, ced99e6 |
+| Static IR drop, top | 2% share of 3% | 1.31% VDD, 1.24% VSS at 40 um bumps | top-signoff-6, f459b79 |
 | Top at global route on the new clock tree, flow's slow setup and fast hold | no negative slack | +0.43 ps, +9.7 ps, no overflow | top-grt-7, 934e7cc |
 | Top at global route on lane-route-6's abstract, flow's slow setup and fast hold | no negative slack | +0.29 ps, +14.94 ps, no overflow; farthest port register 28.8 ps from the mean (global-route parasitics) | top-grt-8, f459b79 |
-| Third routing of the top, router and antenna violations | 0 | 0, 0 (3 h 24 min on ten threads) | top-route-3, f459b79 |
-| Routed top, extracted, before the ECO's swaps | no negative slack | -5.24 ps setup (SS), -14.28 ps hold (FF) | top-route-2, 934e7cc |
-| Top after the ECO stage, its own slow setup and fast hold on extracted parasitics | no negative slack | +5.65 ps, +0.07 ps (55 flavour swaps) | top-eco-16, ced99e6 |
-| Routed top, router and antenna violations | 0 | 0, 0 (2 h 35 min on ten threads) | top-route-2, 934e7cc |
-| Setup and hold at SS, TT and FF, both modes, extracted, top | no negative slack | +2.1 ps setup (SS), +0.07 ps hold (FF) | top-signoff-5, ced99e6 |
-| DRC, LVS, routing, top | clean | DRC pass (deck on 98 of 486 windows); LVS one short, `net3140` into `u_lane0` (routed on the earlier lane abstract); routing pass | top-signoff-5, ced99e6 |
-| Lane abstract at the top | the LEF that the layout was made with | differs: obstructions of lane-route-6 span y 0.469 to 58.064 um, the top was routed on lane-route-3's (1.057 to 58.253) | top-signoff-5, ced99e6 |
-| Top power, workload, TT | | 169.8 mW, lanes counted at 36.5 mW each | top-signoff-5, ced99e6 |
-| Clock slew at register pins, top, TT | at most 60 ps | 41.7 ps | top-signoff-5, ced99e6 |
-| Port register skew, top, `clk` | at most 58.8 ps from the mean | 58.35 ps (SS) | top-signoff-5, ced99e6 |
-| Gate-level simulation, top | every run passes | 24 of 24 | top-signoff-5, ced99e6 |
-| Flat timing, both levels, SS and FF, both modes | no negative slack | setup +24.6 ps (SS); hold -11.1 ps at FF (81 endpoints) and -0.8 ps at SS (1); top alone with the lane views +0.1 ps | flat-route-4, ced99e6 |
-| Scan shift, top, four chains | every chain shifts and compares | pass | `make scan-top`, top-eco-16 |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, macros and lvs fail (both now pending) | top-signoff-5, ced99e6 |
+| Routed top, extracted, before the ECO's swaps | no negative slack | +15.16 ps setup (SS), +8.68 ps hold (FF) | top-route-3, f459b79 |
+| Top after the ECO stage, its own slow setup and fast hold on extracted parasitics | no negative slack | +15.16 ps, +8.68 ps (4 flavour swaps for slew, none for timing) | top-eco-17, f459b79 |
+| Routed top, router and antenna violations | 0 | 0, 0 (3 h 24 min on ten threads) | top-route-3, f459b79 |
+| Setup and hold at SS, TT and FF, both modes, extracted, top | no negative slack | +14.5 ps setup (SS), +8.7 ps hold (FF) | top-signoff-6, f459b79 |
+| DRC, LVS, routing, top | clean | DRC pass (deck on 98 of 486 windows), LVS pass, routing pass | top-signoff-6, f459b79 |
+| Lane abstract at the top | the LEF that the layout was made with | same (macros pass) | top-signoff-6, f459b79 |
+| Top power, workload, TT | | 169.4 mW, lanes counted at 36.5 mW each | top-signoff-6, f459b79 |
+| Clock slew at register pins, top, TT | at most 60 ps | 57.9 ps | top-signoff-6, f459b79 |
+| Port register skew, top, `clk` | at most 58.8 ps from the mean | 31.7 ps (SS) | top-signoff-6, f459b79 |
+| Gate-level simulation, top | every run passes | 24 of 24 | top-signoff-6, f459b79 |
+| Flat timing, both levels, SS and FF, `func` | no negative slack | setup +32.4 ps (SS); hold +12.2 ps at SS, -3.6 ps at FF (one endpoint, `scan_in[17]` into an SI pin); top alone with the lane views +8.7 ps | flat-route-5, f459b79 |
+| Scan shift, top, four chains | every chain shifts and compares | pass | `make scan-top`, top-eco-17 |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, electrical fails (one pin, 346.9 ps of slew against 320 at SS, pending) | top-signoff-6, f459b79 |
 
 Figures that rest on the banks' typical-only Liberty are estimates, as are the top's figures
 before routing, which rest on the lane's Liberty views. The cells figures count standard cells
