@@ -808,7 +808,7 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
    * - flat-route-5
      - fgu with four fgu_lane
      - f459b79 (tree)
-     - ``make flat-timing`` on top-signoff-6 and lane-signoff-6; hold missed at FF in ``func`` on one endpoint (``scan_in[17]`` into an SI pin)
+     - ``make flat-timing`` on top-signoff-6 and lane-signoff-6; hold missed at FF in both modes on one endpoint (``scan_in[17]`` into an SI pin)
      - +32.4 (flat, SS)
      - 0
      - -3.6 (flat, FF, TNS -3.6)
@@ -828,4 +828,16 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - not run
      - 28,050
      - not recorded
+     - :doc:`top_third`
+   * - top-signoff-7
+     - fgu
+     - 5363e45 (tree)
+     - whole sign-off of top-eco-18, both modes, recorded; SIGNOFF PASS, 29 checks
+     - +14.5 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - 0
+     - pass (98 of 486 windows)
+     - 28,050
+     - 4,802
      - :doc:`top_third`

@@ -111,8 +111,11 @@ Flat timing (flat-route-5)
 --------------------------
 
 ``make flat-timing`` on top-signoff-6 and lane-signoff-6 timed both netlists with their
-extracted parasitics, each lane copy by its path. In ``func`` at SS it passed (setup +32.4 ps,
-hold +12.2 ps); at FF it missed hold by 3.6 ps on one endpoint, ``scan_in[17]`` into the SI pin
+extracted parasitics, each lane copy by its path. At SS it passed in both modes (``func`` setup +32.4 ps,
+hold +12.2 ps); at FF it missed hold by 3.6 ps in both modes on one endpoint, ``scan_in[17]`` into the SI pin
 of ``g_thread[0].u_issue_buffer.entry[23]``, where the top timed alone with the lane views read
 +8.7 ps as its worst hold. Hold on paths into the lanes kept 60.8 ps at FF and on paths out of
 them 19.6 ps; on the second routing (flat-route-4) these had missed by up to 11.1 ps.
+
+The whole sign-off of top-eco-18 with lane-route-6 (top-signoff-7, recorded, 31 minutes on
+twelve jobs) gives SIGNOFF PASS with 29 checks, electrical among them.
