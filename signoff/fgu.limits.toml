@@ -83,3 +83,8 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 14
+
+# Outline fixed at RTL freeze: 170.532 um by 260.82 um, never to grow
+[[goal]]
+figure = "die_area_um2"
+max = 44478.2

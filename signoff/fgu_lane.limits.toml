@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline fixed at RTL freeze: 117.428 um by 58.56 um, never to grow
+[[goal]]
+figure = "die_area_um2"
+max = 6876.6
