@@ -215,4 +215,26 @@ module fgu_issue_ready (
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start once a reset has been seen. The reset register in front of this module
+  // powers up in any state, so before the first reset the counts that these checks rely on
+  // do not exist yet. This register feeds the checks alone.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // Check what the release relies on
+  always_ff @(posedge clk) begin
+    if (checks_on && !reset) begin
+      assert ((pop & released) == released);
+      assert (park_slots <= work);
+      assert (credits <= CREDITS);
+      assert (!take || credits != 4'd0);
+    end
+  end
+`endif
+
 endmodule

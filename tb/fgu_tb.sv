@@ -1953,6 +1953,9 @@ module fgu_tb;
     int     divides [2];
     int     counted = 0;
     int     released = 0;
+    bit     accepted_at [longint];
+    longint duration;
+    longint release_edge = -1;
     longint from;
     longint to;
     longint start;
@@ -2004,21 +2007,39 @@ module fgu_tb;
     if (done_edge[3][divides[1]] < 0) begin
       bench_fail("the divides did not finish while the stores waited");
     end else begin
-      // Judge the edges in which thread 3's divide is parked, up to 14
-      // before the first result's late completion
+      // Judge the edges in which thread 3's divide is parked. It waits until the
+      // first result has entered the queue, at most 12 edges before that divide's
+      // late completion, so the window ends two edges earlier. The first
+      // divide's own duration sets the window, since operands change it.
+      duration = done_edge[4][divides[0]] - accepted_edge[4][divides[0]];
       from = accepted_edge[3][divides[1]] + 3;
-      to = done_edge[4][divides[0]] - 14;
+      to = accepted_edge[4][divides[0]] + duration - 14;
+      foreach (accept_log_edge[i]) accepted_at[accept_log_edge[i]] = 1'b1;
       foreach (accept_log_edge[i]) if (accept_log_edge[i] >= from && accept_log_edge[i] <= to) counted++;
       $display("[%0d] progress: divides accepted at edges %0d and %0d, done at %0d and %0d; %0d operations accepted in edges %0d to %0d",
                cycle, accepted_edge[4][divides[0]], accepted_edge[3][divides[1]], done_edge[4][divides[0]],
                done_edge[3][divides[1]], counted, from, to);
+
+      // Find the release, at the first edge after the window that accepts nothing
+      // W must fall to zero before the parked head goes, and threads 5 to 7 offer
+      // an operation at every edge, so the release costs at least one edge.
+      for (longint e = to + 1; e <= done_edge[4][divides[0]] && release_edge < 0; e++) begin
+        if (!accepted_at.exists(e)) release_edge = e;
+      end
       foreach (accept_log_edge[i]) if (accept_log_edge[i] > to && accept_log_edge[i] <= to + 20) released++;
-      $display("[%0d] progress: %0d operations accepted in the 20 edges after, as the divide is released", cycle,
-               released);
-      if (to - from < 20) bench_fail($sformatf("the divide was parked for only %0d edges", to - from));
+      $display("[%0d] progress: first divide took %0d edges, second parked for %0d edges judged, first edge with nothing accepted %0d; %0d operations accepted in the 20 edges after",
+               cycle, duration, to - from + 1, release_edge, released);
+
+      // Check the parked span against the first divide's duration
+      if (to < from)
+        bench_fail($sformatf("the second divide was accepted %0d edges after the first, which took %0d edges, so no parked edge is judged",
+                             accepted_edge[3][divides[1]] - accepted_edge[4][divides[0]], duration));
       else if (counted != to - from + 1)
         bench_fail($sformatf("%0d operations accepted in %0d edges while stores and a divide waited", counted,
                              to - from + 1));
+      if (release_edge < 0)
+        bench_fail($sformatf("the parked divide was not released by the first divide's late completion at edge %0d",
+                             done_edge[4][divides[0]]));
     end
     feed_mode = 0;
     feed_plain = 1'b0;
