@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before any design work, against the requirements alone, by engineers who
-had no part in it. Each finding below was shown with a concrete failing case. The plan was fixed
-as the table says, and every finding has a test or a run that covers it. Findings R10 to R12
-come from a second review of the plan, made the same way after the RTL was written.
+The plan was checked against the requirements alone before any design work began. Each finding
+below was shown with a concrete failing case, the plan was fixed as the table says, and every
+finding has a test or a run that covers it. Findings R10 to R12 come from a second check of the
+plan, made the same way after the RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,8 @@ come from a second review of the plan, made the same way after the RTL was writt
        while a head that is free to go waits for W to fall to zero.
      - ``test=review_throttle`` holds the stores of one, two and three threads, then a divide
        as well, and checks that the other threads issue one operation every cycle and that
-       every conflict-free operation completes within 14 cycles.
+       every conflict-free operation completes within 14 cycles. The parked divide must go by
+       the late completion of the divide that holds the divider.
    * - R12 Four store credits
      - A credit taken at the pick comes back only after the store has left and the return has
        reached the pick, six to seven cycles later. With four credits a stream of stores from
@@ -127,3 +128,156 @@ come from a second review of the plan, made the same way after the RTL was writt
      - ``test=store_stream`` checks 1000 stores in 1000 cycles, and the workload's measured
        window ends with 600 cycles of stores from every thread. ``test=store`` checks that
        exactly eight stores are picked while ``store_ready`` is low.
+
+Revisions A1 and B0
+-------------------
+
+The specification of revisions A1 and B0 (:doc:`revisions`) was checked in the same way, against
+the requirements, the plan and the A0 RTL, before any ECO work. Findings R13 to R16 concern ECO
+one, R17 to R19 ECO two, and R20 the page's citations. Edges are counted as in
+:doc:`revisions`. The contest at 47, the 14-cycle bound for operations without a bank conflict,
+the conflict-free rate of 1000 operations in 1000 cycles, the path of the mode bit through
+consecutive and held picks, and the choice of operations that the bit applies to were found as
+the page states them. Every vector of the B0 table agrees with the page's rules worked in exact
+arithmetic, and its bit-clear results agree with the reference model. Each covering test below
+is added to the testbench by the revision's patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13 Queue gives way to heads that are not picked
+     - Below 48 entries the claim gives way whenever any head that could be picked writes the
+       queue head's bank, not only when the picked operation takes that bank's slot. Threads 0
+       to 6 issue one operation a cycle in turn, alternately ``FADD`` to r4 (bank 0) and to r5
+       (bank 1) with sources r1 and r2, and two heads wait in every cycle, as they do after any
+       operation with an extra read cycle. The only queue entry is thread 7's load to r12. Every
+       cycle has a bank 0 head, so the queue never claims, although every other pick writes
+       bank 1 and leaves that cycle's bank 0 slot unwritten. The load waits for as long as the
+       stream lasts instead of about two cycles. The requirement gives issue the contested port
+       only, so the page as written does not meet it.
+     - High
+     - Give way only to the picked operation. The claim is ``queue_open`` and (``urgent`` or
+       not ``picked_contends``), where ``picked_contends`` is ``picked`` and ``picked_writes``
+       with no extra read cycle and ``picked_bank`` equal to the queue head's bank. Eligibility
+       keeps ``urgent`` and ``queue_open`` with ``claim_hit``, so the choice never depends on
+       the claim. The top's worst paths at placement and global routing (``runs/top_place.rst``,
+       ``runs/top_route.rst``) already run from the choice to the injection mark, so the fill's
+       mark is taken one edge later from a registered claim, and this form is timed before the
+       ECO is made. If it cannot meet timing, the requirement's rule is changed first, not the
+       page alone. The test of a contending head that loses the pick then expects a claim.
+     - ``test=queue_give_way`` runs the alternating stream with one bank 0 load below 48 and
+       checks that the fill claims in the first cycle whose picked operation writes another
+       bank, and that no operation waits for a fill below 48.
+   * - R14 Fill wait without bound below 48
+     - Thread 7 loads r12 (bank 0) and its next operation reads r12, so it waits for the late
+       completion. Threads 0 to 6 issue ``FADD`` to r0, r4, r8 and so on, with sources r1 and
+       r2, one a cycle. The count stays at 1 and every cycle has a contending head, so the fill
+       never claims and thread 7 is stopped for as long as the others run at the full rate. The
+       requirement's rule allows this even when the queue yields to the picked operation only.
+       The page says that the wait has no limit, but the load port in :doc:`interface` gives the
+       core neither a bound nor a rule, and the core's scoreboard waits for the completion.
+     - High
+     - Bound the wait without issue losing a contest. When the queue head has given way in 32
+       cycles in a row, every bit of ``issue_ready`` is held low until it claims. The heads
+       drain within four cycles, the first cycle without a contending head lets the fill claim,
+       and no operation loses its slot. The page gives the number of cycles (32 is an example),
+       the resulting bound on a late completion in the load port, and the cost of at most four
+       issue slots in 36 cycles while a fill waits under a contending stream, which replaces the
+       statement that the rate can only rise against A0.
+     - ``test=queue_starve`` sends the load under the seven-thread stream for 1000 cycles and
+       checks that it completes within the stated bound, that every other operation keeps the
+       14-cycle bound, and that the issue rate loses no more than the stated cost.
+   * - R15 Queue count lags the claims by six edges
+     - An entry leaves the count at its macro read, six edges after its claim, so one crossing
+       of 48 gives the queue a run of claims. Under the contending stream, with the count 47
+       after edge n and one more load at n + 1, the queue claims at edges n + 2 to n + 8, the
+       operation wins again at n + 9, and the count falls to 41 by n + 14. With a further load
+       at n + 2 the claims run from n + 2 to n + 9. The directed tests expect one claim at 48
+       and two at 49. In the full-queue test the count reaches 64 while claims made one, three
+       and five edges earlier are still in flight, so the waiting load is accepted seven edges
+       after the oldest of them, up to six edges before the page expects it.
+     - Medium
+     - Keep ``occupancy``, the count that also drives ``load_ready``, and state that from 48
+       the queue claims in every open cycle until the count after an edge is 47, at least seven
+       claims a crossing, after which it holds 41 entries when nothing else enters. Correct the
+       tests at 48 and 49 and the return below 48 (m is n + 9 after the contest at 49). A
+       waiting load is accepted at the edge after the next macro read, seven edges after the
+       oldest claim in flight. A threshold on the unclaimed count (``pending``) would give one claim a crossing
+       instead, and the page would then say so.
+     - ``test=queue_threshold`` runs the contests at 47, 48 and 49 and the return below 48,
+       and checks every claim edge, every late completion edge and ``STATUS``.
+       ``test=queue_full`` checks the acceptance edge of the waiting load, with and without a
+       divide result waiting.
+   * - R16 Write after a load
+     - The page gives the core's rule for a later write of a loaded register as new in A1, but
+       A0 needs it as well. With 40 entries queued, thread 2's load to r5 is accepted at edge L
+       and its ``FADD`` to r5 at L + 1. The ``FADD`` writes at L + 12 and the fill about 40
+       cycles later, so r5 keeps the load's data against issue order. :doc:`interface` has no
+       such rule.
+     - Low
+     - State the rule once, at the load port of :doc:`interface` for every revision. The A1
+       page then says only that the wait can be longer.
+     - The bench's core model holds an operation whose destination has a load outstanding, and
+       an assertion ``write_after_load`` checks it at every issue in every test.
+   * - R17 Result flush overrides zero and NaN results
+     - The page puts the result flush as a last select in ``fgu_fma_round`` on ``x4_flush``
+       and the stage's ``tiny`` term. ``tiny`` is high for every exact zero, which has no
+       hidden bit, and for a NaN whose product was cleared. With the bit set, ``FSUB``
+       0x3F800000 - 0x3F800000 would then report flags 0x03 instead of 0, and ``FMUL``
+       0x00000001 by 0x7F800000 would give 0x00000000 with 0x03 instead of 0x7FC00000 with
+       0x10. The equivalence proof compares the ECO only with the changed RTL, so it cannot
+       catch this.
+     - Medium
+     - State that the flush is taken only in the finite, nonzero branch of the result select,
+       after the NaN, infinity, zero and overflow cases, so that ``x4_flush`` and ``tiny``
+       replace only the rounded result and its flags.
+     - ``test=flush_results`` runs the page's table with the bit set and clear in all four
+       modes and every lane, with the exact zero sums, a flushed factor times an infinity, and
+       ``FADD`` 0x7F800000 + 0x00000001 (0x7F800000, flags 0).
+   * - R18 No model or vector field for the bit
+     - The reference model has no flush mode, and the vector files' nine fields have no place
+       for ``issue_reserved``. The page mentions neither, so a B0 bench checks flushing only
+       in the directed table, the random and FP vectors run with the bit clear, and the model no
+       longer comes before the RTL for the lanes' change.
+     - Medium
+     - Name the model change: a flush argument for the FP32 operations that applies the page's
+       operand and result rules, carried by each ``Operation`` through ``Unit.execute``, and a
+       tenth vector field for the bit. The self-check compares the model with the page's
+       table.
+     - ``test=fp`` of the B0 bench replays ``fp_flush_rne.vec``, ``fp_flush_rtz.vec``,
+       ``fp_flush_rdn.vec`` and ``fp_flush_rup.vec``, with the bit set on a random half of the
+       operations, and ``make model-check`` checks the table.
+   * - R19 Operand positions missing from the B0 tests
+     - No listed case flushes b of ``FMUL`` or of a fused operation, or a alone in an add, and
+       none shows a flushed operand keeping its own sign. The product is cleared when either
+       factor is flushed, so a fault on the multiplicand's side, or a substitution that drops
+       the sign, passes every listed vector.
+     - Low
+     - Add these cases, each given with the bit set and then clear. ``FMUL`` 0x4B000000,
+       0x00400000 gives 0x00000000 and 0x0B800000, flags 0. ``FMUL`` 0x7F800000, 0x00000001
+       gives 0x7FC00000 with 0x10, and 0x7F800000 with flags 0. ``FMADD`` 0x7F000000,
+       0x00400000, 0x00000000 gives 0x00000000 and 0x3F800000, flags 0. ``FADD`` 0x00000001,
+       0x3F800000 gives 0x3F800000 with flags 0, and 0x3F800000 (mode 3 0x3F800001) with 0x01.
+       ``FADD`` 0x80000003, 0x80000001 gives 0x80000000 and 0x80000004, flags 0. ``FMUL``
+       0x80000001, 0x3F800000 gives 0x80000000 and 0x80000001, flags 0. ``FADD`` 0x7F800001,
+       0x00000001 gives 0x7FC00000 with 0x10 both ways.
+     - ``test=flush_operands`` runs these cases in all four modes and every lane.
+   * - R20 Citations outside the reference documents
+     - The B0 section cites the Intel 64 and IA-32 Architectures Software Developer's Manual,
+       Volume 1 (sections 4.9.1.5, 10.2.3.3 and 10.2.3.4) and IEEE Std 754-2019, section 7.5.
+       Neither is one of the project's reference documents, which are the SPARC64 VIIIfx, X
+       and XII papers, so neither may be cited, and B0's flag rules rest on documents that the
+       project does not hold.
+     - Medium
+     - Remove the four citations and the comparison with x86. The page keeps its own rules (a
+       flushed operand raises no flag, a flushed result raises underflow and inexact, and
+       tininess is judged after rounding as in A0), which need no source. Detecting tininess
+       after rounding is a choice that IEEE 754 allows, and that is common knowledge.
+     - No test for the text. ``test=flush_results`` and ``test=flush_operands`` check the rules
+       that the citations supported.

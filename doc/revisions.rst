@@ -1,0 +1,684 @@
+Revisions
+=========
+
+The FGU exists in three revisions. A0 is the base design, frozen with its netlist. Revision A1
+keeps the A0 lanes and changes the top, so that an issued operation wins a bank's write slot
+from a staging-queue fill while the queue holds fewer than 48 entries. Revision B0 keeps the A1
+top and changes the lanes, so that the reserved bit of the operation word turns on
+flush-to-zero and denormals-as-zero in the multiply-add. Each change is an ECO on the routed
+database of its level. It adds cells and registers, and keeps every port, lane pin, SRAM macro
+and AXI4-Lite register of A0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 66
+
+   * - Revision
+     - Lane
+     - Top
+     - Change seen at the ports
+   * - A0
+     - base
+     - base
+     - None. The ports and registers are as :doc:`interface` gives them.
+   * - A1
+     - A0
+     - ECO one
+     - Below 48 queued entries a fill never delays an operation. Loads, divides and square
+       roots can complete later.
+   * - B0
+     - ECO two
+     - A1
+     - ``issue_reserved`` selects flush-to-zero and denormals-as-zero for ``FADD`` to
+       ``FNMADD``.
+
+The ``ID`` register reads 0x46475531 in all three revisions. Whatever this page does not
+mention is as in :doc:`interface` and :doc:`plan`. Edges are counted from the issue transfer as
+in the plan's pipeline table, and e is an operation's number of extra read cycles.
+
+Revision A1
+-----------
+
+In every cycle the staging queue can claim the write slot ten cycles ahead for its head entry,
+when that slot of the head's bank is free. The queue has 64 entries. In A0 the claim always
+comes first, and a head that wants the same bank in the same slot waits at the pick. In A1 the
+queue gives way to such a head while its count is below 48, and comes first again from 48 on.
+ECO one changes ``fgu_staging_queue`` (one register), ``fgu_write_slots`` (the claim),
+``fgu_pick`` (the eligibility and the contention term) and their wiring in ``fgu``.
+
+Queue count
+^^^^^^^^^^^
+
+The count that is compared with 48 is the queue's ``occupancy`` register, which ``STATUS`` bits
+14 to 8 show. It counts every entry written into the queue's data macros, by a load transfer or
+by a divide or square-root result, until the macro read for its fill. That read is made at the
+sixth edge after the claim, four edges before the bank write, so a claimed entry stays counted
+for six cycles. After edge n the count is the number of entries written at edges up to n, less
+the number read at edges up to n.
+
+You can follow the count from the ports while only loads enter the queue. After edge n it is
+the number of loads accepted at edges up to n, less the number of late completions registered at
+edges up to n + 4. A divide result enters the queue without a port transfer, so a test that
+needs the exact count should leave divides out or read ``STATUS``.
+
+The threshold is held in a new register, ``urgent``, beside ``occupancy``. At every edge it is
+loaded with whether the count after that edge is 48 or more, from the same next value
+(``occupancy_next``) that loads ``occupancy``, so it always equals ``occupancy`` >= 48. The
+claim and the pick that are registered at edge n + 1 read the value loaded at edge n. A contest
+at edge n + 1 is therefore judged on the count after edge n, before the entry written and the
+entry read at edge n + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Module
+     - Stage
+     - Loaded
+     - Reset value
+   * - ``urgent``
+     - ``fgu_staging_queue``, west band
+     - PK, read by the claim and the pick
+     - Every edge, with ``occupancy_next`` >= 48
+     - 0, by ``rst_n`` like ``occupancy``
+
+Claim and pick
+^^^^^^^^^^^^^^
+
+A head contends with the queue when the pick can take it in that cycle, it writes a register, it
+has no extra read cycle, and its destination bank is the queue head's bank. It would then write
+in the slot that the queue head claims. In the terms of ``fgu_pick``, the new signal
+``queue_contended`` is high when the pick is enabled and not held and some valid head has
+``claim_hit`` set. The A0 claim, which is the queue head valid and its bank's nearest slot free,
+is called ``queue_open`` below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue head
+     - Count after the previous edge
+     - Contending heads
+     - Queue claims
+     - Contending heads kept from the pick
+   * - None, or its bank's slot already reserved
+     - any
+     - any
+     - no
+     - no
+   * - Valid, slot free
+     - any
+     - none
+     - yes
+     - none to keep
+   * - Valid, slot free
+     - below 48
+     - one or more
+     - no
+     - no
+   * - Valid, slot free
+     - 48 or more
+     - one or more
+     - yes
+     - yes. They wait, and their threads' ``issue_ready`` bits are low in the next cycle.
+
+``queue_claim`` is thus ``queue_open`` and (``urgent`` or not ``queue_contended``), and a head
+with ``claim_hit`` is kept from the pick only when ``urgent`` and ``queue_open`` are both high.
+Below 48 the queue gives way to every contending head, whether or not the pick then takes it.
+When the pick takes an older head of another bank instead, the contested bank's slot is not
+written, and the queue tries again in the next cycle. As in A0, a slot can be reserved ahead of
+the queue only in a cycle in which a pick with extra read cycles holds the pick, by that pick's
+own write.
+
+With ``urgent`` high, A1 makes exactly the claims and picks of A0.
+
+Pick timing
+^^^^^^^^^^^
+
+``queue_contended`` is formed from registers alone (the heads of the issue buffers, the pick's
+hold count, the queue head's bank and ``init_done``) and never from the pick's choice. The claim
+is therefore ready about as early as the pick's own eligibility terms. The pick's eligibility
+gains one input, ``urgent``, on its queue term, which is at most one gate. The pick and conflict
+check stay in one cycle, and the paths through the pick's choice to the pick register and to the
+injection mark keep their depth.
+
+The claim could instead wait for the pick's choice and give way only to the head that is
+picked. That would put the claim, the queue's pointers and the fill's injection mark behind the
+choice, on the top's longest paths, so the claim gives way to every contending head. The load
+port reaches ``urgent`` through the same next count as it reaches ``load_ready``.
+
+Latency and issue rate
+^^^^^^^^^^^^^^^^^^^^^^
+
+Both targets of the specification hold in A1. An operation now waits for a fill only when the
+fill takes its write slot, from 48 entries on, and such an operation has a bank conflict as the
+plan defines it, as in A0. The rules that bound every other wait (the registered
+``issue_ready``, the work count and the parked heads) are unchanged. An operation without a bank
+conflict that is accepted at edge a is picked by edge a + 3 and completes within 14 cycles of its
+transfer, in 12 when it is picked at once. Below 48 a fill takes neither a pick slot nor a write
+slot from an operation, so a conflict-free stream keeps one operation a cycle (1000 per 1000
+cycles) even while the queue drains into the same banks. Against A0 the rate can only rise.
+
+A testbench that excuses an operation from the bound whenever a fill of its bank completes while
+it waits is still correct for A1, but weaker. Below 48 entries such a fill never took the
+operation's slot, so you should hold every operation without extra read cycles to the bound
+while the count stays below 48.
+
+A fill that keeps losing
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A fill that gives way waits one cycle and tries again. The queue drains in order, so every entry
+behind its head waits with it. Below 48 entries the unit sets no limit on this wait. A stream of
+operations that write the head's bank with no extra read cycle, one that the pick can take in
+every cycle, keeps the head waiting for as long as the stream lasts. The head claims in the first
+cycle without a contending head, such as a cycle with no head waiting, a held cycle of an
+operation with extra read cycles, or a cycle whose heads write other banks.
+
+Entries leave the queue only by claims, so while the head waits the count rises by one for each
+load or divide result that enters. When the count after edge n reaches 48, the head claims at
+edge n + 1. It claims at edge n + 2 instead when its bank's slot is reserved for edge n + 1, by
+a pick at edge n with one extra read cycle or at edge n - 1 with two. From then on the queue wins
+every contest until the count after an edge falls below 48. When nothing else enters, the count
+stays below 48, and only a pause in the contending stream lets the head go. The core sees the
+wait as a later late completion of the load or divide.
+
+Full queue
+^^^^^^^^^^
+
+At 64 entries the queue behaves as in A0, since it wins every contest from 48 on.
+``load_ready`` is low in the cycle after every edge whose count is 64, and while a divide result
+waits to enter. A load offered meanwhile waits at the load port with ``load_valid`` high, and no
+load is lost. After a claim at edge c, the head's macro read at edge c + 6 frees its entry and
+``load_ready`` is high in the next cycle, so the waiting load is accepted at edge c + 7, three
+edges before the claimed entry's late completion is registered. A divide result that waits as
+well enters at edge c + 7 instead, and ``load_ready`` stays low. While a divide result cannot
+enter, the divider stays busy, and the next ``FDIV`` or ``FSQRT`` waits at the pick as in A0.
+
+Seen at the ports
+^^^^^^^^^^^^^^^^^
+
+A1 adds no port and no register. It differs from A0 in these outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Port or register
+     - A0
+     - A1
+   * - ``issue_ready[t]``
+     - Low in the cycle after thread t's head waited for a fill.
+     - Low for that reason only when the count after the edge before was 48 or more.
+   * - ``complete_valid``
+     - An operation whose slot a fill takes completes one cycle later for each such cycle.
+     - The same, from 48 entries on only.
+   * - ``complete_late_valid`` and its fields
+     - Registered ten edges after the claim.
+     - Registered ten edges after the claim, which can come later, so loads and divides can
+       complete later.
+   * - ``load_ready``
+     - Low at 64 entries and while a divide result waits.
+     - Unchanged.
+   * - ``STATUS`` bits 14 to 8
+     - ``occupancy``.
+     - Unchanged. It is the count that is compared with 48.
+   * - ``CONFLICTS``
+     - Pick slots lost to extra read cycles. A slot won by a fill is not counted.
+     - Unchanged.
+
+When requests meet
+^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome in A1
+   * - An operation and a staging-queue fill want one bank's write in one slot, count below 48
+     - The operation can be picked, and the fill does not claim. The fill tries again in the
+       next cycle.
+   * - The same, count 48 or more
+     - The fill takes the slot and the operation waits at the pick, as in A0.
+   * - A contending head loses the pick to another head, count below 48
+     - The fill does not claim either, and that bank's slot is not written.
+   * - A fill and an operation with extra read cycles want one bank
+     - As in A0. The operation writes in a later slot, and its reservation keeps the queue from
+       that bank in its held cycle.
+   * - A fill and an operation to the armed bank are scheduled in one cycle
+     - The fill is injected, as in A0. This happens only with an operation that has extra read
+       cycles.
+   * - A load and an operation accepted after it write one register
+     - Each is written in its own slot, and the register keeps the later write. A fill can now
+       be written after operations accepted long after its load, for as long as it gives way.
+       A core that relies on issue order for two writes of one register must wait for the
+       load's late completion.
+   * - A load offered to a full queue
+     - ``load_ready`` is low. The load is accepted at the seventh edge after the next claim,
+       unless a divide result waits, which enters first.
+   * - ``rst_n`` with the count at 48 or more
+     - ``occupancy`` and ``urgent`` return to 0 and the queued entries are lost, as in A0.
+       ``axi_rst_n`` alone changes neither.
+
+Directed tests
+^^^^^^^^^^^^^^
+
+In this table the contending stream is threads 0 to 7 in turn issuing one operation a cycle,
+each writing bank 0 with no extra read cycle (``FADD`` to r0, r4 or r8, for example). A load to
+bank 0 is a load whose ``load_dst`` ends in binary 00.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Test
+     - Set-up
+     - Expected
+   * - Contest at 47
+     - Under the contending stream, loads to bank 0 are accepted one a cycle from an empty queue
+       until the count after edge n is 47.
+     - The head that contends at edge n + 1 is picked and completes 12 cycles after its
+       transfer. No late completion is registered at edge n + 11, and its thread's
+       ``issue_ready`` stays high.
+   * - Contest at 48
+     - As at 47, with one more load accepted at edge n + 1.
+     - The contest at edge n + 1 still goes to the operation. The queue claims at edge n + 2,
+       its late completion is registered at edge n + 12, and the head that contends at
+       edge n + 2 is not picked there.
+   * - Contest at 49
+     - As at 48, with a further load at edge n + 2.
+     - The queue claims at edges n + 2 and n + 3, and the contending heads wait. Each operation
+       that waited completes later and is a bank conflict.
+   * - Back below 48
+     - After the contest at 49, loads stop.
+     - From the edge m at which the count falls to 47, the contest at edge m + 1 goes to the
+       operation again. ``STATUS`` agrees with the count from the ports.
+   * - Contending head loses the pick
+     - Count below 48 and the queue head for bank 0. An older head writes bank 1, and a younger
+       head of another thread writes bank 0 with no extra read cycle.
+     - The older head is picked and the queue does not claim, so no write of bank 0 is made
+       ten edges later. The younger head is picked at the next edge.
+   * - Held cycle
+     - Count below 48 and the queue head for bank 0 under the contending stream, then one
+       operation with one extra read cycle that writes bank 1.
+     - The queue claims in that operation's held cycle.
+   * - Full queue with a load waiting
+     - From the contest at 49, loads go on one a cycle while an operation with one extra read
+       cycle that writes bank 0 is picked every other cycle, until ``STATUS`` reads 64. A load
+       stays offered. A second run adds a divide whose result is ready while the queue is full.
+     - ``load_ready`` is low while the count is 64. The waiting load is accepted at edge c + 7
+       after the next claim at edge c, and its data reaches its register. In the second run the
+       divide result enters first and the load one freed entry later.
+   * - Back-to-back issue to one bank while the queue climbs
+     - From an empty queue, the contending stream and one load to bank 0 a cycle. Then the
+       loads stop, and later the stream.
+     - Until the count reaches 48, one operation is accepted every cycle and each completes in
+       12 cycles. From then on the fills take one slot a cycle and operations to bank 0 wait.
+       When the count falls below 48 the operations win again. Every load completes in order
+       with its data once the stream has ended.
+   * - Queue head for another bank
+     - As the previous test, with loads to bank 1.
+     - The queue drains as in A0, and neither stream waits for the other.
+   * - Resets
+     - ``rst_n`` in mid-traffic with the count at 48 or more, then the contest at 47 starting in
+       the first cycle after the register initialisation. ``axi_rst_n`` alone during the climb.
+     - ``STATUS`` reads 0 after ``rst_n``, and the first contest goes to the operation.
+       ``axi_rst_n`` changes neither the count nor any claim.
+
+Revision B0
+-----------
+
+The core keeps each thread's flush-to-zero and denormals-as-zero mode, and sends it with every
+operation of that thread on ``issue_reserved``. As in A0, the top carries the bit unchanged
+through the issue buffer and the pick register to every lane's ``pick_reserved`` pin, and keeps
+no copy of it for each thread. B0 lanes read the bit. When it is set, ``FADD`` to ``FNMADD``
+read a denormal operand as a zero of its own sign and deliver a result that is tiny after
+rounding as a zero of its sign. When it is clear, a B0 lane gives the A0 lane's results, flags
+and timing for every operation. The pins keep their names. ECO two changes ``fgu_lane``,
+``fgu_lane_pipeline``, ``fgu_fma``, ``fgu_fma_special``, ``fgu_fma_merge`` and
+``fgu_fma_round``.
+
+Operations
+^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 10 48
+
+   * - Code
+     - Operations
+     - Bit
+     - Reason
+   * - 0x08 to 0x0E
+     - ``FADD``, ``FSUB``, ``FMUL``, ``FMADD``, ``FMSUB``, ``FNMSUB``, ``FNMADD``
+     - applied
+     - They use the multiply-add.
+   * - 0x10, 0x11
+     - ``FDIV``, ``FSQRT``
+     - ignored
+     - The shared divider is in the top, which B0 takes from A1 unchanged, and its result
+       reaches the lanes through the fill port, which carries no mode. Both keep full subnormal
+       support.
+   * - 0x02, 0x18, 0x20 to 0x2F
+     - ``STORE``, ``SHUF``, pixel operations
+     - ignored
+     - They move or compute bits, not floating-point values.
+   * - 0x00, 0x01, others
+     - ``NOP``, ``MODE``
+     - ignored
+     - They read no data.
+
+The unit has no floating-point compare or conversion, so the list is complete.
+
+Denormal operands
+^^^^^^^^^^^^^^^^^
+
+With the bit set, each operand that the operation reads (a and b, and c for the multiply-add
+operations) is read as a zero of its own sign when its exponent field is zero. In ``FADD`` and
+``FSUB`` the b operand is the addend. The constant 1.0 and the zero addend that the unit supplies
+for the adds and for ``FMUL`` are never changed. The substitution raises no flag by itself, as in
+the x86 denormals-are-zeros mode (Intel 64 and IA-32 Architectures Software Developer's Manual,
+Volume 1, section 10.2.3.4), and the unit has no denormal-operand flag. The operation then
+follows the A0 rules on the substituted operands:
+
+* A flushed factor times an infinity is invalid and gives the canonical NaN, in the fused
+  operations also when the addend is a quiet NaN.
+* Flushed operands that sum to an exact zero give +0, or -0 in mode 2 (down), and two zeros of
+  one sign keep it.
+* A flushed addend leaves the product, rounded once.
+
+The registers themselves are not changed, nor are the values that ``STORE``, ``SHUF`` and the
+divider read.
+
+Tiny results
+^^^^^^^^^^^^
+
+With the bit set, a nonzero finite result is flushed when it is tiny after rounding, which means
+that, rounded to 24 significant bits in the operation's rounding mode as though the exponent
+range were unbounded, its magnitude is below 2^-126. The result is then a zero with the sign of
+the exact result, and the flags are underflow and inexact (``complete_flags`` 0x03). This holds
+in all four rounding modes, also when the denormal result would have been exact, and also for a
+positive result in mode 3 (up). A result that reaches 2^-126 only by that rounding is not tiny,
+and is delivered as 2^-126 of its sign with inexact, as in A0. Only the final result is flushed,
+never the product inside a fused operation.
+
+Tininess is judged after rounding because A0 already judges it so for its underflow flag. One
+term of the rounding stage then decides both, and a flushed result, which is tiny and inexact,
+raises underflow by the A0 rule. It is also the x86 convention. The x86 flush-to-zero mode
+returns a zero with the sign of the true result and sets the underflow and precision flags when
+it detects the underflow condition (section 10.2.3.3 of the same manual), and it detects that
+condition on the result rounded with an unbounded exponent (section 4.9.1.5). IEEE Std
+754-2019, section 7.5, allows this detection after rounding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case, with the bit set
+     - Result
+     - Flags
+   * - An operand with exponent field 0 and a nonzero fraction
+     - Read as a zero of its sign
+     - None from the substitution
+   * - A flushed factor times an infinity
+     - Canonical NaN
+     - invalid
+   * - Flushed operands that sum to an exact zero
+     - +0, or -0 in mode 2. Zeros of one sign keep it.
+     - none
+   * - A nonzero result that is tiny after rounding
+     - A zero of the result's sign
+     - underflow, inexact
+   * - A result that rounds to 2^-126 with an unbounded exponent
+     - 2^-126 of its sign
+     - inexact, as in A0
+   * - Zero, normal, infinite, NaN and overflowed results
+     - As in A0
+     - As in A0
+
+The rounding mode decides only which results just below 2^-126 round up to it, and the sign of
+an exact zero sum.
+
+Pipeline and new registers
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The bit follows the operation through the lane as its rounding mode does. The top's
+``pick_reserved`` register already exists in PK, is clock-gated with the rest of the pick
+register and holds the bit through an operation's extra read cycles.
+
+The operand substitution is made in the multiply-add's operand preparation, between the operand
+register (OC) and X1. The classification in ``fgu_fma_special`` and the addend register
+``x1_addend`` see the substituted operands. The multiplier's own inputs are not gated, because
+the path from the operand register through the Booth rows into ``x1_rows`` is the lane's
+longest. The product of a flushed factor is cleared instead where it meets the addend in X2's
+logic, at ``upper_row`` and ``lower_row`` of ``fgu_fma_merge``, which are taken after the Booth
+rows' 2^48 bias is removed. Clearing the Booth rows themselves would leave that bias in the sum.
+The result flush is a last select in ``fgu_fma_round``, between X4 and X5, on ``x4_flush`` and
+that stage's own ``tiny`` term.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 8 8 48
+
+   * - Register
+     - Module
+     - Stage
+     - Edge
+     - Loaded
+   * - ``picked_flush``
+     - ``fgu_lane``
+     - LI
+     - 2
+     - Every edge, from ``pick_reserved``.
+   * - ``held_flush``
+     - ``fgu_lane_pipeline``
+     - RD
+     - 3
+     - When ``pick_valid`` is high, and held through the extra read cycles.
+   * - ``fma_flush``
+     - ``fgu_lane_pipeline``
+     - OC
+     - 4 + e
+     - Every edge, beside ``fma_rm``. It drives the multiply-add's new input ``in_flush``.
+   * - ``x1_flush``
+     - ``fgu_fma``
+     - X1
+     - 5 + e
+     - When ``in_valid`` is high.
+   * - ``x1_product_flush``
+     - ``fgu_fma``
+     - X1
+     - 5 + e
+     - When ``in_valid`` is high. It is set when the bit is set and either factor's exponent
+       field is zero, and then clears the product in X2's logic.
+   * - ``x2_flush``
+     - ``fgu_fma``
+     - X2
+     - 6 + e
+     - Every edge.
+   * - ``x3_flush``
+     - ``fgu_fma``
+     - X3
+     - 7 + e
+     - Every edge.
+   * - ``x4_flush``
+     - ``fgu_fma``
+     - X4
+     - 8 + e
+     - Every edge. Read by the rounding stage.
+
+None of these eight registers in each lane is reset, like the rounding-mode registers beside
+them, because each is read only with a valid operation. The result, flags and status registers
+keep their A0 reset. The flushed result and its flags are registered at X5 (edge 9 + e) in the
+existing ``out_result`` and ``out_flags``.
+
+Seen at the ports
+^^^^^^^^^^^^^^^^^
+
+B0 adds no port and no register. It differs from A1 in these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Port or register
+     - A0 and A1
+     - B0
+   * - ``issue_reserved``
+     - Carried to every lane and not used.
+     - 1 selects flush-to-zero and denormals-as-zero for this operation.
+   * - ``complete_flags``, ``FLAGS[t]``
+     - IEEE flags of the operation and their accrual.
+     - Unchanged rules. A flushed result reports underflow and inexact, which accrue like any
+       flags.
+   * - Register values written by ``FADD`` to ``FNMADD``
+     - IEEE results with full subnormal support.
+     - The same with the bit clear, and as this section gives with the bit set.
+
+When requests meet
+^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome in B0
+   * - Operations with the bit set and clear in consecutive cycles, of one thread or of several
+     - Each uses its own bit. No state is shared between operations.
+   * - An operation with extra read cycles and the next pick
+     - The bit is held with the operation through its read cycles, and the next operation
+       brings its own.
+   * - The core changes a thread's mode while its operations are in flight
+     - Each operation keeps the bit it was issued with.
+   * - The bit and the thread's rounding mode
+     - Independent. The rounding mode is read at the pick as in A0, and the bit comes with the
+       operation.
+   * - The four lanes of one operation
+     - Each lane applies the rules to its own element, and ``complete_flags`` is the OR over
+       the lanes.
+   * - A flushed result's flags and a ``FLAGS[t]`` clear in the same cycle
+     - The flag stays set, as in A0.
+   * - The bit set on any operation but ``FADD`` to ``FNMADD``
+     - Ignored.
+
+Directed tests
+^^^^^^^^^^^^^^
+
+Run every case below with the bit set and with it clear, in all four rounding modes and in each
+lane. Flags are given as ``complete_flags``: 0x10 invalid, 0x05 overflow and inexact, 0x03
+underflow and inexact, 0x01 inexact. Where a result differs by mode, the modes are named by
+number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 32 32
+
+   * - Operation
+     - a, b, c
+     - Bit set
+     - Bit clear, as in A0
+   * - ``FADD``
+     - 0x00000003, 0x80000001
+     - 0x00000000 (mode 2: 0x80000000), flags 0
+     - 0x00000002, flags 0
+   * - ``FADD``
+     - 0x3F800000, 0x00000001
+     - 0x3F800000, flags 0
+     - 0x3F800000 (mode 3: 0x3F800001), 0x01
+   * - ``FSUB``
+     - 0x00000003, 0x00000001
+     - 0x00000000 (mode 2: 0x80000000), flags 0
+     - 0x00000002, flags 0
+   * - ``FMUL``
+     - 0x00000001, 0x7F800000
+     - 0x7FC00000, 0x10
+     - 0x7F800000, flags 0
+   * - ``FMADD``
+     - 0x807FFFFF, 0x7F800000, 0x7FC00000
+     - 0x7FC00000, 0x10
+     - 0x7FC00000, flags 0
+   * - ``FMUL``
+     - 0x00400000, 0x4B000000
+     - 0x00000000, flags 0
+     - 0x0B800000, flags 0
+   * - ``FMADD``
+     - 0x3F800000, 0x3F800000, 0x80000001
+     - 0x3F800000, flags 0
+     - modes 0, 3: 0x3F800000, modes 1, 2: 0x3F7FFFFF, 0x01
+   * - ``FMSUB``
+     - 0x3F800000, 0x3F800000, 0x00000001
+     - 0x3F800000, flags 0
+     - modes 0, 3: 0x3F800000, modes 1, 2: 0x3F7FFFFF, 0x01
+   * - ``FNMADD``
+     - 0x00000001, 0x3F800000, 0x00000001
+     - 0x80000000, flags 0
+     - 0x80000002, flags 0
+   * - ``FMUL``
+     - 0x1C800000, 0x21800000
+     - 0x00000000, 0x03
+     - 0x00080000, flags 0
+   * - ``FMUL``
+     - 0x9C800000, 0x21800000
+     - 0x80000000, 0x03
+     - 0x80080000, flags 0
+   * - ``FNMSUB``
+     - 0x1C800000, 0x21800000, 0x00000000
+     - 0x80000000, 0x03
+     - 0x80080000, flags 0
+   * - ``FSUB``
+     - 0x00800001, 0x00800000
+     - 0x00000000, 0x03
+     - 0x00000001, flags 0
+   * - ``FMUL``
+     - 0x1A800001, 0x1A800000
+     - 0x00000000, 0x03
+     - 0x00000002 (mode 3: 0x00000003), 0x03
+   * - ``FMUL``
+     - 0x00800000, 0x3F7FFFFF
+     - 0x00000000, 0x03
+     - modes 0, 3: 0x00800000, modes 1, 2: 0x007FFFFF, 0x03
+   * - ``FMADD``
+     - 0x19800000, 0x9A000000, 0x00800000
+     - modes 0, 3: 0x00800000, 0x01. Modes 1, 2: 0x00000000, 0x03
+     - modes 0, 3: 0x00800000, 0x01. Modes 1, 2: 0x007FFFFF, 0x03
+   * - ``FMADD``
+     - 0x19800000, 0x1A000000, 0x80800000
+     - modes 0, 2: 0x80800000, 0x01. Modes 1, 3: 0x80000000, 0x03
+     - modes 0, 2: 0x80800000, 0x01. Modes 1, 3: 0x807FFFFF, 0x03
+   * - ``FMUL``
+     - 0x20000000, 0x20000000
+     - 0x00800000, flags 0
+     - the same
+   * - ``FMADD``
+     - 0x0D800000, 0x30800000, 0x3F800000
+     - 0x3F800000 (mode 3: 0x3F800001), 0x01
+     - the same
+   * - ``FSUB``
+     - 0x3F800000, 0x3F800000
+     - 0x00000000 (mode 2: 0x80000000), flags 0
+     - the same
+   * - ``FMUL``
+     - 0x7F7FFFFF, 0x40000000
+     - modes 0, 3: 0x7F800000, modes 1, 2: 0x7F7FFFFF, 0x05
+     - the same
+   * - ``FDIV``
+     - 0x00800000, 0x40000000
+     - 0x00400000, flags 0
+     - the same
+   * - ``FSQRT``
+     - 0x00000001
+     - 0x1A3504F3 (mode 3: 0x1A3504F4), 0x01
+     - the same
+
+These runs cover the ordering of the bit as well:
+
+* Threads 0 to 7 in turn issue one operation a cycle, the bit set for even threads and clear
+  for odd ones, each an ``FMUL`` of 0x1C800000 by 0x21800000. Even threads get 0x00000000 with
+  0x03 and odd threads 0x00080000 with flags 0, and ``FLAGS[t]`` accrues 0x03 for even t only.
+* One thread alternates the bit on its consecutive operations, at the highest rate that its
+  ``issue_ready`` allows.
+* An operation with one and one with two extra read cycles, bit set, is followed in the next
+  pick slot by one with the bit clear, and the other way round.
+* One vector holds a different case in each lane. Each lane's result is as in the table, and
+  ``complete_flags`` is the OR of the lanes' flags.
+* With the bit set, ``STORE``, ``SHUF`` and the pixel operations on registers that hold
+  denormals return the A0 results, and the stored and shuffled bits are unchanged.
+* ``rst_n`` in mid-traffic with flushing operations in flight, then an operation with the bit
+  set in the first cycle after the register initialisation. It is flushed as the table gives.
