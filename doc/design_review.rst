@@ -162,15 +162,16 @@ is added to the testbench by the revision's patch.
        stream lasts instead of about two cycles. The requirement gives issue the contested port
        only, so the page as written does not meet it.
      - High
-     - Give way only to the picked operation. The claim is ``queue_open`` and (``urgent`` or
-       not ``picked_contends``), where ``picked_contends`` is ``picked`` and ``picked_writes``
-       with no extra read cycle and ``picked_bank`` equal to the queue head's bank. Eligibility
-       keeps ``urgent`` and ``queue_open`` with ``claim_hit``, so the choice never depends on
-       the claim. The top's worst paths at placement and global routing (``runs/top_place.rst``,
-       ``runs/top_route.rst``) already run from the choice to the injection mark, so the fill's
-       mark is taken one edge later from a registered claim, and this form is timed before the
-       ECO is made. If it cannot meet timing, the requirement's rule is changed first, not the
-       page alone. The test of a contending head that loses the pick then expects a claim.
+     - The queue gives way only to the operation that the pick takes, when it writes the queue
+       head's bank with no extra read cycle (``picked_contends``, the OR over the heads of
+       ``win`` and ``claim_hit``). The claim is ``queue_open`` and (``urgent`` or not
+       ``picked_contends``), and a head is kept from the pick only when ``urgent``,
+       ``queue_open`` and its ``claim_hit`` are high, so the choice never waits for the claim.
+       The 48 comparison stays in the ``urgent`` register. The page says where the claim now
+       sits behind the choice (the queue's claim registers and ``give_ways``, each through a
+       last select, and the lane select of the injection marks, while the arming registers keep
+       their A0 condition), and that these paths must be timed on the routed A1 top and have
+       not been timed. The test of a contending head that loses the pick now expects a claim.
      - ``test=queue_give_way`` runs the alternating stream with one bank 0 load below 48 and
        checks that the fill claims in the first cycle whose picked operation writes another
        bank, and that no operation waits for a fill below 48.
@@ -183,13 +184,15 @@ is added to the testbench by the revision's patch.
        The page says that the wait has no limit, but the load port in :doc:`interface` gives the
        core neither a bound nor a rule, and the core's scoreboard waits for the completion.
      - High
-     - Bound the wait without issue losing a contest. When the queue head has given way in 32
-       cycles in a row, every bit of ``issue_ready`` is held low until it claims. The heads
-       drain within four cycles, the first cycle without a contending head lets the fill claim,
-       and no operation loses its slot. The page gives the number of cycles (32 is an example),
-       the resulting bound on a late completion in the load port, and the cost of at most four
-       issue slots in 36 cycles while a fill waits under a contending stream, which replaces the
-       statement that the rate can only rise against A0.
+     - A register ``give_ways`` counts the queue's give-ways since its last claim. While it
+       holds 32, every ``issue_ready`` bit is low, the operations already accepted still win
+       their contests (at most three more), and the fill claims by the fourth edge after the
+       32nd give-way, so no operation loses its slot. An entry is claimed within 37 edges of
+       reaching the head. A load accepted at edge A, with k earlier loads, divides and square
+       roots whose late completion is outstanding, completes by edge A + 37(k + 1) + 10, which
+       is A + 47 into an empty queue. The cost is at most four cycles without a transfer for
+       every 32 give-ways, against one pick slot for each contested fill in A0, and the page no
+       longer says that the rate can only rise.
      - ``test=queue_starve`` sends the load under the seven-thread stream for 1000 cycles and
        checks that it completes within the stated bound, that every other operation keeps the
        14-cycle bound, and that the issue rate loses no more than the stated cost.
@@ -203,13 +206,12 @@ is added to the testbench by the revision's patch.
        and five edges earlier are still in flight, so the waiting load is accepted seven edges
        after the oldest of them, up to six edges before the page expects it.
      - Medium
-     - Keep ``occupancy``, the count that also drives ``load_ready``, and state that from 48
-       the queue claims in every open cycle until the count after an edge is 47, at least seven
-       claims a crossing, after which it holds 41 entries when nothing else enters. Correct the
-       tests at 48 and 49 and the return below 48 (m is n + 9 after the contest at 49). A
-       waiting load is accepted at the edge after the next macro read, seven edges after the
-       oldest claim in flight. A threshold on the unclaimed count (``pending``) would give one claim a crossing
-       instead, and the page would then say so.
+     - ``occupancy`` stays the compared count, since it also drives ``load_ready`` and
+       ``STATUS``. The page states that one crossing of 48 gives a run of claims, with one claim
+       for each entry above 41 at the count's highest point when the run's edges are open, and
+       41 entries left once the loads stop. The tests now expect claims at edges n + 2 to n + 8
+       for the contest at 48 and to n + 9 for 49, and m = n + 9. A load waiting at a full queue
+       is accepted seven edges after the earliest claim whose macro read has not been made.
      - ``test=queue_threshold`` runs the contests at 47, 48 and 49 and the return below 48,
        and checks every claim edge, every late completion edge and ``STATUS``.
        ``test=queue_full`` checks the acceptance edge of the waiting load, with and without a
@@ -221,8 +223,10 @@ is added to the testbench by the revision's patch.
        cycles later, so r5 keeps the load's data against issue order. :doc:`interface` has no
        such rule.
      - Low
-     - State the rule once, at the load port of :doc:`interface` for every revision. The A1
-       page then says only that the wait can be longer.
+     - The rule is stated once, for A0, A1 and B0, in the section Two writes of one register of
+       :doc:`revisions`, together with the other order (a load to a register that an earlier
+       operation writes). The A1 table refers to it and says only that the fill's wait can be
+       longer. The load port of :doc:`interface` does not repeat it.
      - The bench's core model holds an operation whose destination has a load outstanding, and
        an assertion ``write_after_load`` checks it at every issue in every test.
    * - R17 Result flush overrides zero and NaN results
@@ -234,9 +238,11 @@ is added to the testbench by the revision's patch.
        0x10. The equivalence proof compares the ECO only with the changed RTL, so it cannot
        catch this.
      - Medium
-     - State that the flush is taken only in the finite, nonzero branch of the result select,
-       after the NaN, infinity, zero and overflow cases, so that ``x4_flush`` and ``tiny``
-       replace only the rounded result and its flags.
+     - The page puts the flush inside the last branch of the result select, for a finite,
+       nonzero result that has not overflowed, after the unchanged NaN, infinity, zero and
+       overflow branches, so that ``x4_flush`` and ``tiny`` replace only the rounded result and
+       its flags. It says why ``tiny`` must not select the flush elsewhere. ``FADD``
+       0x7F800000, 0x00000001 is added to the directed table.
      - ``test=flush_results`` runs the page's table with the bit set and clear in all four
        modes and every lane, with the exact zero sums, a flushed factor times an infinity, and
        ``FADD`` 0x7F800000 + 0x00000001 (0x7F800000, flags 0).
@@ -246,10 +252,12 @@ is added to the testbench by the revision's patch.
        in the directed table, the random and FP vectors run with the bit clear, and the model no
        longer comes before the RTL for the lanes' change.
      - Medium
-     - Name the model change: a flush argument for the FP32 operations that applies the page's
-       operand and result rules, carried by each ``Operation`` through ``Unit.execute``, and a
-       tenth vector field for the bit. The self-check compares the model with the page's
-       table.
+     - The page's section on the reference model and vectors names the change: a ``flush``
+       argument on ``add``, ``subtract``, ``multiply`` and the fused operations of ``fp32``, a
+       ``reserved`` field of ``Operation`` that ``Unit.execute`` passes to ``FADD`` to
+       ``FNMADD`` only, a tenth vector field ``RSV`` (a nine-field line has the bit clear), the
+       files ``fp_flush_rne.vec``, ``fp_flush_rtz.vec``, ``fp_flush_rdn.vec`` and
+       ``fp_flush_rup.vec``, and a self-check of the model against the directed table.
      - ``test=fp`` of the B0 bench replays ``fp_flush_rne.vec``, ``fp_flush_rtz.vec``,
        ``fp_flush_rdn.vec`` and ``fp_flush_rup.vec``, with the bit set on a random half of the
        operations, and ``make model-check`` checks the table.
@@ -259,12 +267,12 @@ is added to the testbench by the revision's patch.
        factor is flushed, so a fault on the multiplicand's side, or a substitution that drops
        the sign, passes every listed vector.
      - Low
-     - Add these cases, each given with the bit set and then clear. ``FMUL`` 0x4B000000,
-       0x00400000 gives 0x00000000 and 0x0B800000, flags 0. ``FMUL`` 0x7F800000, 0x00000001
-       gives 0x7FC00000 with 0x10, and 0x7F800000 with flags 0. ``FMADD`` 0x7F000000,
-       0x00400000, 0x00000000 gives 0x00000000 and 0x3F800000, flags 0. ``FADD`` 0x00000001,
-       0x3F800000 gives 0x3F800000 with flags 0, and 0x3F800000 (mode 3 0x3F800001) with 0x01.
-       ``FADD`` 0x80000003, 0x80000001 gives 0x80000000 and 0x80000004, flags 0. ``FMUL``
+     - The directed table now holds these cases, each given with the bit set and then clear.
+       ``FMUL`` 0x4B000000, 0x00400000 gives 0x00000000 and 0x0B800000, flags 0. ``FMUL``
+       0x7F800000, 0x00000001 gives 0x7FC00000 with 0x10, and 0x7F800000 with flags 0. ``FMADD``
+       0x7F000000, 0x00400000, 0x00000000 gives 0x00000000 and 0x3F800000, flags 0. ``FADD``
+       0x00000001, 0x3F800000 gives 0x3F800000 with flags 0, and 0x3F800000 (mode 3 0x3F800001) with
+       0x01. ``FADD`` 0x80000003, 0x80000001 gives 0x80000000 and 0x80000004, flags 0. ``FMUL``
        0x80000001, 0x3F800000 gives 0x80000000 and 0x80000001, flags 0. ``FADD`` 0x7F800001,
        0x00000001 gives 0x7FC00000 with 0x10 both ways.
      - ``test=flush_operands`` runs these cases in all four modes and every lane.
@@ -275,9 +283,8 @@ is added to the testbench by the revision's patch.
        and XII papers, so neither may be cited, and B0's flag rules rest on documents that the
        project does not hold.
      - Medium
-     - Remove the four citations and the comparison with x86. The page keeps its own rules (a
-       flushed operand raises no flag, a flushed result raises underflow and inexact, and
-       tininess is judged after rounding as in A0), which need no source. Detecting tininess
-       after rounding is a choice that IEEE 754 allows, and that is common knowledge.
+     - The four citations and the comparison with x86 are removed. The page states its own
+       rules directly (a flushed operand raises no flag, a flushed result raises underflow and
+       inexact, and tininess is judged after rounding as in A0), which need no source.
      - No test for the text. ``test=flush_results`` and ``test=flush_operands`` check the rules
        that the citations supported.
