@@ -11,6 +11,7 @@ all: ci
 include flow/flow.mk
 include tests/tests.mk
 include tests/targets/targets.mk
+include eco/eco.mk
 
 # Regenerate the model's vectors
 vectors:
@@ -45,9 +46,8 @@ early:
 ci: mutants fourstate early-ci
 	$(MAKE) --no-print-directory scan-lane
 
-# Rebuild both levels to GDS and sign them off with the project's own checks
+# One level to GDS and its whole sign-off
 # The lane's views for the top are written from its final database, one corner a session.
-# Each step runs even when an earlier one failed, and the target fails at the end if any did.
 signoff-lane:
 	$(MAKE) --no-print-directory flow-lane-finish
 	$(MAKE) --no-print-directory flow-lane-views FLOW_VIEW_STAGE=6_final
@@ -58,17 +58,10 @@ signoff-top:
 	$(MAKE) --no-print-directory flow-top-eco
 	$(SIGNOFF) run signoff/fgu.toml -j 4 --out build/signoff/fgu.full
 
+# Rebuild both levels to GDS, sign them off and run the project's own checks
+# SIGNOFF_FLAGS=--record records both sign-off runs.
 signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-lane || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory fourstate || status=1; \
-	$(MAKE) --no-print-directory scan-lane || status=1; \
-	$(MAKE) --no-print-directory scan-top || status=1; \
-	$(MAKE) --no-print-directory targets-lane || status=1; \
-	$(MAKE) --no-print-directory targets-top || status=1; \
-	$(MAKE) --no-print-directory flat-timing || status=1; \
-	exit $$status
+	SIGNOFF=$(SIGNOFF) SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' MAKE=$(MAKE) flow/signoff.sh
 
 clean:
 	rm -rf build/*

@@ -28,6 +28,10 @@ flow-lane-%:
 # every arc. Views of the placed lane (3_place) let the top start early, and sign-off
 # takes them from 6_final. The top's clock tree needs views of 4_cts or later: before
 # the lane's own tree, its clock pin carries the whole clock net (run top-shake-1).
+# The registers' count and mean clock insertion at each corner go beside the views
+# (fgu_lane_clock.tcl), and the top's tree is balanced to that mean. The abstract
+# obstructs the whole outline, so that those of the placed and the routed lane are the
+# same.
 FLOW_VIEW_STAGE ?= 3_place
 FLOW_VIEW = $(firstword $(subst _, ,$(FLOW_VIEW_STAGE)))_view
 FLOW_LANE_VIEWS = $(FLOW_LANE_RESULTS)/fgu_lane.lef
@@ -39,6 +43,9 @@ if [ -f $(FLOW_LANE_RESULTS)/$(FLOW_VIEW_STAGE).spef ]; then \
 $(FLOW_LANE) do-generate_abstract ABSTRACT_SOURCE=$(FLOW_VIEW) CORNERS=slow
 $(FLOW_LANE) do-generate_abstract ABSTRACT_SOURCE=$(FLOW_VIEW) CORNERS=fast
 $(FLOW_LANE) do-generate_abstract ABSTRACT_SOURCE=$(FLOW_VIEW) CORNERS=typical
+$(PYTHON) flow/scripts/whole_obstruction.py $(FLOW_LANE_RESULTS)/fgu_lane.lef
+$(FLOW_LANE) KEEP_VARS=1 ABSTRACT_SOURCE=$(FLOW_VIEW) CORNERS='slow fast typical' \
+  RUN_LOG_NAME_STEM=lane_clock run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_clock.tcl
 endef
 
 .PHONY: flow-lane-views
@@ -96,10 +103,12 @@ FLOW_TOP_ECO_RESULTS = $(FLOW_WORK)/fgu/results/asap7/fgu/$(FGU_ECO_VARIANT)
 # Margins in ps: setup at the slow corner, hold at the fast corner, and the clock slew
 # that the typical corner may reach (60 ps allowed). Hold keeps 8 ps: at 3 ps, the flat
 # timing of both levels missed hold at the fast corner by 3.5 ps where sign-off of the
-# top alone had +2.2 ps (top-signoff-1).
+# top alone had +2.2 ps (top-signoff-1). Clock slew is held to 48 ps on this stage's
+# extraction, which read 50.9 ps on the pin that sign-off measured at 57.9 ps
+# (top-signoff-7), so that sign-off keeps about 5 ps below its 60.
 FGU_ECO_SETUP_MARGIN ?= 5
 FGU_ECO_HOLD_MARGIN ?= 8
-FGU_ECO_CLOCK_SLEW ?= 59
+FGU_ECO_CLOCK_SLEW ?= 48
 .PHONY: flow-top-eco
 flow-top-eco:
 	mkdir -p $(FLOW_TOP_ECO_RESULTS)

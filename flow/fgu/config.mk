@@ -112,6 +112,7 @@ export FGU_BLOCK_MASTER = fgu_lane
 export FGU_BLOCK_CLOCK = clk
 export FGU_BLOCK_CLOCK_PIN = clk
 export FGU_BLOCK_SLOW_VIEW = $(FGU_LANE_VIEWS)/fgu_lane_slow.lib
+export FGU_BLOCK_CLOCK_FACTS = $(FGU_LANE_VIEWS)/fgu_lane_clock.tcl
 # aclk's tree has about a fortieth of clk's registers and no lanes to wait for, so it
 # is delayed at its root to clk's mean arrival: every path between them is timed as a
 # single-cycle path of clk.
@@ -127,6 +128,10 @@ export FGU_PORT_SKEW_TARGET = 25
 export FGU_PORT_SKEW_REACH = 30
 export FGU_PORT_SKEW_FAR = 40
 export FGU_PORT_SKEW_FAR_REACH = 60
+# A move stands only where the leaf's slowest clock pin stays within 45 ps at SS on the
+# placement estimate. That estimate read 70 ps on the leaf that sign-off measured at
+# 57.9 ps at TT (top-signoff-7), and at most 39 ps on every other register leaf.
+export FGU_PORT_SKEW_MAX_SLEW = 45
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FGU_SCRIPTS)/post_cts.tcl
 # Hold is repaired 15 ps over: at 10, top-signoff-5 kept +0.07 ps of hold after
@@ -146,7 +151,18 @@ export FGU_MAX_BUFFER_PERCENT = 40
 export FGU_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
 # Global routing
+# M2 and M3 keep 40% and 50% of their tracks for pin access and the rails' via stacks,
+# M4 to M7 85%. On top-grt-8's placement this moved a third of the M2 and M3 demand up,
+# with no overflow, and the first detailed-routing pass had 23% fewer violations when
+# nine tenths of it had run (6,376 against 8,239).
+export PRE_GLOBAL_ROUTE_TCL = $(FGU_SCRIPTS)/pre_global_route.tcl
+export FGU_LAYER_ADJUSTMENTS = M2 0.6 M3 0.5 M4 0.15 M5 0.15 M6 0.15 M7 0.15
 export POST_GLOBAL_ROUTE_TCL = $(FGU_SCRIPTS)/post_global_route.tcl
+
+# Detailed routing
+# The router's violations are written after every pass, to show where each pass spends
+# its time.
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FGU_SCRIPTS)/pre_final_report.tcl

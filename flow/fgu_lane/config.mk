@@ -91,9 +91,10 @@ export FGU_CLOCK_HANG = fakeregfile_64x64 root
 export FGU_CLOCK_HANG_BUFFER = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FGU_SCRIPTS)/post_cts.tcl
-# Hold repair keeps 15 ps: at 10, sign-off missed hold at FF by 0.1 ps from the input
-# fill_dst[4], whose register sits on a leaf 40 ps after the mean (run lane-signoff-5).
-export HOLD_SLACK_MARGIN = 15
+# Hold repair keeps 20 ps over. Routing took 11.4 ps from the input paths into registers
+# on late leaves: at 15, sign-off kept +3.6 ps at FF (pick_dst[2], lane-signoff-6), and at
+# 10 it missed by 0.1 ps (fill_dst[4], lane-signoff-5).
+export HOLD_SLACK_MARGIN = 20
 export FGU_MAX_BUFFER_PERCENT = 20
 
 # Fill

@@ -1,9 +1,17 @@
 # Balance the register tree against the hardened blocks
 
 # Find each block's registers' arrival
-# A block's registers are clocked at its clock pin's arrival plus the insertion delay
-# of its slow view (max_clock_tree_path, rise and fall averaged).
+# A block's registers are clocked at its clock pin's arrival plus their mean insertion
+# delay at the slow corner, which the block's view step writes beside the views. The
+# view's max_clock_tree_path is its latest register: balanced to that (266.9 ps against a
+# mean of 216.9 ps), the top's registers came 28 ps after the lanes' at SS, and flat
+# timing, whose port budgets count from the mean of all registers, missed input hold at
+# FF by 3.6 ps where the top alone kept +9.2 ps (flat-route-5).
 source /opt/signoff/sdc.tcl
+if {![file readable $::env(FGU_BLOCK_CLOCK_FACTS)]} {
+  utl::error FLW 962 "$::env(FGU_BLOCK_CLOCK_FACTS) is missing: write the block's views again"
+}
+source $::env(FGU_BLOCK_CLOCK_FACTS)
 set file [open $::env(FGU_BLOCK_SLOW_VIEW)]
 set view [read $file]
 close $file
@@ -20,7 +28,7 @@ if {[llength $insertion] != 3} {
 if {[regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("0\.0*"\)} $view]} {
   utl::error FLW 961 "$::env(FGU_BLOCK_SLOW_VIEW) has no clock tree: write the views from 4_cts or later"
 }
-set insertion [expr {([lindex $insertion 1] + [lindex $insertion 2]) / 2}]
+set insertion [expr {[dict get $lane_insertion_ns slow] * 1000.0}]
 set block [ord::get_db_block]
 set blocks {}
 foreach inst [$block getInsts] {

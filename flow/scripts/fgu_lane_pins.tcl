@@ -9,6 +9,7 @@ proc place_interfaces {edge groups high} {
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
   set low [expr {double([$die yMin]) / $dbu + 1.0}]
+  set x [expr {$edge eq "left" ? double([$die xMin]) / $dbu : double([$die xMax]) / $dbu}]
   set total 0
   set members {}
   foreach patterns $groups {
@@ -20,15 +21,29 @@ proc place_interfaces {edge groups high} {
     lappend members $names
     incr total [llength $names]
   }
+
+  # Spread each group evenly over its slice, first bit at the north, on M4 tracks
+  # Packed at the placer's two-track spacing, the pins of each group filled only the
+  # south end of their slice, and the top's cells crowded against that stretch of the
+  # face (top-route-3).
   set top $high
   foreach names $members {
     set bottom [expr {$top - ($high - $low) * [llength $names] / $total}]
-    set_io_pin_constraint -pin_names $names -region $edge:[format %.3f $bottom]-[format %.3f $top]
-    set_io_pin_constraint -pin_names [lreverse $names] -group -order
-    puts "Pins [lindex $names 0] .. [lindex $names end]: $edge [format %.1f $bottom]-[format %.1f $top] um"
+    set tracks [expr {max(2, int(($top - $bottom) / [llength $names] / $::lane_pin_pitch))}]
+    set step [expr {$tracks * $::lane_pin_pitch}]
+    set y [expr {$::lane_pin_offset + floor(($top - $step / 2 - $::lane_pin_offset) / $::lane_pin_pitch) * $::lane_pin_pitch}]
+    foreach name $names {
+      place_pin -pin_name $name -layer M4 -location [list $x [format %.3f $y]] -force_to_die_boundary
+      set y [expr {$y - $step}]
+    }
+    puts "Pins [lindex $names 0] .. [lindex $names end]: $edge [format %.1f $bottom]-[format %.1f $top] um, every $tracks tracks"
     set top $bottom
   }
 }
+
+# M4 tracks
+set ::lane_pin_pitch 0.048
+set ::lane_pin_offset 0.012
 
 # Keep the west pins below the bank row
 # The banks face their pairs across the channels, so the row's west end is the back of

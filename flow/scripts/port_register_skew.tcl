@@ -129,6 +129,21 @@ if {$port_skew_parasitics eq "global_routing"} {
   global_route -start_incremental
 }
 
+# The slowest clock pin of a leaf, at the slow corner on the placement estimate, in ps
+# Clock wires are estimated on M5 as in the tree step, also after global routing.
+set skew_max_slew $::env(FGU_PORT_SKEW_MAX_SLEW)
+set_wire_rc -clock -layer M5
+proc port_skew_leaf_slew {net} {
+  estimate_parasitics -placement
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
 # The register leaves and their arrivals
 # Only registers on these leaves move, and only among them: a register behind a clock
 # gate stays there.
@@ -166,8 +181,12 @@ dict for {name arrival} $table {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
   set reach [expr {abs($offset) > $skew_far ? $skew_far_reach : $skew_reach}]
+
+  # Rank the leaves in reach
+  # A leaf that brings the register within the target ranks by distance, nearest first,
+  # ahead of the rest, which rank by their gap to the mean.
+  set candidates {}
   foreach leaf $leaves {
     lassign $leaf net driver leaf_arrival
     if {$offset > 0 ? $leaf_arrival > $arrival - 10 : $leaf_arrival < $arrival + 10} continue
@@ -175,25 +194,41 @@ dict for {name arrival} $table {
     set distance [expr {abs(([$dbox xMin] + [$dbox xMax]) / 2 - $x) + abs(([$dbox yMin] + [$dbox yMax]) / 2 - $y)}]
     if {$distance > $reach} continue
     set gap [expr {abs($leaf_arrival - $mean)}]
-    if {$best eq "" || $gap < $best_gap} {
-      set best $leaf
-      set best_gap $gap
-      set best_distance $distance
-    }
+    set rank [expr {$gap <= $skew_target ? $distance : 1e12 + $gap}]
+    lappend candidates [list $rank $distance $leaf]
   }
-  if {$best eq ""} {
+  if {![llength $candidates]} {
     puts [format "Port skew: %s at %.1f ps (%.1f %s the mean) has no leaf 10 ps nearer the mean within reach" \
       $name $arrival [expr {abs($offset)}] $side]
     continue
   }
-  lassign $best net driver leaf_arrival
+
+  # Take the first leaf whose clock pins keep their slew
+  # A register moved 56 um onto a leaf raised that leaf's clock slew to 57.9 ps at TT
+  # against 60 in sign-off (top-signoff-7), so each move is measured on the placement
+  # estimate and undone where the leaf's slowest clock pin passes FGU_PORT_SKEW_MAX_SLEW.
   set clk [$inst findITerm CLK]
-  set old [[$clk getNet] getName]
-  $clk disconnect
-  $clk connect $net
+  set old_net [$clk getNet]
+  set placed ""
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate rank distance leaf
+    lassign $leaf net driver leaf_arrival
+    $clk disconnect
+    $clk connect $net
+    set slew [port_skew_leaf_slew $net]
+    if {$slew <= $skew_max_slew} {
+      set placed $candidate
+      break
+    }
+    puts [format "Port skew: %s not moved to %s, %.1f um away: clock slew %.1f ps" $name [$net getName] \
+      [expr {double($distance) / $dbu}] $slew]
+    $clk disconnect
+    $clk connect $old_net
+  }
+  if {$placed eq ""} continue
   incr moved
-  puts [format "Port skew: %s moved from %s (%.1f ps) to %s (%.1f ps), %.1f um away" $name $old $arrival \
-    [$net getName] $leaf_arrival [expr {double($best_distance) / $dbu}]]
+  puts [format "Port skew: %s moved from %s (%.1f ps) to %s (%.1f ps), %.1f um away, clock slew %.1f ps" $name \
+    [$old_net getName] $arrival [$net getName] $leaf_arrival [expr {double($distance) / $dbu}] $slew]
 }
 if {$port_skew_parasitics eq "global_routing"} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_port_skew.rpt

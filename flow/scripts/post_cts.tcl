@@ -22,6 +22,11 @@ if {[info exists ::env(FGU_PORT_SKEW_CLOCK)]} {
   source $::env(FGU_SCRIPTS)/port_register_skew.tcl
 }
 
+# Order the scan chains by clock leaf
+if {[info exists ::env(SCAN_CHAINS)]} {
+  source $::env(FGU_SCRIPTS)/scan_reorder.tcl
+}
+
 # Read the constraints again with the tree built
 # at_mean_arrival then gives each port budget a reference pin at the registers' mean
 # clock arrival, as sign-off times it.
