@@ -841,3 +841,63 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - 28,050
      - 4,802
      - :doc:`top_third`
+   * - top-drt-first-1
+     - fgu
+     - d164e97 (tree)
+     - first detailed-routing pass on top-grt-8's global routes again, eight threads beside other runs: 12,982 violations in 77 min, as in top-route-3
+     - not run
+     - not run
+     - not run
+     - 0
+     - 12,982 after the first pass
+     - 28,050
+     - not recorded
+     - :doc:`top_fourth`
+   * - top-drt-first-2
+     - fgu
+     - d164e97 (tree)
+     - top-grt-8's placement routed globally with M2 and M3 adjusted by 0.6 and 0.5, M4 to M7 by 0.15; first detailed pass stopped at nine tenths (6,376 violations against 8,239)
+     - not run
+     - not run
+     - not run
+     - 0
+     - not read (stopped)
+     - 28,050
+     - not recorded
+     - :doc:`top_fourth`
+   * - lane-route-7
+     - fgu_lane
+     - a452aaa (tree)
+     - synthesis to GDS with the pins spread, the scan order by clock leaf and hold repair at 20 ps; detailed routing 1 h 10 min on six threads, 0 violations
+     - +76.8 (sign-off)
+     - 0
+     - +16.3 (sign-off)
+     - 0
+     - 0
+     - 18,664
+     - not recorded
+     - :doc:`top_fourth`
+   * - lane-signoff-7
+     - fgu_lane
+     - a452aaa (tree)
+     - whole sign-off of lane-route-7, not recorded: 28 checks pass, record fails (setup slack and wire length moved over 2% from the recorded run)
+     - +76.8 (sign-off)
+     - 0
+     - +16.3 (sign-off)
+     - 0
+     - pass (36 of 72 windows)
+     - 18,664
+     - not recorded
+     - :doc:`top_fourth`
+   * - top-grt-9
+     - fgu
+     - a452aaa (tree)
+     - floorplan to global route on lane-route-7's abstract, bands' M5 straps 5.76 um apart, scan order by leaf, tree balanced to the lanes' mean, M2 and M3 adjusted by 0.6 and 0.5
+     - +1.67
+     - not recorded
+     - +14.75
+     - 0
+     - not run
+     - 24,747
+     - 4,486
+     - :doc:`top_fourth`
