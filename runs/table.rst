@@ -901,3 +901,15 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - 24,747
      - 4,486
      - :doc:`top_fourth`
+   * - top-route-4
+     - fgu
+     - a452aaa (tree)
+     - detailed routing of top-grt-9 on eight threads, violations written after each pass: 13,650 after the first (46 min), 1,384 after the second (65 min), a third of them in the queue's tag registers; later passes not read here
+     - not run
+     - not run
+     - not run
+     - 0
+     - 1,384 after the second pass
+     - 24,747
+     - 4,486
+     - :doc:`top_fourth`

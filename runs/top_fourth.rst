@@ -144,3 +144,32 @@ On lane-route-7's placed abstract, with the views of its routed database for the
 - Global route: no overflow, the flow's setup +1.67 ps at SS and hold +14.75 ps at FF,
   24,747 cells (1,643 hold cells) and 4,486 um2 with the two banks, against 28,050 cells and
   4,802 um2 on the third placement.
+
+Detailed routing (top-route-4)
+------------------------------
+
+top-grt-9 was routed on eight threads with the router's violations written after every pass.
+The database's lane master was given the whole outline as obstruction on each obstructed layer
+before routing, to match the abstract that the flow now writes, since the top had been placed
+on the placed lane's abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - top-route-3 (ten threads)
+     - top-route-4 (eight threads)
+   * - first
+     - 12,982 violations, 36 min
+     - 13,650 violations, 46 min
+   * - second
+     - 2,238 violations, 55 min
+     - 1,384 violations, 65 min
+
+The first pass moved its violations up the stack: on M2 and M3 they fell (M2 end-of-line
+keep-out 3,702 to 2,514, M3 spacing 1,251 to 532), on M4 to M6 they rose (M5 shorts 152 to
+896, M6 keep-out 6 to 573, V4 cut spacing 146 to 604). After the second pass, a third of the
+violations (455 of 1,384) lie in one 10 um by 40 um stretch of the west band (x 10 to 20 um,
+y 180 to 220 um), the staging queue's tag registers, whose bins stay at 82% to 90% after the
+tree. The rest spread thinly along the east band beside lanes 0 to 2, and 43 sit on V6 over
+the column.

@@ -33,9 +33,11 @@ Open:
   insertion; `runs/top_fourth.rst`). The lane rebuilt with it (lane-route-7) passes every
   sign-off check but record, whose figures a recorded run renews (lane-signoff-7).
 - Top routing time. Detailed routing of the top took 3 h 24 min on ten threads
-  (top-route-3). The fourth placement (top-grt-9) took 46 minutes for its first pass on eight
-  threads, with 13,650 violations against 12,982 (top-route-4); the changes above did not
-  shorten it.
+  (top-route-3). On the fourth placement (top-grt-9, 1,316 hold cells after the tree against
+  4,648) the first two passes took 46 and 65 minutes on eight threads and left 13,650 and
+  1,384 violations (12,982 and 2,238 on top-route-3), a third of them in the staging queue's
+  tag registers, which stay at 82% to 90% of their bins after the tree (top-route-4,
+  `runs/top_fourth.rst`). Routing within about an hour is not reached.
 - Flat timing at FF missed hold by 3.6 ps on `scan_in[17]` (flat-route-5), listed in
   `signoff/pending`. The cause is traced (the top's tree was balanced to the lane view's
   latest register, not its mean), and the fix is in the flow, but no routed top on it has been
