@@ -913,3 +913,15 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - 24,747
      - 4,486
      - :doc:`top_fourth`
+   * - top-tree-trial-1
+     - fgu
+     - a452aaa (tree)
+     - top-grt-9's placement with a tree of BUFx4 to BUFx12 branches and leaves (root BUFx24): 1,156 clock cells, the tag registers' bins still at 82% to 90%; not kept
+     - +0.56 (after the tree's repair)
+     - not recorded
+     - +0.75 (after the tree's repair)
+     - not run
+     - not run
+     - 24,675 after the tree
+     - not recorded
+     - :doc:`top_fourth`

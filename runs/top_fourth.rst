@@ -173,3 +173,15 @@ violations (455 of 1,384) lie in one 10 um by 40 um stretch of the west band (x 
 y 180 to 220 um), the staging queue's tag registers, whose bins stay at 82% to 90% after the
 tree. The rest spread thinly along the east band beside lanes 0 to 2, and 43 sit on V6 over
 the column.
+
+Smaller tree buffers (trial, not kept)
+--------------------------------------
+
+The tree of top-grt-9's placement was built again with BUFx4, BUFx8 and BUFx12 for its
+branches and leaves (root BUFx24; variant cts2): the tree builder took BUFx8 as its sink
+buffer, and the tree had 1,156 clock cells and 259.9 um2 against 886 and 290.9 um2, with
+1,255 hold cells. The tag registers' bins stayed at 82% to 90%: the registers themselves and
+their hold cells fill them, so smaller buffers are not the cure. Port registers spread wider on
+this tree (173 moved, against 4). The next step is to spread the tag registers at global
+placement, for example with a lower placement density in the bands or padding on the queue's
+registers, and to judge it by the bins after the tree.
