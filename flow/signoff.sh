@@ -12,6 +12,9 @@ SIGNOFF=${SIGNOFF:-signoff}
 SIGNOFF_FLAGS=${SIGNOFF_FLAGS:-}
 LANE_CORES=${LANE_CORES:-6}
 TOP_CORES=${TOP_CORES:-8}
+# The top's detailed routing starts once the lane is routed and its views are written,
+# when only the lane's sign-off still runs beside it, so it takes more threads.
+TOP_ROUTE_CORES=${TOP_ROUTE_CORES:-12}
 out=build/signoff
 times=$out/times.txt
 logs=$out/logs
@@ -69,7 +72,7 @@ lane=$!
     exit 1
   fi
   step top-cts $MAKE --no-print-directory flow-top-do-cts FLOW_CORES=$TOP_CORES &&
-    step top-route $MAKE --no-print-directory flow-top-do-route FLOW_CORES=$TOP_CORES &&
+    step top-route $MAKE --no-print-directory flow-top-do-route FLOW_CORES=$TOP_ROUTE_CORES &&
     step top-fill $MAKE --no-print-directory flow-top-do-6_1_fill flow-top-do-6_1_fill.sdc FLOW_CORES=$TOP_CORES &&
     step top-eco $MAKE --no-print-directory flow-top-eco FLOW_CORES=$TOP_CORES
   step top-signoff $SIGNOFF run signoff/fgu.toml -j 10 --out $out/fgu.full $SIGNOFF_FLAGS
