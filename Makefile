@@ -9,6 +9,7 @@ export TMPDIR ?= /tmp
 all: ci
 
 include flow/flow.mk
+include flow/handoff.mk
 include tests/tests.mk
 include tests/targets/targets.mk
 include eco/eco.mk
