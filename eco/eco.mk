@@ -1,9 +1,9 @@
 # Revisions A1 and B0 on copies of the base
 
 ECO_ONE_SOURCES = build/eco/one/src
-ECO_ONE_PATCHES = eco/one/rtl.patch
+ECO_ONE_PATCHES = eco/one/rtl.patch eco/one/bench.patch
 ECO_TWO_SOURCES = build/eco/two/src
-ECO_TWO_PATCHES = eco/two/model.patch eco/two/rtl.patch
+ECO_TWO_PATCHES = eco/two/model.patch eco/two/rtl.patch eco/two/bench.patch
 ECO_TWO_CASES = fp_flush_rne fp_flush_rtz fp_flush_rdn fp_flush_rup
 ECO_TWO_VECTORS = $(wildcard eco/two/vectors/*.vec)
 ECO_B0_SOURCES = build/eco/b0/src
@@ -14,7 +14,7 @@ ECO_B0_SOURCES = build/eco/b0/src
 define eco_sources
 	rm -rf $(1)
 	mkdir -p $(1)/tests
-	cp -r rtl model tb $(1)/
+	cp -r rtl model tb designs design.json $(1)/
 	cp -r tests/cases $(1)/tests/
 	rm -rf $(1)/model/__pycache__
 	for patch in $(2); do \
@@ -23,19 +23,30 @@ define eco_sources
 	done
 endef
 
+# Name the copy's sources in its design files by their paths from the project's root
+# Sign-off runs from the root, so a revision's configuration names $(1)/design.json or
+# $(1)/designs/fgu_lane.json, and reads the RTL, bench, model and vectors of the copy.
+define eco_design
+	sed -i -e 's#tests/cases#$(1)/tests/cases#g' -e 's#"\(rtl\|tb\|model\)/#"$(1)/\1/#g' \
+	  $(1)/design.json $(1)/designs/*.json
+endef
+
 # Apply ECO one's patches for the A1 top
 eco-one-src:
 	$(call eco_sources,$(ECO_ONE_SOURCES),$(ECO_ONE_PATCHES))
+	$(call eco_design,$(ECO_ONE_SOURCES))
 
 # Apply ECO two's patches and vectors
 eco-two-src:
 	$(call eco_sources,$(ECO_TWO_SOURCES),$(ECO_TWO_PATCHES))
 	$(if $(ECO_TWO_VECTORS),cp $(ECO_TWO_VECTORS) $(ECO_TWO_SOURCES)/tests/cases/)
+	$(call eco_design,$(ECO_TWO_SOURCES))
 
 # Apply ECO one's patches and then ECO two's to one copy for B0
 eco-b0-src:
 	$(call eco_sources,$(ECO_B0_SOURCES),$(ECO_ONE_PATCHES) $(ECO_TWO_PATCHES))
 	$(if $(ECO_TWO_VECTORS),cp $(ECO_TWO_VECTORS) $(ECO_B0_SOURCES)/tests/cases/)
+	$(call eco_design,$(ECO_B0_SOURCES))
 
 # Check the patched model against its flush table and every vector file
 eco-two-model-check: eco-two-src
@@ -44,3 +55,85 @@ eco-two-model-check: eco-two-src
 # Regenerate the flush vectors with the patched model
 eco-two-vectors: eco-two-src
 	cd $(ECO_TWO_SOURCES) && $(PYTHON) model/generate.py --output $(CURDIR)/eco/two/vectors $(ECO_TWO_CASES)
+
+# Layout of the revisions
+# Each ECO starts from the routed A0 database of its level, which make signoff builds, in a
+# flow variant of its own. The changed RTL is synthesized as the base was, and the patch
+# is derived from that netlist and the routed one (eco_patch.py), applied and placed with
+# the old cells held, repaired and routed; the flow's final report and GDS merge then run
+# on the variant as on any other.
+ECO_KIT = $(FLOW_HOME)/platforms/asap7
+ECO_LEFS = $(wildcard $(ECO_KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(ECO_KIT)/lef/fakeregfile_64x64.lef
+ECO_LIBERTY = $(wildcard $(ECO_KIT)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_*.lib.gz)
+ECO_PATCH = $(PYTHON) eco/scripts/eco_patch.py
+ECO_MOVED = openroad -python -exit -no_init eco/scripts/moved_instances.py
+
+# A clock leaf may take a new register while its slowest clock pin is under this slew in
+# ps at SS on the routed base's extraction. Sign-off allows 60 ps at TT, and SS reads
+# higher on the same leaf.
+ECO_CLOCK_SLEW ?= 50
+
+ECO_TWO_VARIANT = b0
+ECO_TWO_RESULTS = $(FLOW_WORK)/fgu_lane/results/asap7/fgu_lane/$(ECO_TWO_VARIANT)
+ECO_TWO_REPORTS = $(FLOW_WORK)/fgu_lane/reports/asap7/fgu_lane/$(ECO_TWO_VARIANT)
+ECO_TWO_FLOW = $(FLOW_LANE) FLOW_VARIANT=$(ECO_TWO_VARIANT)
+
+ECO_ONE_VARIANT = a1
+ECO_ONE_RESULTS = $(FLOW_WORK)/fgu/results/asap7/fgu/$(ECO_ONE_VARIANT)
+ECO_ONE_REPORTS = $(FLOW_WORK)/fgu/reports/asap7/fgu/$(ECO_ONE_VARIANT)
+ECO_ONE_FLOW = $(FLOW_TOP) FLOW_VARIANT=$(ECO_ONE_VARIANT)
+
+.PHONY: eco-two-synth eco-two-layout eco-two-views eco-one-synth eco-one-layout eco-b0-layout
+
+# Run the patch, repair and routing stages of one level: $(1) flow, $(2) results of the
+# routed start, $(3) the base's synthesized netlist, $(4) the base's reports, $(5) and $(6)
+# the variant's results and reports, $(7) top module, $(8) name stem of new cells, $(9)
+# block LEFs beside the kit's
+define eco_layout
+	mkdir -p $(5) $(6)
+	cp $(2)/6_final.odb $(5)/6_0_routed.odb
+	cp $(2)/6_final.spef $(5)/6_0_routed.spef
+	for name in 6_0_routed 5_route 6_1_fill; do cp $(2)/6_final.sdc $(5)/$$name.sdc; done
+	cp $(4)/scan_chains.txt $(6)/scan_chains.txt
+	$(ECO_PATCH) --top $(7) --patched $(5)/1_2_yosys.v --base $(3) --routed $(2)/6_final.v \
+	  --lef $(ECO_LEFS) $(9) --liberty $(ECO_LIBERTY) --ignore-ports 'scan_out*' \
+	  --prefix $(8) --output $(5)/eco_patch.txt
+	$(1) KEEP_VARS=1 RUN_LOG_NAME_STEM=6_0_eco_patch ECO_NAME=$(8) ECO_PATCH=$(5)/eco_patch.txt \
+	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) run RUN_SCRIPT=$(CURDIR)/eco/scripts/eco_apply.tcl
+	$(ECO_PATCH) --top $(7) --patched $(5)/1_2_yosys.v --routed $(5)/6_0_patched.v \
+	  --lef $(ECO_LEFS) $(9) --liberty $(ECO_LIBERTY) --ignore-ports 'scan_out*' --check
+	$(1) KEEP_VARS=1 RUN_LOG_NAME_STEM=6_0_eco_route run RUN_SCRIPT=$(CURDIR)/eco/scripts/eco_route.tcl
+	$(1) do-6_final.sdc do-6_report do-gds
+	$(ECO_MOVED) $(2)/6_final.odb $(5)/6_final.odb
+endef
+
+# Synthesize the B0 lane as the base lane was
+eco-two-synth: eco-two-src
+	$(ECO_TWO_FLOW) VERILOG_FILES="$$(ls $(CURDIR)/$(ECO_TWO_SOURCES)/rtl/*.sv | sort | tr '\n' ' ')" \
+	  $(ECO_TWO_RESULTS)/1_2_yosys.v
+
+# ECO two on the routed A0 lane
+eco-two-layout: eco-two-synth
+	$(call eco_layout,$(ECO_TWO_FLOW),$(FLOW_LANE_RESULTS),$(FLOW_LANE_RESULTS)/1_2_yosys.v,$(FLOW_WORK)/fgu_lane/reports/asap7/fgu_lane/base,$(ECO_TWO_RESULTS),$(ECO_TWO_REPORTS),fgu_lane,eco_b0,)
+
+# Synthesize the A1 top as the base top was, on the A0 lane's views
+eco-one-synth: eco-one-src $(FLOW_LANE_VIEWS)
+	$(ECO_ONE_FLOW) VERILOG_FILES="$$(ls $(CURDIR)/$(ECO_ONE_SOURCES)/rtl/*.sv | grep -v '/fgu_lane.sv$$' | sort | tr '\n' ' ')" \
+	  $(ECO_ONE_RESULTS)/1_2_yosys.v
+
+# ECO one on the routed A0 top, after the base's own ECO stage
+eco-one-layout: eco-one-synth
+	$(call eco_layout,$(ECO_ONE_FLOW),$(FLOW_TOP_ECO_RESULTS),$(FLOW_TOP_RESULTS)/1_2_yosys.v,$(FLOW_WORK)/fgu/reports/asap7/fgu/base,$(ECO_ONE_RESULTS),$(ECO_ONE_REPORTS),fgu,eco_a1,$(FLOW_LANE_VIEWS))
+
+# Timing views of the B0 lane, written as the base lane's are, for the B0 top
+eco-two-views:
+	$(MAKE) --no-print-directory flow-lane-views FLOW_VARIANT=$(ECO_TWO_VARIANT) \
+	  FLOW_LANE_RESULTS=$(ECO_TWO_RESULTS) FLOW_VIEW_STAGE=6_final
+
+# The B0 top: the routed A1 top, timed and merged with the B0 lane's views and GDS
+ECO_B0_RESULTS = $(FLOW_WORK)/fgu/results/asap7/fgu/b0
+eco-b0-layout: eco-two-views
+	mkdir -p $(ECO_B0_RESULTS)
+	cp $(ECO_ONE_RESULTS)/6_final.odb $(ECO_B0_RESULTS)/6_1_fill.odb
+	for name in 5_route 6_1_fill; do cp $(ECO_ONE_RESULTS)/6_final.sdc $(ECO_B0_RESULTS)/$$name.sdc; done
+	$(FLOW_TOP) FGU_LANE_VIEWS=$(ECO_TWO_RESULTS) FLOW_VARIANT=b0 do-6_final.sdc do-6_report do-gds

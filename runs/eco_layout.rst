@@ -1,0 +1,426 @@
+ECO layout of revisions B0 and A1
+=================================
+
+Each revision is a scripted stage on the routed database of its level, run in a flow variant
+of its own (``b0`` for the lane, ``a1`` for the top). ``make eco-two-layout`` and ``make
+eco-one-layout`` start from the A0 databases that ``make signoff`` builds and end with the
+variant's ``6_final.odb`` and ``6_final.gds``. The stage finds everything it changes by query,
+so you can run it again on any later A0 database.
+
+How the stage works
+-------------------
+
+The changed RTL is synthesized with the base's settings (``make eco-two-synth``,
+``eco-one-synth``), and that netlist is the revision's ``files.synth``. The rest runs as
+follows:
+
+1. ``eco/scripts/eco_patch.py`` reads the patched netlist, the base's synthesized netlist and
+   the routed database's netlist (``6_final.v``). It simulates the patched and the routed
+   netlist on 16,384 patterns from the same register outputs and ports, matching registers by
+   name without the cell type that Yosys appends (``$_SDFF_PP0_``). An endpoint (a register's
+   D pin, a clock gate's enable or a macro input) needs new logic when its patterns differ, or
+   when its cone reaches a new register or an input that the base leaves unread. Registers
+   that reach no output are left out, as the base's own flow drops them.
+2. For each such endpoint the script copies the fan-in cone from the patched netlist, gate by
+   gate, until it meets a register output, a port, or a net of the routed database with the
+   same structure down to registers and ports as a net of the base's netlist. It writes the
+   copy as a list of cells, nets and connections (``eco_patch.txt``).
+3. ``eco/scripts/eco_apply.tcl`` applies the list to the routed database, reconnects the
+   endpoints and removes every gate that then drives nothing. New registers become the SDFH
+   of their drive and threshold voltage, as ``scan_swap.tcl`` does in the base.
+4. Each new cell is placed at the mean of the pins that it connects to, and the rows are
+   legalized with every old cell ``LOCKED`` and set back to ``PLACED`` afterwards.
+5. Each new register goes on the nearest register leaf of the clock tree that has fewer
+   sinks than the tree's largest leaf and whose slowest clock pin is under
+   ``ECO_CLOCK_SLEW`` (50 ps at SS) on the base's extraction. No clock buffer is added. It
+   then joins the scan chain after a scan flop of its own leaf, or the nearest one, through
+   that flop's QN net, and the chain report (``scan_chains.txt``) is written again with each
+   flop's polarity.
+6. The design is timed on the base's extraction, less the nets whose pins changed, and on
+   placement estimates for the rest. Repair fixes slew, then setup and hold, with the old
+   nets marked do-not-touch, so that only nets of the patch are buffered. Only a cell that
+   repair resized may move in the second legalization.
+7. Every routed net whose pins changed loses its wires. ``eco/scripts/eco_route.tcl`` then
+   routes the nets without wires globally, with the routed nets made special while it runs,
+   and routes in detail, repairs antennas with another detailed routing while diodes are
+   added, and fills the rows. The flow's final report and GDS merge then run on the variant
+   (``make do-6_report do-gds``).
+8. ``eco/scripts/moved_instances.py`` counts the start's instances that moved, against 2%
+   of them, and lists the removed and added ones.
+
+``eco_patch.py --check`` simulates the patched netlist against the patched database's
+netlist (``6_0_patched.v``) and fails on any endpoint that differs. It runs between steps 6
+and 7. It is a quick screen and no proof, which sign-off's equiv check gives.
+
+You run a revision's whole stage with ``make eco-two-layout`` or ``make eco-one-layout``. The
+stage writes its own logs (``6_0_eco_patch.log``, ``6_0_eco_route.log``) beside the flow's, and
+these reports: ``eco_removed.txt`` (every removed cell), ``eco_nets.txt`` (every net routed
+again), ``scan_chains.txt`` (the chains with the new flops), ``eco_congestion.rpt``.
+
+Trials on placed databases
+--------------------------
+
+The copy and placement were tried first on the placed A0 databases of the clean run that was
+building at the time (lane ``3_place`` and ``4_cts``, top ``3_place``), each copied into a
+variant of its own. On ``3_place`` there is no clock tree, so the new flops went on its one
+leaf, the root, and repair was left out. On ``4_cts`` the tree and repair were as on a routed
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Database
+     - Cone boundary
+     - Cells added
+     - Cells removed
+     - Old cells moved
+     - equiv in sign-off
+   * - b0-place-1
+     - lane ``3_place``
+     - equal patterns
+     - 1,170
+     - 622
+     - 0
+     - not run
+   * - b0-cts-1
+     - lane ``4_cts``
+     - equal patterns
+     - 1,175
+     - 619
+     - 6 (resized by repair)
+     - FAIL, 23 registers
+   * - b0-cts-2
+     - lane ``4_cts``
+     - equal structure
+     - 1,631
+     - 955
+     - 1 (resized by repair)
+     - PASS
+   * - a1-place-1
+     - top ``3_place``
+     - equal patterns
+     - 1,185
+     - 927
+     - 0
+     - not run
+   * - a1-place-2
+     - top ``3_place``
+     - equal structure
+     - 1,705
+     - 1,592
+     - 0
+     - PASS
+
+The first form of ``eco_patch.py`` stopped a cone at any net of the routed database whose
+simulated patterns equalled those of the patched net. On b0-cts-1 sign-off's equiv check
+(``--only equiv,frozen``, on a configuration of the trial under ``build/``) then found::
+
+    FAIL  equiv        5 of 6 items passed, 46 s
+            fail registers: 23 of 1688 registers' next states differ from the synthesised
+            netlist: u_fma.out_result[21], u_fma.out_result[23], u_fma.out_result[9],
+            u_fma.x1_base[0], u_fma.x1_base[1] and 18 more
+
+while the script's own simulation of the same database passed. Random patterns almost never
+make a 23-bit fraction all zero, so two nets that differ only behind such a term look equal.
+The boundary is now a net with the same structure as a net of the base's netlist, down to
+registers and ports, which is exact. The copy grew from 1,166 to 1,622 gates on the lane, and
+b0-cts-2 passed equiv in 106 s. a1-place-2 passed equiv on the top in 55 s. In both, frozen
+passed pins and outline and failed ``clock_tree`` on the new flops alone::
+
+    fail clock_tree: 8 changes: picked_flush$_DFF_P_ (added), u_fma.x1_flush$_DFFE_PP_ (added), ...
+
+On b0-cts-2 repair took setup from -170.7 ps to +9.3 ps at SS on placement estimates (the
+copied X1 logic comes unsized from synthesis). Hold stayed at -2.1 ps on
+``u_fma/x3_magnitude[33]``, an A0 path that missed by the same amount on that database before
+the patch, since the clock tree stage's hold repair had not run yet.
+
+ECO two on the routed lane
+--------------------------
+
+Run b0-route-3 took the routed A0 lane of the clean ``make signoff`` run on commit 24395af
+(lane-signoff of that run: SIGNOFF PASS, setup +76.8 ps at SS, hold +16.3 ps at FF), copied
+into ``build/flow/fgu_lane/results/asap7/fgu_lane/base``, and ran the steps of ``make
+eco-two-layout`` on it. The patched lane synthesized to 16,732 cells in 1 min 32 s, against
+16,242 for A0.
+
+The patch changes 217 endpoints and adds the eight registers that the revision's
+specification lists::
+
+    eco_patch: 217 endpoints with new next-state logic, 8 new registers
+    eco_patch: 12627 structural keys of the base found in the routed database
+    eco_patch: 1622 gates copied, 609 nets of the routed database reused
+    ECO: 1631 cells added, 8 of them registers, 217 pins reconnected
+    ECO: 955 dead cells removed
+
+The endpoints are those of the FMA that the flush reaches: ``x1_addend`` (23 bits),
+``x1_base`` (8), ``x1_shift`` (7), the five classification registers of X1, ``x2_propagate``
+(75) and ``x2_generate`` (73) behind the merge's cleared product, and ``out_result`` (24) and
+``out_flags`` (2) behind the rounding stage. Each new flop went on a register leaf 1.9 um to
+12.7 um from its driver, at 12 to 23 sinks and 21.5 ps to 23.6 ps of slew at SS, and joined
+chain 0, 1 or 2 beside a flop of its own leaf.
+
+Timing before routing, on the base's extraction less the 1,812 changed nets and on placement
+estimates for the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point in the patch stage
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+   * - A0, before the patch
+     - +76.8
+     - +16.3
+   * - After the patch, before repair
+     - +106.4
+     - -25.0
+   * - After repair (4 slew buffers, 2 cells resized, 7 hold buffers)
+     - +30.8
+     - +11.3
+
+The first figure after the patch reads better than A0 only because repair's own estimate
+then replaced that of some extracted nets. Hold repair kept 20 ps of margin where it could
+and left ``u_fma/x2_base[7]`` at +11.2 ps. Of the 20,049 A0 instances (fillers aside), none
+moved, 955 were removed and one was resized, and 1,642 were added (``moved_instances.py`` on
+``6_0_patched.odb``). ``eco_patch.py --check`` on the patched database passed on every
+endpoint. The patch stage took 301 s on four threads.
+
+Routing
+^^^^^^^
+
+Routing did not finish. Three forms of the global route were tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Global routing of the changed nets
+     - Result
+   * - b0-route-1
+     - ``global_route -start_incremental`` before the patch, ``-end_incremental`` after it,
+       swept nets destroyed at once
+     - openroad stopped with signal 11 in ``grt::GlobalRouter::updateDirtyRoutes``
+   * - b0-route-2
+     - the same, swept nets destroyed only after ``-end_incremental``
+     - still in ``-end_incremental`` after 14 minutes on one thread; stopped
+   * - b0-route-3
+     - a whole ``global_route`` in the routing stage, the 17,055 routed nets made special
+       while it ran, congestion allowed
+     - 448 s, ending with ``GRT-0115`` (congestion); detailed routing followed
+
+A whole global route without the routed nets held routed every net again on top of the
+base's wires, which the router counts against the tracks (M2 had 128,198 tracks against
+212,807 in A0's global route), ran 50 extra iterations against the overflow and stopped
+with ``GRT-0116`` (congestion) after about 8 minutes. Held as
+special nets, the 2,600 nets without wires still overflowed (397 in total, 75,015 um of
+wire).
+
+Detailed routing of b0-route-3 took 5 min 10 s for pin access and 23 min 10 s for its first
+pass on four threads, and ended that pass with 11,038 violations, against 5,823 after the
+first pass of A0's whole routing (11 min on six threads)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0    370      0    198      0
+    Metal Spacing       30    311      0    522      0    179      0     74
+    Short                0   1561     80   1283     12    821     15     72
+    eolKeepOut           0   1566      0    883      0   1002      0     84
+
+The second pass reached 10% in 4 minutes with no fewer violations, and the run was stopped
+there to leave time for the checks below. The new cells sit among routed A0 wires that the
+router keeps, in the FMA, the densest part of the lane, and the copied cones reach their
+1,622 gates from registers across it.
+
+Checks on the patched lane
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With routing unfinished, sign-off ran the checks that need no wiring on the patched and
+placed database (``6_0_patched.odb``), through a copy of ``signoff/fgu_lane_b0.toml`` under
+``build/eco/layout/`` that names it (run b0-patched-signoff, ``--only equiv,rtl,frozen -j 3``)::
+
+    FAIL  frozen       2 of 3 items passed, 121 s
+            fail clock_tree: 8 changes: picked_flush$_DFF_P_ (added), u_fma.x1_flush$_DFFE_PP_
+            (added), u_fma.x1_product_flush$_DFFE_PP_ (added), u_fma.x2_flush$_DFF_P_ (added),
+            u_fma.x3_flush$_DFF_P_ (added) and 3 more
+    PASS  rtl          7 of 7 items passed, 186 s
+            note: not a full proof: 53 of 5887 compare points rest on 20000 random cycles
+    PASS  equiv        6 of 6 items passed, 192 s
+
+The project's scan shift simulation (``tests/scan/scan_shift.py fgu_lane --odb`` on the
+patched database, with its own ``scan_chains.txt``) passed. The written chain report matched
+the netlist, and every chain shifted::
+
+    scan: build/flow/fgu_lane/reports/asap7/fgu_lane/b0/scan_chains.txt: 4 chains compared, 0 differences
+    scan: chain 0: length 423, 463 cycles compared, ok
+    scan: chain 1: length 422, 464 cycles compared, ok
+    scan: chain 2: length 423, 463 cycles compared, ok
+    scan: chain 3: length 420, 466 cycles compared, ok
+
+equiv and rtl pass: the patched lane is the B0 RTL. frozen keeps the pins and the outline, and
+its clock tree differs by the eight new flops alone, which the revision allows. slack and
+routing were not run, because they need the routed lane.
+
+ECO one on the top
+------------------
+
+The routed A0 top of the clean run was not due before about 16:30 UTC, so ECO one ran only on
+the top's placed database (a1-place-2, above) and on its database after the clock tree
+(a1-cts-1, ``4_cts``), each copied into a variant of its own. The patched top synthesized
+with the A0 lane's views as the base top was. The patch changes 217 endpoints and adds the
+seven registers of the revision's specification, ``urgent`` and ``give_ways[5:0]``::
+
+    eco_patch: 217 endpoints with new next-state logic, 7 new registers
+    eco_patch: 1698 gates copied, 782 nets of the routed database reused
+
+The endpoints are the pick register and its clock gate's enable, the issue buffers' heads,
+ages and clock-gate enables, ``issue_ready`` and its parking state, the staging queue's claim
+pointer, head and claim line, the write-slot table, the injection marks, and the registers
+that these feed in the same cycle (``u_thread_state.modes``, ``u_divide_control.active``,
+``u_counters/conflicts_step``). On a1-place-2 sign-off's equiv check passed in 55 s, and
+frozen failed ``clock_tree`` on the seven new flops alone.
+
+On a1-cts-1 the patch added 1,705 cells and removed 1,611, and each new flop went on a
+register leaf of the built tree (127 leaves, at most 22 sinks). On placement estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup WNS at SS (ps)
+     - Setup TNS (ps)
+     - Hold WNS at FF (ps)
+   * - A0 ``4_cts``, before the patch
+     - -67.1
+     -
+     - -71.0
+   * - After the patch, before repair
+     - -532.2
+     - -30,206
+     - -71.0
+   * - After repair (149 cells resized, 35 of them old; 25 buffers; 20 hold buffers)
+     - -30.7
+     - -47.6
+     - -71.0
+
+A0's own figures on this database are those before the flow's repair at global route, so
+hold is not judged here. Setup repair left four endpoints::
+
+    u_staging_queue/g_tags[35].u_gate.u_cell/ENA (ICGx1_ASAP7_75t_R) 1330.01 1360.73  -30.72 (VIOLATED)
+    u_staging_queue/head_bank[0]$_DFFE_PP_/D (SDFHx4_ASAP7_75t_L)  1631.18 1642.79  -11.61 (VIOLATED)
+    u_staging_queue/g_tags[43].u_gate.u_cell/ENA (ICGx1_ASAP7_75t_R) 1373.27 1380.07   -6.80 (VIOLATED)
+    u_staging_queue/g_tags[23].u_gate.u_cell/ENA (ICGx1_ASAP7_75t_R) 1376.83 1378.95   -2.12 (VIOLATED)
+
+The three tag clock gates are A0 paths from ``load_valid`` (590 ps of input delay) through
+A0 cells, which the patch did not change. ``head_bank[0]`` is loaded by the claim, so it is
+on the one-cycle pick and conflict check that the revision's specification says must be
+timed on the routed A1 top, and at this stage it misses by 11.6 ps. Its path starts at
+``head_bank[1]``, runs through 17 cells of the patch in ``u_pick`` and the queue's claim, and
+holds a ``HB4xp67`` (117.9 ps) that the stage's own hold repair put in. The capturing
+register is clocked 84 ps before the launching one::
+
+     56.7 1232.8 ^ u_pick/eco_a1_cell31/Y (AND3x1_ASAP7_75t_R)
+     47.2 1467.4 v u_staging_queue/eco_a1_cell1459/Y (AND5x1_ASAP7_75t_L)
+    117.9 1585.3 v hold6146/Y (HB4xp67_ASAP7_75t_R)
+      0.1 1642.8 ^ u_staging_queue/head_bank[0]$_DFFE_PP_/D (SDFHx4_ASAP7_75t_L)
+
+Four old cells moved in legalization, all of them resized by repair, against 2% of 26,154
+(the goal allows 523).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - b0-route-3 (routed lane)
+     - a1-cts-1 (top after its tree)
+     - a1-place-2 (placed top)
+   * - Endpoints reconnected
+     - 217
+     - 217
+     - 217
+   * - New registers
+     - 8
+     - 7
+     - 7
+   * - Gates copied
+     - 1,622
+     - 1,698
+     - 1,698
+   * - Cells added (with ties, input buffer, repair)
+     - 1,642
+     - 1,750
+     - 1,705
+   * - Cells removed
+     - 955
+     - 1,611
+     - 1,592
+   * - Old cells moved
+     - 0 of 20,049
+     - 4 of 26,154
+     - 0 of 26,154
+   * - Old nets routed again
+     - 857, and 955 left without pins and removed
+     - not routed
+     - not routed
+   * - Setup WNS before, after (ps)
+     - +76.8, +30.8 (placement estimates for changed nets)
+     - -67.1, -30.7
+     - not timed
+   * - Hold WNS before, after (ps)
+     - +16.3, +11.3
+     - -71.0, -71.0
+     - not timed
+   * - Synthesis of the changed RTL
+     - 1 min 32 s
+     - 1 min 46 s
+     - 1 min 46 s
+   * - eco_patch.py
+     - 23 s
+     - 30 s
+     - 30 s
+   * - Patch, placement and repair
+     - 301 s, four threads
+     - 412 s, one thread
+     - 112 s
+   * - Global routing
+     - 448 s
+     - not run
+     - not run
+   * - Detailed routing
+     - pin access 310 s, first pass 1,390 s, stopped
+     - not run
+     - not run
+
+What failed and what was not run
+--------------------------------
+
+- The routed B0 lane was not finished: detailed routing was stopped in its second pass, so
+  the variant has no ``6_final.odb`` or GDS yet, and ``make do-6_report do-gds``, the final
+  moved-instance count, the scan shift simulation of the routed lane and sign-off's slack
+  and routing checks were not run. ``signoff run signoff/fgu_lane_b0.toml --only
+  equiv,rtl,frozen,slack,routing`` was not run, and equiv, rtl and frozen ran on the patched
+  database instead. ``make eco-two-layout`` itself ran once, as b0-route-1. b0-route-2 and
+  b0-route-3 ran its later steps one by one after the fixes, so the target has not run end
+  to end in its present form.
+- Incremental global routing crashed or ran on without end on the routed lane (b0-route-1,
+  b0-route-2), and the whole global route that replaced it ended in congestion. A next
+  attempt should leave more room around the copied cones, or destroy the wires of every net
+  inside the patch's area so that the router can rearrange them there, and not route the
+  2,600 nets around the base's kept wires.
+- ECO one did not run on a routed top. ``make eco-one-layout`` is written for the top after
+  the base's ECO stage and has not been run. The claim's path into ``head_bank[0]`` misses
+  setup by 11.6 ps at the tree stage on placement estimates, before the flow's own repair at
+  global route.
+- frozen fails ``clock_tree`` on the new flops, which the revision allows and the
+  configuration must list under ``except``. The removed cells, which ``placement`` counts,
+  are listed in each variant's ``eco_removed.txt``.
+- ``make eco-two-views`` and ``make eco-b0-layout``, which write the B0 lane's views and
+  time and merge the B0 top on them, have not been run.
+- ``moved_instances.py`` was seen to fail on a bad input: the lane's global placement
+  against its detailed placement (``3_3_place_gp.odb`` against ``3_5_place_dp.odb``) moved
+  16,083 of 17,470 instances, 92.06% against 2.0%, and it printed FAIL and exited 1.
+  ``eco_patch.py --check`` was seen to fail on the unpatched ``4_cts`` lane, where it printed
+  the eight missing registers and FAIL.
