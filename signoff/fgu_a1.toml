@@ -27,7 +27,8 @@ gds = "$work/fgu/results/asap7/fgu/$variant/6_final.gds"
 [frozen]
 start = "$work/fgu/results/asap7/fgu/eco/6_final.odb"
 keep = ["pins", "outline", "clock_tree"]
-reason = "ECO one is a script on the routed A0 top, which keeps its pins, outline and clock tree"
+except = ["u_staging_queue.urgent$_SDFF_PP0_", "u_write_slots.give_ways*"]
+reason = "ECO one is a script on the routed A0 top, which keeps its pins, outline and clock tree; the threshold register and the give-way count join existing clock leaves"
 
 [[macro]]
 name = "fgu_lane"

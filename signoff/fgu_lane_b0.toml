@@ -10,7 +10,12 @@ gds = "build/flow/fgu_lane/results/asap7/fgu_lane/b0/6_final.gds"
 [frozen]
 start = "build/flow/fgu_lane/results/asap7/fgu_lane/base/6_final.odb"
 keep = ["pins", "outline", "clock_tree"]
-reason = "ECO two is a script on the routed A0 lane, which keeps its pins, outline and clock tree"
+except = [
+  "picked_flush$_DFF_P_", "u_fma.x1_flush$_DFFE_PP_", "u_fma.x1_product_flush$_DFFE_PP_",
+  "u_fma.x2_flush$_DFF_P_", "u_fma.x3_flush$_DFF_P_", "u_fma.x4_flush$_DFF_P_",
+  "u_pipeline.fma_flush$_DFF_P_", "u_pipeline.held_flush$_DFFE_PP_",
+]
+reason = "ECO two is a script on the routed A0 lane, which keeps its pins, outline and clock tree; the flush mode's eight new registers join existing clock leaves"
 
 [[macro]]
 name = "fakeregfile_64x64"
