@@ -21,15 +21,15 @@ fgu_lane,bench_issue_rate_permille,1000
 fgu_lane,bench_latency_cycles,13
 fgu_lane,bench_window_end_ns,3741
 fgu_lane,bench_window_start_ns,1154
-fgu_lane,cell_area_um2,2395.26
+fgu_lane,cell_area_um2,2438.42
 fgu_lane,core_area_um2,6511.91
 fgu_lane,die_area_um2,6876.58
 fgu_lane,excepted_endpoints,0
 fgu_lane,exceptions,2
-fgu_lane,hold_slack_ns,0.003563
+fgu_lane,hold_slack_ns,0.016273
 fgu_lane,period_ns,1.1764
-fgu_lane,power_mw,36.5009
-fgu_lane,setup_slack_ns,0.109099
+fgu_lane,power_mw,36.5944
+fgu_lane,setup_slack_ns,0.076791
 fgu_lane,synth_cells,16238
 fgu_lane,timed_endpoints,7508
-fgu_lane,wire_length_um,93716.9
+fgu_lane,wire_length_um,97425.9

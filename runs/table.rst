@@ -925,3 +925,87 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - 24,675 after the tree
      - not recorded
      - :doc:`top_fourth`
+   * - clean-1 (lane)
+     - fgu_lane
+     - 24395af
+     - ``make signoff`` from a clean clone: lane placed, routed, views written and signed off in 1 h 48 min; SIGNOFF PASS in both modes, recorded
+     - +76.8
+     - 0
+     - +16.3
+     - 0
+     - 0
+     - 18,664
+     - 3,375
+     - :doc:`clean_signoff`
+   * - clean-1 (top)
+     - fgu
+     - 24395af
+     - same run: top placed, tree, global routing, then detailed routing on twelve threads (10,255, 1,310 and 908 violations after passes of 45, 70 and 51 min); the run was stopped in the fourth pass, so the top was not signed off
+     - -0.41 (global route)
+     - not recorded
+     - +15.00 (global route)
+     - 0
+     - 908 after the third pass
+     - 24,959 (global route)
+     - not recorded
+     - :doc:`clean_signoff`
+   * - top-dens-1
+     - fgu
+     - 24395af (tree)
+     - clean-1's floorplan placed at PLACE_DENSITY 0.38, tree and global routing; the tag subtrees still meet at one spot (bin 99.2%); not kept
+     - +0.15 (global route)
+     - not recorded
+     - +14.84 (global route)
+     - 0
+     - not run
+     - 25,411 (global route)
+     - not recorded
+     - :doc:`top_tag_tree`
+   * - top-tagtree-1
+     - fgu
+     - 24395af (tree)
+     - clean-1's placement, each tag gate's subtree cut to one BUFx8 after the tree: highest bin 77.1%, tag clock slew 103.4 ps at SS; not kept
+     - +1.08 (global route)
+     - not recorded
+     - +15.00 (global route)
+     - 0
+     - not run
+     - 24,816 (global route)
+     - not recorded
+     - :doc:`top_tag_tree`
+   * - top-tagtree-2
+     - fgu
+     - 24395af (tree)
+     - as top-tagtree-1 with the roots kept at BUFx24: two bins at 94% and 97%, tag clock slew 103.2 ps at SS; not kept
+     - +0.06 (global route)
+     - not recorded
+     - +15.01 (global route)
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - :doc:`top_tag_tree`
+   * - b0-route-3
+     - fgu_lane
+     - 0ab69f4 (tree)
+     - ECO two applied to clean-1's routed lane (1,631 cells added, 955 removed, none moved), equiv and rtl pass; the first detailed pass left 11,038 violations and routing was stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 11,038 after the first pass
+     - not recorded
+     - not recorded
+     - :doc:`eco_layout`
+   * - handoff-1
+     - fgu_lane
+     - 0ab69f4 (tree)
+     - ``make handoff-A0-fgu_lane`` on clean-1's routed lane: views equal the flow's, both SDCs pass the own check
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 18,664
+     - 3,375
+     - :doc:`clean_signoff`
