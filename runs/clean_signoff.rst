@@ -109,21 +109,25 @@ estimate. Detailed routing started at 13:59 on twelve threads:
      - 908
      - 50 min 51 s
    * - fourth
-     - still running at 17:10
-     - over 20 min
+     - 60
+     - 40 min 1 s
+   * - fifth
+     - still running at 17:55
+     - over 25 min
 
 Against top-route-4 (eight threads, 13,650 and 1,384 violations after the first two passes,
 in 46 and 65 minutes), twelve threads did not shorten the passes, because the late part of
 each pass routes one corner of the west band again and again (:doc:`top_tag_tree`). About a
-third of the violations after the second pass lie there.
+third of the violations after the second pass lie there, and the machine's load average fell to
+about 5 in the third pass and under 3 in the fourth, with twelve routing threads.
 
 What was not reached
 --------------------
 
-The run had not finished the top's routing when this record was written, about five hours
-after it started. The top's ECO stage, its sign-off, its scan shift and targets, and flat
-timing did not run in it, so the top has no clean sign-off yet and there is no netlist
-freeze. The top's last SIGNOFF PASS is still top-signoff-7 (5363e45), on an older flow.
+The run had not finished the top's routing when this record was written, at 17:55, about
+six hours after it started and four hours into the top's detailed routing. The top's ECO
+stage, its sign-off, its scan shift and targets, and flat timing did not run in it, so the
+top has no clean sign-off yet and there is no netlist freeze. The top's last SIGNOFF PASS is still top-signoff-7 (5363e45), on an older flow.
 
 Runs on clean-1's databases
 ---------------------------

@@ -940,12 +940,12 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
    * - clean-1 (top)
      - fgu
      - 24395af
-     - same run: top placed, tree, global routing, then detailed routing on twelve threads (10,255, 1,310 and 908 violations after passes of 45, 70 and 51 min); the run was stopped in the fourth pass, so the top was not signed off
+     - same run: top placed, tree, global routing, then detailed routing on twelve threads (10,255, 1,310, 908 and 60 violations after passes of 45, 70, 51 and 40 min); the run was stopped in the fifth pass, so the top was not signed off
      - -0.41 (global route)
      - not recorded
      - +15.00 (global route)
      - 0
-     - 908 after the third pass
+     - 60 after the fourth pass
      - 24,959 (global route)
      - not recorded
      - :doc:`clean_signoff`
@@ -1009,3 +1009,15 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - 18,664
      - 3,375
      - :doc:`clean_signoff`
+   * - top-tagspread-1
+     - fgu
+     - 24395af (tree)
+     - clean-1's placement, the tag gates' 192 subtree buffers spread over the tag array after the tree: no bin over 80%, tag clock slew 46.3 ps at SS on the global-route estimate; candidate for the next run
+     - +0.51 (global route)
+     - not recorded
+     - +15.01 (global route)
+     - 0
+     - not run
+     - 24,807 (global route)
+     - not recorded
+     - :doc:`top_tag_tree`

@@ -5,7 +5,7 @@ The top's detailed routing still spends most of its passes in one corner of the 
 (x 10 to 20 um, y 180 to 220 um), where the staging queue keeps its 64 tag entries. This
 record traces what fills that corner after the tree on the placement of the clean run
 (``make signoff`` on 24395af, top-cts of that run), and two trials made from that placement in
-a separate work folder. Neither trial is in the flow.
+a separate work folder. No trial is in the flow.
 
 Cause
 -----
@@ -76,6 +76,11 @@ Trials
      - 2
      - +2.10, +1.60
      - no overflow, setup +0.06, hold +15.01, 362,319 um
+   * - top-tagspread-1: the 192 subtree buffers spread over the tag array
+     - 76.6% (east band), 74.7% in the corner
+     - 0
+     - -1.72, +11.26
+     - no overflow, setup +0.51, hold +15.01, 363,963 um
 
 A lower placement density spread the band (placed bins at most 48.5% against 57.1%) but did not
 move the subtrees, which still met at one spot, and it added 6% of wire. It is not kept.
@@ -91,13 +96,31 @@ does not stand, for two reasons:
   The limit is 60 ps at TT.
 - The 64 roots still meet at one spot. At BUFx24 they filled two bins to 94% and 97%.
 
-So each entry keeps two drivers, and what has to change is where they stand. The tree
-builder places a buffer at the centroid of its sinks, which is the same for every entry. The
-next trial moves the 192 buffers apart over the array, each among the registers it drives
-(for example, on the register nearest its centroid that no other buffer has taken), or places
-the tag array by entry rather than by bit, so that each entry's 20 registers and their subtree
-stand together. Either is judged by the
-bins after the tree, the tag registers' clock slew and the first detailed pass.
+So each entry keeps its two branch buffers, and what has to change is where they stand.
+The tree builder places a buffer at the centroid of its sinks, which is the same for every
+entry.
+
+top-tagspread-1 kept every buffer and moved them apart right after the tree, before
+balancing: the 64 roots on a grid over the whole tag array (27.1 um by 56.7 um), the 64
+branch buffers of the lower halves on a grid over the lower half and those of the upper
+halves over the upper half, then legalized. The window then held 31 tag buffers against 154,
+and 163.7 um2 (65%) against 218.8 um2. No bin was over 80%, and the tag registers' clock pins
+reached 46.3 ps of slew at SS on the global-route estimate, against 40.2 ps on the clean run.
+Port registers moved by the skew step fell to four, the farthest at +57.7 ps against +65.7 ps.
+The hold cells that repair added in the window (53) are about as many as before.
+
+This is the candidate for the next clean run. The step is
+``flow/scripts/spread_gate_buffers.tcl``, which ``post_cts.tcl`` runs when
+``FGU_SPREAD_GATES`` names the gates. The flow leaves it unset, so a build of this commit is
+the flow that clean-1 ran until a run on the change is judged, by the first detailed pass and
+the sign-off's clock checks. To repeat the trial from clean-1's placement (copied into the
+variant's results folder)::
+
+    make flow-top-do-cts FLOW_VARIANT=tagspread \
+      FGU_SPREAD_GATES='u_staging_queue/g_tags*u_gate.u_cell'
+
+Run so from this commit's scripts, the tree step wrote the same database as the trial
+(``4_1_cts.odb``, sha1 50b3a5a704cd...).
 
 Not run: detailed routing of any trial, so the routing time that a cure saves is not
 measured. Sign-off's clock checks were not run on the trials.

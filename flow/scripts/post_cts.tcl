@@ -3,6 +3,11 @@
 # Hang the macros' clock pins back on the clock
 source $::env(FGU_SCRIPTS)/hang_clock_pins.tcl
 
+# Spread the subtree buffers of like clock gates
+if {[info exists ::env(FGU_SPREAD_GATES)] && $::env(FGU_SPREAD_GATES) ne ""} {
+  source $::env(FGU_SCRIPTS)/spread_gate_buffers.tcl
+}
+
 # Move the drivers of the long upper nets of the register tree
 if {[info exists ::env(FGU_DRIVER_MOVE_CLOCK)]} {
   source $::env(FGU_SCRIPTS)/clock_driver_moves.tcl

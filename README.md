@@ -33,15 +33,18 @@ Closed:
 
 Open:
 
-- The top in the clean run. clean-1 had not finished the top's detailed routing about five
-  hours after it started (three passes took 44, 70 and 51 minutes on twelve threads), so the
+- The top in the clean run. clean-1 had not finished the top's detailed routing four hours
+  after it began (four passes took 45, 70, 51 and 40 minutes on twelve threads, leaving 60
+  violations), so the
   top has no clean sign-off, flat timing was not run, and there is no netlist freeze. The
   top's last SIGNOFF PASS is top-signoff-7 (5363e45), on an older flow.
 - Top routing time. The cause is traced to one corner of the west band, where the 64 tag
   clock gates' subtrees (three BUFx24 each) are all placed at one spot and fill bins to 98%
   after the tree (`runs/top_tag_tree.rst`). A lower placement density did not move them, and
-  cutting each subtree to one buffer cleared the bins but raised the tag registers' clock slew
-  to 103 ps at SS. The cure is not found.
+  cutting each subtree to one buffer raised the tag registers' clock slew to 103 ps at SS.
+  Spreading the 192 buffers over the tag array after the tree left no bin over 80%, with
+  46.3 ps of tag clock slew and no overflow at global route (top-tagspread-1). It is in the
+  flow as an option (`FGU_SPREAD_GATES`, unset), not yet judged by detailed routing.
 - Flat timing at FF missed hold by 3.6 ps on `scan_in[17]` (flat-route-5), listed in
   `signoff/pending`. The cause is traced and the fix is in the flow, but no routed top on it
   has been timed flat.
