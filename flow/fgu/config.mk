@@ -132,6 +132,12 @@ export FGU_PORT_SKEW_FAR_REACH = 60
 # placement estimate. That estimate read 70 ps on the leaf that sign-off measured at
 # 57.9 ps at TT (top-signoff-7), and at most 39 ps on every other register leaf.
 export FGU_PORT_SKEW_MAX_SLEW = 45
+# The 64 staging-queue tag gates' roots and branch buffers (three BUFx24 each, placed by
+# the tree builder at their interleaved registers' common centroids) are spread on grids
+# over the tag array: on clean-1's placement the corner's bins went from 98% to under
+# 75%, the tag clock slew read 46.3 ps at SS and global route had no overflow
+# (top-tagspread-1, runs/top_tag_tree.rst).
+export FGU_SPREAD_GATES = u_staging_queue/g_tags*u_gate.u_cell
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FGU_SCRIPTS)/post_cts.tcl
 # Hold is repaired 15 ps over: at 10, top-signoff-5 kept +0.07 ps of hold after
