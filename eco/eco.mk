@@ -103,8 +103,6 @@ define eco_layout
 	$(ECO_PATCH) --top $(7) --patched $(5)/1_2_yosys.v --routed $(5)/6_0_patched.v \
 	  --lef $(ECO_LEFS) $(9) --liberty $(ECO_LIBERTY) --ignore-ports 'scan_out*' --check
 	$(1) KEEP_VARS=1 RUN_LOG_NAME_STEM=6_0_eco_route run RUN_SCRIPT=$(CURDIR)/eco/scripts/eco_route.tcl
-	$(1) do-6_final.sdc do-6_report do-gds
-	$(ECO_MOVED) $(2)/6_final.odb $(5)/6_final.odb
 endef
 
 # Synthesize the B0 lane as the base lane was
@@ -115,6 +113,8 @@ eco-two-synth: eco-two-src
 # ECO two on the routed A0 lane
 eco-two-layout: eco-two-synth
 	$(call eco_layout,$(ECO_TWO_FLOW),$(FLOW_LANE_RESULTS),$(FLOW_LANE_RESULTS)/1_2_yosys.v,$(FLOW_WORK)/fgu_lane/reports/asap7/fgu_lane/base,$(ECO_TWO_RESULTS),$(ECO_TWO_REPORTS),fgu_lane,eco_b0,)
+	$(ECO_TWO_FLOW) do-6_final.sdc do-6_report do-gds
+	$(ECO_MOVED) $(FLOW_LANE_RESULTS)/6_final.odb $(ECO_TWO_RESULTS)/6_final.odb
 
 # Synthesize the A1 top as the base top was, on the A0 lane's views
 eco-one-synth: eco-one-src $(FLOW_LANE_VIEWS)
@@ -122,8 +122,15 @@ eco-one-synth: eco-one-src $(FLOW_LANE_VIEWS)
 	  $(ECO_ONE_RESULTS)/1_2_yosys.v
 
 # ECO one on the routed A0 top, after the base's own ECO stage
+# The routed A1 top then goes through the top's own ECO stage (threshold voltage and
+# sizing on its extraction, no change to the wiring) as the variant a1_eco, whose
+# 6_final is the revision's database.
+ECO_ONE_FINAL_VARIANT = a1_eco
+ECO_ONE_FINAL = $(FLOW_WORK)/fgu/results/asap7/fgu/$(ECO_ONE_FINAL_VARIANT)
 eco-one-layout: eco-one-synth
 	$(call eco_layout,$(ECO_ONE_FLOW),$(FLOW_TOP_ECO_RESULTS),$(FLOW_TOP_RESULTS)/1_2_yosys.v,$(FLOW_WORK)/fgu/reports/asap7/fgu/base,$(ECO_ONE_RESULTS),$(ECO_ONE_REPORTS),fgu,eco_a1,$(FLOW_LANE_VIEWS))
+	$(MAKE) --no-print-directory flow-top-eco FLOW_TOP_RESULTS=$(ECO_ONE_RESULTS) FGU_ECO_VARIANT=$(ECO_ONE_FINAL_VARIANT)
+	$(ECO_MOVED) $(FLOW_TOP_ECO_RESULTS)/6_final.odb $(ECO_ONE_FINAL)/6_final.odb
 
 # Timing views of the B0 lane, written as the base lane's are, for the B0 top
 eco-two-views:
@@ -134,6 +141,25 @@ eco-two-views:
 ECO_B0_RESULTS = $(FLOW_WORK)/fgu/results/asap7/fgu/b0
 eco-b0-layout: eco-two-views
 	mkdir -p $(ECO_B0_RESULTS)
-	cp $(ECO_ONE_RESULTS)/6_final.odb $(ECO_B0_RESULTS)/6_1_fill.odb
-	for name in 5_route 6_1_fill; do cp $(ECO_ONE_RESULTS)/6_final.sdc $(ECO_B0_RESULTS)/$$name.sdc; done
+	cp $(ECO_ONE_FINAL)/6_final.odb $(ECO_B0_RESULTS)/6_1_fill.odb
+	for name in 5_route 6_1_fill; do cp $(ECO_ONE_FINAL)/6_final.sdc $(ECO_B0_RESULTS)/$$name.sdc; done
 	$(FLOW_TOP) FGU_LANE_VIEWS=$(ECO_TWO_RESULTS) FLOW_VARIANT=b0 do-6_final.sdc do-6_report do-gds
+
+# The project's own checks on each revision
+# The four-state simulation runs the base's bench on the revision's RTL (each file that
+# its patches change, taken from the patched copy), and the scan shift runs through every
+# chain of the revision's final database with the chain report that its ECO stage wrote.
+.PHONY: eco-fourstate-a1 eco-fourstate-b0 eco-scan-lane-b0 eco-scan-a1 eco-scan-b0
+ECO_SWAPS = $(foreach file,$(shell sed -n 's#^+++ b/\(rtl/[^[:space:]]*\).*#\1#p' $(2) | sort -u),--swap $(file)=$(1)/$(file))
+eco-fourstate-a1: eco-one-src
+	$(PYTHON) tests/fourstate/run.py --build build/dft/fourstate/a1 \
+	  $(call ECO_SWAPS,$(ECO_ONE_SOURCES),eco/one/rtl.patch)
+eco-fourstate-b0: eco-b0-src
+	$(PYTHON) tests/fourstate/run.py --build build/dft/fourstate/b0 \
+	  $(call ECO_SWAPS,$(ECO_B0_SOURCES),eco/one/rtl.patch eco/two/rtl.patch)
+eco-scan-lane-b0:
+	$(PYTHON) tests/scan/scan_shift.py fgu_lane --odb $(ECO_TWO_RESULTS)/6_final.odb \
+	  --chains $(ECO_TWO_REPORTS)/scan_chains.txt --build build/dft/scan/fgu_lane_b0
+eco-scan-a1:
+	$(PYTHON) tests/scan/scan_shift.py fgu --odb $(ECO_ONE_FINAL)/6_final.odb \
+	  --chains $(ECO_ONE_REPORTS)/scan_chains.txt --build build/dft/scan/fgu_a1

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Rebuild and sign off both levels
+# Rebuild and sign off both levels, then the revisions A1 and B0
 
 # The top is synthesized and placed on the placed lane's abstract while the lane routes,
 # and its clock tree waits for the routed lane's views. Every step runs even when an
@@ -15,6 +15,10 @@ TOP_CORES=${TOP_CORES:-8}
 # The top's detailed routing starts once the lane is routed and its views are written,
 # when only the lane's sign-off still runs beside it, so it takes more threads.
 TOP_ROUTE_CORES=${TOP_ROUTE_CORES:-12}
+# The revisions follow the base unless REVISIONS=0. ECO two's layout runs beside the
+# top's routing, on fewer threads.
+REVISIONS=${REVISIONS:-1}
+ECO_CORES=${ECO_CORES:-4}
 out=build/signoff
 times=$out/times.txt
 logs=$out/logs
@@ -38,8 +42,14 @@ step() {
   fi
 }
 
-# Simulate the RTL in four states
-step fourstate $MAKE --no-print-directory fourstate &
+# Simulate the RTL in four states, and each revision's RTL
+(
+  step fourstate $MAKE --no-print-directory fourstate
+  if [ "$REVISIONS" = 1 ]; then
+    step fourstate-a1 $MAKE --no-print-directory eco-fourstate-a1
+    step fourstate-b0 $MAKE --no-print-directory eco-fourstate-b0
+  fi
+) &
 fourstate=$!
 
 # Place the lane, and write the views that the top is placed on
@@ -57,6 +67,16 @@ step lane-views-placed $MAKE --no-print-directory flow-lane-views FLOW_VIEW_STAG
   step lane-signoff $SIGNOFF run signoff/fgu_lane.toml -j 4 --out $out/fgu_lane.full $SIGNOFF_FLAGS
   step scan-lane $MAKE --no-print-directory scan-lane
   step targets-lane $MAKE --no-print-directory targets-lane
+  touch "$out/lane_signed.done"
+  # Revision B0's lane: ECO two on the routed A0 lane, its views for the B0 top, its
+  # sign-off and scan shift
+  if [ "$REVISIONS" = 1 ]; then
+    step eco-two-layout $MAKE --no-print-directory eco-two-layout FLOW_CORES=$ECO_CORES &&
+      step eco-two-views $MAKE --no-print-directory eco-two-views
+    touch "$out/b0_views.done"
+    step lane-b0-signoff $SIGNOFF run signoff/fgu_lane_b0.toml -j 4 --out $out/fgu_lane_b0.full $SIGNOFF_FLAGS
+    step scan-lane-b0 $MAKE --no-print-directory eco-scan-lane-b0
+  fi
 ) &
 lane=$!
 
@@ -78,12 +98,27 @@ lane=$!
   step top-signoff $SIGNOFF run signoff/fgu.toml -j 10 --out $out/fgu.full $SIGNOFF_FLAGS
   step scan-top $MAKE --no-print-directory scan-top
   step targets-top $MAKE --no-print-directory targets-top
+  # Time both base levels flat once both are signed off, beside the revisions
+  (
+    while [ ! -f "$out/lane_signed.done" ]; do sleep 30; done
+    step flat-timing $MAKE --no-print-directory flat-timing TARGETS_THREADS=8
+  ) &
+  flat=$!
+  # Revisions A1 and B0 at the top: ECO one on the A0 top after its ECO stage, and the
+  # A1 top timed and merged with the B0 lane
+  if [ "$REVISIONS" = 1 ]; then
+    step eco-one-layout $MAKE --no-print-directory eco-one-layout FLOW_CORES=$TOP_ROUTE_CORES
+    step a1-signoff $SIGNOFF run signoff/fgu_a1.toml -j 10 --out $out/fgu_a1.full $SIGNOFF_FLAGS
+    step scan-a1 $MAKE --no-print-directory eco-scan-a1
+    while [ ! -f "$out/b0_views.done" ]; do sleep 30; done
+    step eco-b0-layout $MAKE --no-print-directory eco-b0-layout FLOW_CORES=$TOP_CORES
+    step b0-signoff $SIGNOFF run signoff/fgu_b0.toml -j 10 --out $out/fgu_b0.full $SIGNOFF_FLAGS
+  fi
+  wait $flat
 ) &
 top=$!
 
-# Time both levels flat once both are signed off
 wait $fourstate $lane $top
-step flat-timing $MAKE --no-print-directory flat-timing TARGETS_THREADS=8
 
 # Report
 cat "$times"

@@ -1021,3 +1021,15 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - 24,807 (global route)
      - not recorded
      - :doc:`top_tag_tree`
+   * - top-tagspread-drt-1
+     - fgu
+     - 3536175 (tree)
+     - first detailed pass of top-tagspread-1 on eight threads beside other runs: 58 min 29 s, stopped after it
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 10,913 after the first pass
+     - 24,807
+     - not recorded
+     - :doc:`top_tag_tree`

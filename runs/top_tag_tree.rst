@@ -122,5 +122,13 @@ variant's results folder)::
 Run so from this commit's scripts, the tree step wrote the same database as the trial
 (``4_1_cts.odb``, sha1 50b3a5a704cd...).
 
-Not run: detailed routing of any trial, so the routing time that a cure saves is not
-measured. Sign-off's clock checks were not run on the trials.
+The first detailed pass of top-tagspread-1 (``do-5_2_route`` on the trial's global route,
+eight threads, run top-tagspread-drt-1) took 58 min 29 s and ended with 10,913 violations,
+against 44 min 37 s and 10,255 on twelve threads for clean-1. The machine carried 17 to 19
+threads of load through that pass (the clean run's lane routing and an ECO trial beside
+it), so its time is no measure of the change. The counts after the first pass are alike;
+clean-1's time went into the later passes, which the trial did not reach: it was stopped
+after the first pass to leave memory for the next clean run's top routing, which takes
+the change (``FGU_SPREAD_GATES`` set in ``flow/fgu/config.mk``, commit 2b9f194).
+
+Sign-off's clock checks were not run on the trials.

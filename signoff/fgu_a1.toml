@@ -11,8 +11,8 @@ patience = 3
 # judges a build made elsewhere
 [vars]
 work = "build/flow"
-# The flow variant that holds this revision's routed top
-variant = "a1"
+# The flow variant that holds this revision's routed top, after the top's ECO stage
+variant = "a1_eco"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -29,6 +29,14 @@ start = "$work/fgu/results/asap7/fgu/eco/6_final.odb"
 keep = ["pins", "outline", "clock_tree"]
 except = ["u_staging_queue.urgent$_SDFF_PP0_", "u_write_slots.give_ways*"]
 reason = "ECO one is a script on the routed A0 top, which keeps its pins, outline and clock tree; the threshold register and the give-way count join existing clock leaves"
+
+# The revision moves at most 2% of the level's instances (frozen's count of cells moved
+# since the start, against the cells placed now); eco/scripts/moved_instances.py counts the
+# same against the start's instances
+[[goal]]
+figure = "moved_instances_pct"
+value = "100.0 * cells_moved / placed_cells"
+max = 2.0
 
 [[macro]]
 name = "fgu_lane"

@@ -25,9 +25,17 @@ odb = "$work/fgu/results/asap7/fgu/$variant/6_final.odb"
 gds = "$work/fgu/results/asap7/fgu/$variant/6_final.gds"
 
 [frozen]
-start = "$work/fgu/results/asap7/fgu/a1/6_final.odb"
+start = "$work/fgu/results/asap7/fgu/a1_eco/6_final.odb"
 keep = ["pins", "outline", "clock_tree"]
 reason = "B0 takes the routed A1 top unchanged around the lanes after ECO two, so its pins, outline and clock tree stay"
+
+# The revision moves at most 2% of the level's instances (frozen's count of cells moved
+# since the start, against the cells placed now); eco/scripts/moved_instances.py counts the
+# same against the start's instances
+[[goal]]
+figure = "moved_instances_pct"
+value = "100.0 * cells_moved / placed_cells"
+max = 2.0
 
 [[macro]]
 name = "fgu_lane"

@@ -17,6 +17,14 @@ except = [
 ]
 reason = "ECO two is a script on the routed A0 lane, which keeps its pins, outline and clock tree; the flush mode's eight new registers join existing clock leaves"
 
+# The revision moves at most 2% of the level's instances (frozen's count of cells moved
+# since the start, against the cells placed now); eco/scripts/moved_instances.py counts the
+# same against the start's instances
+[[goal]]
+figure = "moved_instances_pct"
+value = "100.0 * cells_moved / placed_cells"
+max = 2.0
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]

@@ -279,7 +279,10 @@ close $file
 
 # Place the new cells by their neighbours
 # Each new cell goes to the mean of the pins it connects to, unplaced cells left out, and
-# the pass repeats so that chains of new cells settle between their placed ends.
+# the pass repeats so that chains of new cells settle between their placed ends. Each pin
+# counts 1 / (pins of its net - 1), as in a clique model: with equal weights, the 118
+# loads of B0's flush line pulled every cell on it to the FMA's middle, up to 40 um from
+# the rest of its cone, and the patched lane's wire grew by a third (b0-route-4).
 proc eco_pin_xy {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -287,30 +290,33 @@ proc eco_pin_xy {iterm} {
 set placed {}
 for {set pass 0} {$pass < 20} {incr pass} {
   foreach inst $new_insts {
-    set sum_x 0
-    set sum_y 0
-    set count 0
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0.0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+      if {$pins < 2} continue
+      set weight [expr {1.0 / ($pins - 1)}]
       foreach other [$net getITerms] {
         set other_inst [$other getInst]
         if {$other_inst eq $inst} continue
         if {[lsearch -exact $new_insts $other_inst] >= 0 && ![dict exists $placed [$other_inst getName]]} continue
         lassign [eco_pin_xy $other] x y
-        incr sum_x $x
-        incr sum_y $y
-        incr count
+        set sum_x [expr {$sum_x + $weight * $x}]
+        set sum_y [expr {$sum_y + $weight * $y}]
+        set count [expr {$count + $weight}]
       }
       foreach bterm [$net getBTerms] {
         set box [$bterm getBBox]
-        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        incr count
+        set sum_x [expr {$sum_x + $weight * ([$box xMin] + [$box xMax]) / 2}]
+        set sum_y [expr {$sum_y + $weight * ([$box yMin] + [$box yMax]) / 2}]
+        set count [expr {$count + $weight}]
       }
     }
-    if {$count} {
-      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    if {$count > 0} {
+      $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
       dict set placed [$inst getName] 1
     }
   }

@@ -1,42 +1,62 @@
 # Routing of a patched database
 
+# The placement and the clock tree's cells stay as the patch stage left them; every signal
+# net is routed again, globally and in detail, as the level's own flow routes it.
+#
+# Routing only the changed nets among the base's kept wires did not converge on the lane
+# (runs/eco_layout.rst): incremental global routing crashed in updateDirtyRoutes (signal
+# 11) or ran on without end, a whole global route with the routed nets held as special
+# nets ended in congestion (397 overflow), and the detailed router's first pass left
+# 11,038 violations, twice the first pass of the base's whole routing, because the
+# copied cones sit among kept wires in the FMA, the lane's densest part.
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_patched.odb 6_0_routed.sdc
 set_propagated_clock [all_clocks]
 set started [clock seconds]
 
-# Route the unrouted nets globally, with the routed ones held
-# Incremental global routing in the patch stage crashed in updateDirtyRoutes (signal 11)
-# with the swept nets destroyed, and ran for 14 minutes on one thread without them. A
-# whole global route counts the base's wires against the tracks and routes every net
-# again on top of them, so the routed nets are made special while it runs, which leaves
-# them out. Congestion is allowed: the remaining tracks are counted coarsely, and the
-# detailed router decides.
+# Remove the base's signal wiring
+set stripped 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr stripped
+}
+puts "ECO: wires of $stripped signal nets removed; placement and clock tree cells held"
+
+# Global routing, with the level's own hooks and arguments
 source $::env(FASTROUTE_TCL)
 source_step_tcl PRE GLOBAL_ROUTE
-set held {}
-foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    $net setSpecial
-    lappend held $net
-  }
-}
-puts "ECO: [llength $held] routed nets held during global routing"
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-foreach net $held {
-  $net clearSpecial
-}
+set access_args ""
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+log_cmd pin_access {*}$access_args
+log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
 puts "ECO: global routing took [expr {[clock seconds] - $started}] s"
 
-# Route the changed nets
-# The router keeps the base's wiring and routes the nets whose wires the patch stage
-# removed, but every pass still walks the whole block.
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+# Detailed routing, with the level's own arguments
+set route_args ""
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append route_args " -verbose 1"
+set route_args [expr {
+  [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] ? $::env(DETAILED_ROUTE_ARGS) :
+  [concat $route_args {-drc_report_iter_step 5}]
+}]
+set route_args [concat [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt] $route_args]
+log_cmd detailed_route {*}$route_args
 puts "ECO: detailed routing took [expr {[clock seconds] - $started}] s"
 
 # Repair antennas and route again while diodes go in
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
   if {![check_antennas]} break
   repair_antennas
   detailed_route {*}$route_args
