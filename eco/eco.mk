@@ -73,6 +73,12 @@ ECO_MOVED = openroad -python -exit -no_init eco/scripts/moved_instances.py
 # higher on the same leaf.
 ECO_CLOCK_SLEW ?= 50
 
+# New cells are spread over bins of this size in um so that old and new cells fill at
+# most this share of each bin (eco_apply.tcl). Half the patched lane's 5 um bins were
+# under 55% and a sixth of them (macros aside) over 70%.
+ECO_SPREAD_BIN ?= 5
+ECO_SPREAD_DENSITY ?= 0.70
+
 ECO_TWO_VARIANT = b0
 ECO_TWO_RESULTS = $(FLOW_WORK)/fgu_lane/results/asap7/fgu_lane/$(ECO_TWO_VARIANT)
 ECO_TWO_REPORTS = $(FLOW_WORK)/fgu_lane/reports/asap7/fgu_lane/$(ECO_TWO_VARIANT)
@@ -99,7 +105,8 @@ define eco_layout
 	  --lef $(ECO_LEFS) $(9) --liberty $(ECO_LIBERTY) --ignore-ports 'scan_out*' \
 	  --prefix $(8) --output $(5)/eco_patch.txt
 	$(1) KEEP_VARS=1 RUN_LOG_NAME_STEM=6_0_eco_patch ECO_NAME=$(8) ECO_PATCH=$(5)/eco_patch.txt \
-	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) run RUN_SCRIPT=$(CURDIR)/eco/scripts/eco_apply.tcl
+	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SPREAD_BIN=$(ECO_SPREAD_BIN) ECO_SPREAD_DENSITY=$(ECO_SPREAD_DENSITY) \
+	  run RUN_SCRIPT=$(CURDIR)/eco/scripts/eco_apply.tcl
 	$(ECO_PATCH) --top $(7) --patched $(5)/1_2_yosys.v --routed $(5)/6_0_patched.v \
 	  --lef $(ECO_LEFS) $(9) --liberty $(ECO_LIBERTY) --ignore-ports 'scan_out*' --check
 	$(1) KEEP_VARS=1 RUN_LOG_NAME_STEM=6_0_eco_route run RUN_SCRIPT=$(CURDIR)/eco/scripts/eco_route.tcl

@@ -1,12 +1,200 @@
+Clean sign-off runs
+===================
+
+Clean sign-off run clean-2
+--------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit 2b9f194, with an
+empty ``build/``, on this machine's 15 cores: the lane on six threads, the top on eight, and
+the top's detailed routing on twelve. It started at 18:43 UTC. The one change from clean-1
+(24395af) is the spread of the staging-queue tag gates' subtree buffers after the top's tree
+(``FGU_SPREAD_GATES`` set, :doc:`top_tag_tree`); the lane's inputs are the same, and its
+netlist and DEF came out byte for byte as clean-1's.
+
+From ``build/signoff/times.txt`` of the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start (UTC)
+     - Duration
+     - Result
+   * - fourstate
+     - 18:43
+     - 8 s
+     - pass
+   * - lane-place
+     - 18:43
+     - 10 min 41 s
+     - pass
+   * - lane-views-placed
+     - 18:54
+     - 1 min 45 s
+     - pass
+   * - lane-route (tree, global and detailed routing, fill, final report)
+     - 18:55
+     - 70 min 44 s
+     - pass
+   * - top-place, beside lane-route
+     - 18:55
+     - 21 min 38 s
+     - pass
+   * - lane-views
+     - 20:06
+     - 2 min 38 s
+     - pass
+   * - lane-signoff (``signoff run signoff/fgu_lane.toml -j 4 --record``)
+     - 20:09
+     - 23 min 11 s
+     - SIGNOFF PASS, 28 checks passed
+   * - scan-lane, targets-lane
+     - 20:32
+     - 21 s
+     - pass
+   * - top-cts
+     - 20:09
+     - 7 min 27 s
+     - pass
+   * - top-route (global and detailed routing)
+     - 20:16
+     - 2 h 38 min 55 s
+     - pass, no violation after the seventh pass
+   * - top-fill
+     - 22:55
+     - 18 s
+     - pass
+   * - top-eco
+     - 22:56
+     - 7 min 12 s
+     - pass
+   * - top-signoff (``signoff run signoff/fgu.toml -j 10 --record``)
+     - 23:03
+     - 22 min 29 s
+     - SIGNOFF FAIL: electrical failed, 28 checks passed
+   * - scan-top, targets-top, flat-timing
+     - 23:25
+     - 1 min 4 s, then flat timing 10 min 19 s
+     - pass; flat timing PASS in all 8 sessions
+
+The machine also ran other work beside it: the first detailed pass of top-tagspread-1 (eight
+threads, until 19:48) and the ECO two trials b0-route-4 to b0-route-6 (four threads), so
+load stood at 15 to 19 threads for most of the lane's routing and the top's first passes.
+
+The lane gave SIGNOFF PASS with the figures of clean-1 (below), again recorded in
+``runs/signoff.csv``.
+
+The top's routing
+^^^^^^^^^^^^^^^^^
+
+The tree took setup to -3.35 ps and hold to +11.26 ps on the placement estimate, and global
+routing (no overflow, 363,397 um) to -5.96 ps and +15.00 ps. Detailed routing took
+2 h 23 min 7 s on twelve threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - clean-2: violations after it, duration
+     - clean-1: violations after it, duration
+   * - first
+     - 11,166, 32 min 45 s
+     - 10,255, 44 min 40 s
+   * - second
+     - 1,314, 38 min 2 s
+     - 1,310, 69 min 59 s
+   * - third
+     - 826, 28 min 44 s
+     - 908, 50 min 51 s
+   * - fourth
+     - 36, 17 min 52 s
+     - 60, 40 min 1 s
+   * - fifth to seventh
+     - 1, 1, 0, 25 min 39 s together
+     - still in the fifth after 25 min when stopped
+
+The second to fourth passes took 54%, 57% and 45% of clean-1's time, and the top routed
+clean in 2 h 23 min where clean-1 had not finished after four hours, so spreading the tag
+gates' buffers removed most of the serial tail. It is still over twice the hour on eight
+threads that was aimed at: the first two passes, which route the whole top, take 70
+minutes on twelve threads by themselves.
+
+The top's sign-off
+^^^^^^^^^^^^^^^^^^
+
+``signoff run signoff/fgu.toml -j 10 --record`` on the ECO stage's database gave::
+
+    FAIL  electrical   11 of 13 items passed, 134 s
+            fail slew/func/SS: 4 pins over; worst place3173/Y 0.3292 ns (at most 0.32), place3172/Y 0.3263 ns (at most 0.32)
+            fail slew/shift/SS: 4 pins over; worst place3173/Y 0.3292 ns (at most 0.32), place3172/Y 0.3263 ns (at most 0.32)
+    SIGNOFF FAIL fgu (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The four pins are ``place3173/Y`` (329.2 ps), ``place3172/Y`` (326.3 ps), ``place3294/Y``
+(324.4 ps) and ``place3074/Y`` (323.2 ps) at SS in both modes. Each is a BUFx2 that repair
+put in at placement to drive a lane input along the column's west face: ``place3172`` sits
+at (29.9, 220.1) um and its net reaches the four lanes' pins from y = 1.4 um to 220.1 um.
+The global-route estimate kept them under the limit; after detailed routing the ECO stage's
+clock step found 30 data drivers over it, swapped each to a faster flavour in three rounds,
+and left these four, already SLVT, since it changes no wiring. The cause is a driver too
+small for a 220 um broadcast; the fix belongs in the flow (a larger driver or a split net
+at repair, or an upsizing step with its routing in the ECO stage) and needs another clean
+run. Every other check passed, and the figures were recorded in ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - clean-2
+     - top-signoff-7 (5363e45)
+   * - setup, SS, func
+     - +11.0 ps
+     - +14.5 ps
+   * - hold, FF, func and shift
+     - +3.4 ps
+     - +8.7 ps
+   * - clock slew, TT
+     - 50.7 ps (limit 60)
+     - 57.9 ps
+   * - port register skew, SS
+     - 47.0 ps (limit 58.8)
+     - 31.7 ps
+   * - static IR drop
+     - 1.31% (share 2%)
+     - 1.31% VDD, 1.24% VSS
+   * - power on the workload, TT, with the lanes
+     - 169.9 mW
+     - 169.4 mW
+   * - placed cells, wire length
+     - 24,880, 311,921 um
+     - not recorded here, 289,533 um
+
+The tag registers' clock slew no longer sets the top's worst (50.7 ps against 57.9 ps), so
+the clock slew has 9.3 ps of room. Hold has 3.4 ps, under the 5 ps aimed at for the ECOs.
+The scan shift through every chain of the top's final netlist and the top's targets passed.
+
+Flat timing (``make flat-timing``, eight sessions: each mode at SS and FF, flat and with the
+lanes by their Liberty views) passed in every session: setup +2.7 ps at SS (``store_ready``
+into a store-buffer gate's enable, inside the top) and hold +3.4 ps at FF (the top's own
+worst path), with 11.9 ps of hold left on paths out of the lanes and 46.4 ps into them at
+FF. flat-route-5's miss of 3.6 ps on ``scan_in[17]`` is gone, and ``flat_timing`` leaves
+``signoff/pending``, which is now empty.
+
+The whole run took 4 h 54 min, from 18:43 to 23:37, against about four hours aimed at.
+
+The ECO stage (``make flow-top-eco``) read the routed top at setup -0.14 ps at SS and hold
+-8.31 ps at FF (``u_shuffle/source[115]`` to ``u_shuffle/result[85]``), and after three
+threshold-voltage swaps left setup +11.98 ps and hold +3.42 ps on its own extraction. Its
+hold margin (8 ps) was not reached on that path.
+
 Clean sign-off run clean-1
-==========================
+--------------------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit 24395af, with an empty
 ``build/``, on this machine's 15 cores: the lane on six threads, the top on eight, and the
 top's detailed routing on twelve. It started at 12:10 UTC.
 
 Stages
-------
+^^^^^^
 
 From ``build/signoff/times.txt`` of the run:
 
@@ -59,7 +247,7 @@ From ``build/signoff/times.txt`` of the run:
      - see below
 
 The lane
---------
+^^^^^^^^
 
 The lane gave SIGNOFF PASS in both modes with every check run, and its figures were
 recorded in ``runs/signoff.csv``. They equal those of lane-signoff-7, which was built
@@ -88,7 +276,7 @@ from the same flow stage by stage.
      - 53 min 28 s on six threads, 5,823 violations after the first pass, 0 after the ninth
 
 The top's detailed routing
---------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Global routing took 15 min 52 s, with no overflow, setup -0.41 ps and hold +15.00 ps on its
 estimate. Detailed routing started at 13:59 on twelve threads:
@@ -122,7 +310,7 @@ third of the violations after the second pass lie there, and the machine's load 
 about 5 in the third pass and under 3 in the fourth, with twelve routing threads.
 
 What was not reached
---------------------
+^^^^^^^^^^^^^^^^^^^^
 
 The run had not finished the top's routing when this record was written, at 17:55, about
 six hours after it started and four hours into the top's detailed routing. The top's ECO
@@ -130,7 +318,7 @@ stage, its sign-off, its scan shift and targets, and flat timing did not run in 
 top has no clean sign-off yet and there is no netlist freeze. The top's last SIGNOFF PASS is still top-signoff-7 (5363e45), on an older flow.
 
 Runs on clean-1's databases
----------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 While the top routed, clean-1's routed lane was read, never written, by two other runs.
 handoff-1 (``make handoff-A0-fgu_lane``, 3 min 57 s on two threads) wrote the A0 lane's views:

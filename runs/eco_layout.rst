@@ -28,8 +28,10 @@ follows:
 3. ``eco/scripts/eco_apply.tcl`` applies the list to the routed database, reconnects the
    endpoints and removes every gate that then drives nothing. New registers become the SDFH
    of their drive and threshold voltage, as ``scan_swap.tcl`` does in the base.
-4. Each new cell is placed at the mean of the pins that it connects to, and the rows are
-   legalized with every old cell ``LOCKED`` and set back to ``PLACED`` afterwards.
+4. Each new cell is placed at the mean of the pins that it connects to, each pin weighted by
+   1 / (pins of its net - 1), spread so that old and new cells fill at most 70% of any 5 um
+   bin, and the rows are legalized with every old cell ``LOCKED`` and set back to
+   ``PLACED`` afterwards.
 5. Each new register goes on the nearest register leaf of the clock tree that has fewer
    sinks than the tree's largest leaf and whose slowest clock pin is under
    ``ECO_CLOCK_SLEW`` (50 ps at SS) on the base's extraction. No clock buffer is added. It
@@ -40,11 +42,13 @@ follows:
    placement estimates for the rest. Repair fixes slew, then setup and hold, with the old
    nets marked do-not-touch, so that only nets of the patch are buffered. Only a cell that
    repair resized may move in the second legalization.
-7. Every routed net whose pins changed loses its wires. ``eco/scripts/eco_route.tcl`` then
-   routes the nets without wires globally, with the routed nets made special while it runs,
-   and routes in detail, repairs antennas with another detailed routing while diodes are
-   added, and fills the rows. The flow's final report and GDS merge then run on the variant
-   (``make do-6_report do-gds``).
+7. ``eco/scripts/eco_route.tcl`` removes the wires of every signal net and routes them all
+   again, globally and in detail, with the level's own arguments, on the held placement and
+   tree; it repairs antennas with another detailed routing while diodes are added, and fills
+   the rows. The flow's final report and GDS merge then run on the variant (``make
+   do-6_report do-gds``); for the top, the top's own ECO stage runs on it first, as the
+   variant ``a1_eco``. Routing only the changed nets among the kept wires did not converge
+   (b0-route-1 to b0-route-3, below).
 8. ``eco/scripts/moved_instances.py`` counts the start's instances that moved, against 2%
    of them, and lists the removed and added ones.
 
@@ -260,6 +264,108 @@ equiv and rtl pass: the patched lane is the B0 RTL. frozen keeps the pins and th
 its clock tree differs by the eight new flops alone, which the revision allows. slack and
 routing were not run, because they need the routed lane.
 
+ECO two routed: every signal net again (b0-route-4, b0-route-5)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Routing only the changed nets among the kept wires was given up after b0-route-3. The
+routing stage (``eco/scripts/eco_route.tcl``) now removes the wires of every signal net and
+routes them all again, globally and in detail, with the lane's own arguments, on the
+patched placement and clock tree, which stay as the patch stage left them. The clock
+tree's cells, the pins and the outline do not change, and no old cell moves.
+
+b0-route-4 ran that stage on b0-route-3's patched database. Global routing needed 12 extra
+iterations (A0's needed 5) and ended with no overflow, but at 164,943 um of wire against
+127,563 um for A0, and the first detailed pass left 11,957 violations. The patched lane's
+half-perimeter wire was 109,655 um against 87,704 um for A0 (``hpwl`` of each net's cell
+centres). The old nets that grew most kept their pin count and went from 1 um to about
+40 um: each new cell had been placed at the plain mean of all the pins that it reaches, so
+a cell on the flush line (118 loads over the FMA) went to the FMA's middle, away from the
+rest of its cone. The run was stopped in its second pass.
+
+The placement now weights each pin by 1 / (pins of its net - 1), as a clique model does
+(``eco/scripts/eco_apply.tcl``). b0-route-5 ran the patch stage again with it (1,631 cells
+added, 955 removed, no old cell moved; 242 s on four threads; ``eco_patch.py --check``
+passed on every endpoint) and then the routing stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0 (clean-1)
+     - b0-route-4
+     - b0-route-5
+   * - Half-perimeter wire after the patch (um)
+     - 87,704
+     - 109,655
+     - 97,300
+   * - Global route wire (um), extra iterations, overflow
+     - 127,563, 5, 0
+     - 164,943, 12, 0
+     - 141,969, 9, 0
+   * - Violations after the first detailed pass
+     - 5,823
+     - 11,957
+     - 7,223
+   * - Wire after the first pass (um)
+     - 97,983
+     - 129,824
+     - 109,447
+   * - Violations after passes 2 to 7
+     - 1,132, 729, 43, 29, 22, 14
+     - stopped
+     - 2,060, 1,947, 481, 302, 248, 240
+
+Timing after the patch stage's repair, on the base's extraction less the 1,814 changed nets
+and on placement estimates for them: setup +97.2 ps at SS, hold +11.3 ps at FF (before
+repair: +106.4 ps and -24.2 ps).
+
+b0-route-5's detailed routing stalled: after the seventh pass 240 violations were left, and
+the 248 in the report after its sixth pass all lay in one 10 um square of the FMA (x 80 to 90 um,
+y 20 to 30 um), where 328 new cells had taken the placed area from 57% to 75%. Each later
+pass took about five minutes on what was in effect one thread and removed a few. It was
+stopped after its tenth pass (214 violations).
+
+b0-route-6 added a spreading step before legalization (``eco_apply.tcl``): each new cell
+goes to the nearest 5 um bin in which old and new cells stay within 70% of the area
+(``ECO_SPREAD_BIN``, ``ECO_SPREAD_DENSITY``). It moved 952 of the 1,631 new cells, 6,034 um
+in all; the half-perimeter wire rose to 103,015 um, and the square's use fell from 75% to
+67%. Setup after repair read +77.2 ps and hold +11.3 ps. Global routing: 148,573 um, 6
+extra iterations, no overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Violations after it
+     - 8,288
+     - 2,569
+     - 2,442
+     - 738
+     - 548
+     - 455
+     - 380
+     - 323
+
+The report after the sixth pass still put 366 of its 455 violations in the same square. The nets
+there show why the spread did not clear it: the copied cones include the X2 alignment
+logic, whose gates now read the X1 registers directly, and those are old nets. Repair in the
+patch stage marks every old net do-not-touch, so they were never buffered:
+``u_fma/x1_shift[6]``'s output went from 4 to 54 pins (34 of them in the square),
+``x1_shift[5]``'s from 3 to 42, and ``x1_subtract``'s net has 74. The square holds 2,119
+pins of 820 nets, against 1,685 pins of 591 nets in A0. Since every net is now routed
+again, the next step is to let repair buffer the old nets whose pins changed, and to
+copy less: the patched netlist's alignment logic differs from the base's in structure only.
+The run was still converging slowly, about one sixth fewer violations a pass at four
+minutes a pass, when this record was written; B0 has no routed lane yet.
+
 ECO one on the top
 ------------------
 
@@ -394,24 +500,28 @@ Figures
      - not run
      - not run
 
+Four-state simulation of the revisions
+--------------------------------------
+
+``make eco-fourstate-a1`` and ``make eco-fourstate-b0`` run the base's four-state bench on
+each revision's RTL (the files that its patches change, taken from the patched copy). Both
+passed on 7ecec90's tree: 153 cycles checked, 1,672 control and 47 data samples, no unknown
+control output after reset.
+
 What failed and what was not run
 --------------------------------
 
-- The routed B0 lane was not finished: detailed routing was stopped in its second pass, so
-  the variant has no ``6_final.odb`` or GDS yet, and ``make do-6_report do-gds``, the final
-  moved-instance count, the scan shift simulation of the routed lane and sign-off's slack
-  and routing checks were not run. ``signoff run signoff/fgu_lane_b0.toml --only
-  equiv,rtl,frozen,slack,routing`` was not run, and equiv, rtl and frozen ran on the patched
-  database instead. ``make eco-two-layout`` itself ran once, as b0-route-1. b0-route-2 and
-  b0-route-3 ran its later steps one by one after the fixes, so the target has not run end
-  to end in its present form.
-- Incremental global routing crashed or ran on without end on the routed lane (b0-route-1,
-  b0-route-2), and the whole global route that replaced it ended in congestion. A next
-  attempt should leave more room around the copied cones, or destroy the wires of every net
-  inside the patch's area so that the router can rearrange them there, and not route the
-  2,600 nets around the base's kept wires.
+- The routed B0 lane is not finished: b0-route-6's detailed routing still had 323
+  violations after its eighth pass, all but a few in one square of the FMA, so the variant
+  has no ``6_final.odb`` or GDS, and its final report, moved-instance count on the routed
+  lane, views, scan shift and ``signoff run signoff/fgu_lane_b0.toml`` were not run. The
+  stage's steps ran one by one (patch, check, routing) in b0-route-4 to b0-route-6; ``make
+  eco-two-layout`` has not run end to end in its present form.
+- The routing stage routes every signal net again instead of only the changed ones: the
+  incremental global routing crashed or ran on without end (b0-route-1, b0-route-2), and
+  a global route around the base's kept wires ended in congestion (b0-route-3).
 - ECO one did not run on a routed top. ``make eco-one-layout`` is written for the top after
-  the base's ECO stage and has not been run. The claim's path into ``head_bank[0]`` misses
+  the base's ECO stage (clean-2's routed top is the first) and has not been run. The claim's path into ``head_bank[0]`` misses
   setup by 11.6 ps at the tree stage on placement estimates, before the flow's own repair at
   global route.
 - frozen fails ``clock_tree`` on the new flops, which the revision allows and the

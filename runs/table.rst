@@ -1033,3 +1033,63 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - 24,807
      - not recorded
      - :doc:`top_tag_tree`
+   * - b0-route-4
+     - fgu_lane
+     - 3536175 (tree)
+     - ECO two on clean-1's routed lane, every signal net routed again: global route 164,943 um, no overflow; stopped in the second detailed pass
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 11,957 after the first pass
+     - 20,738
+     - not recorded
+     - :doc:`eco_layout`
+   * - b0-route-5
+     - fgu_lane
+     - 3536175 (tree)
+     - as b0-route-4, new cells placed by clique-weighted neighbours: global route 141,969 um; stalled at one FMA square, stopped after the tenth pass
+     - +97.2 (patch stage)
+     - not recorded
+     - +11.3 (patch stage)
+     - 0
+     - 214 after the tenth pass
+     - 20,738
+     - not recorded
+     - :doc:`eco_layout`
+   * - b0-route-6
+     - fgu_lane
+     - 7ecec90 (tree)
+     - as b0-route-5, new cells spread to 5 um bins under 70%: global route 148,573 um; still routing, 323 violations after the eighth pass
+     - +77.2 (patch stage)
+     - not recorded
+     - +11.3 (patch stage)
+     - 0
+     - 323 after the eighth pass
+     - 20,738
+     - not recorded
+     - :doc:`eco_layout`
+   * - clean-2 (lane)
+     - fgu_lane
+     - 2b9f194
+     - ``make signoff`` from a clean clone: SIGNOFF PASS, recorded; lane half 1 h 49 min
+     - +76.8
+     - 0
+     - +16.3
+     - 0
+     - 0
+     - 18,664
+     - 3,375
+     - :doc:`clean_signoff`
+   * - clean-2 (top)
+     - fgu
+     - 2b9f194
+     - ``make signoff`` from a clean clone: top routed clean in 2 h 23 min on twelve threads; SIGNOFF FAIL on electrical (four pins at 323 to 329 ps of slew at SS), 28 checks passed, recorded; flat timing passes
+     - +11.0
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 24,880
+     - 4,024
+     - :doc:`clean_signoff`

@@ -329,8 +329,91 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 
-# Legalize with every old cell held
+# Spread the new cells where they would crowd
+# The cells of one cone settle close together: on b0-route-5, 328 new cells went into
+# one 10 um square of the FMA, taking it from 57% to 75% of its area, and the detailed
+# router's last 240 violations all lay there. The core is cut into bins of
+# ECO_SPREAD_BIN um. Each new cell, in the order of its creation, goes to the nearest bin
+# (by its centre, from the cell's place by its neighbours) whose old and new cells stay
+# within ECO_SPREAD_DENSITY of its area, keeping its place if that bin is its own.
 remove_fillers
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {int($::env(ECO_SPREAD_BIN) * $dbu)}]
+set cap [expr {$::env(ECO_SPREAD_DENSITY) * $bin * $bin}]
+set cx0 [$core xMin]
+set cy0 [$core yMin]
+set nx [expr {([$core xMax] - $cx0 + $bin - 1) / $bin}]
+set ny [expr {([$core yMax] - $cy0 + $bin - 1) / $bin}]
+array set used {}
+for {set ix 0} {$ix < $nx} {incr ix} {
+  for {set iy 0} {$iy < $ny} {incr iy} { set used($ix,$iy) 0.0 }
+}
+set new_names {}
+foreach inst $new_insts { dict set new_names [$inst getName] 1 }
+foreach inst [$block getInsts] {
+  if {[dict exists $new_names [$inst getName]]} continue
+  if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} continue
+  set box [$inst getBBox]
+  set x0 [expr {max([$box xMin], $cx0)}]
+  set y0 [expr {max([$box yMin], $cy0)}]
+  set x1 [expr {min([$box xMax], [$core xMax])}]
+  set y1 [expr {min([$box yMax], [$core yMax])}]
+  for {set ix [expr {($x0 - $cx0) / $bin}]} {$ix <= ($x1 - 1 - $cx0) / $bin && $ix < $nx} {incr ix} {
+    for {set iy [expr {($y0 - $cy0) / $bin}]} {$iy <= ($y1 - 1 - $cy0) / $bin && $iy < $ny} {incr iy} {
+      set bx0 [expr {$cx0 + $ix * $bin}]
+      set by0 [expr {$cy0 + $iy * $bin}]
+      set ox [expr {min($x1, $bx0 + $bin) - max($x0, $bx0)}]
+      set oy [expr {min($y1, $by0 + $bin) - max($y0, $by0)}]
+      if {$ox > 0 && $oy > 0} { set used($ix,$iy) [expr {$used($ix,$iy) + double($ox) * $oy}] }
+    }
+  }
+}
+# Bins that reach past the core hold only their part inside it
+for {set ix 0} {$ix < $nx} {incr ix} {
+  for {set iy 0} {$iy < $ny} {incr iy} {
+    set w [expr {min($cx0 + ($ix + 1) * $bin, [$core xMax]) - ($cx0 + $ix * $bin)}]
+    set h [expr {min($cy0 + ($iy + 1) * $bin, [$core yMax]) - ($cy0 + $iy * $bin)}]
+    set room($ix,$iy) [expr {$::env(ECO_SPREAD_DENSITY) * double($w) * $h}]
+  }
+}
+set spread 0
+set spread_distance 0.0
+foreach inst $new_insts {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  lassign [$inst getLocation] x y
+  set hx [expr {min($nx - 1, max(0, ($x + [$master getWidth] / 2 - $cx0) / $bin))}]
+  set hy [expr {min($ny - 1, max(0, ($y + [$master getHeight] / 2 - $cy0) / $bin))}]
+  set best {}
+  for {set ring 0} {$ring < max($nx, $ny) && $best eq ""} {incr ring} {
+    set best_distance {}
+    for {set ix [expr {$hx - $ring}]} {$ix <= $hx + $ring} {incr ix} {
+      for {set iy [expr {$hy - $ring}]} {$iy <= $hy + $ring} {incr iy} {
+        if {max(abs($ix - $hx), abs($iy - $hy)) != $ring} continue
+        if {$ix < 0 || $iy < 0 || $ix >= $nx || $iy >= $ny} continue
+        if {$used($ix,$iy) + $area > $room($ix,$iy)} continue
+        set d [expr {hypot($ix - $hx, $iy - $hy)}]
+        if {$best_distance eq "" || $d < $best_distance} {
+          set best_distance $d
+          set best [list $ix $iy]
+        }
+      }
+    }
+  }
+  if {$best eq ""} continue
+  lassign $best ix iy
+  set used($ix,$iy) [expr {$used($ix,$iy) + $area}]
+  if {$ix == $hx && $iy == $hy} continue
+  set nx_ [expr {$cx0 + $ix * $bin + ($bin - [$master getWidth]) / 2}]
+  set ny_ [expr {$cy0 + $iy * $bin + ($bin - [$master getHeight]) / 2}]
+  set spread_distance [expr {$spread_distance + hypot($nx_ - $x, $ny_ - $y) / $dbu}]
+  $inst setLocation $nx_ $ny_
+  incr spread
+}
+puts "ECO: $spread new cells spread to bins under $::env(ECO_SPREAD_DENSITY) of their area,\
+  [format %.1f $spread_distance] um in all"
+
+# Legalize with every old cell held
 set held {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $new_insts $inst] >= 0} continue

@@ -8,69 +8,68 @@ and completes in order within 14 cycles when it meets no bank conflict. The desi
 levels: the lane partition `fgu_lane`, hardened once and placed four times, and the top `fgu`,
 with 18 SRAM macros in all.
 
-![Routed top: four lanes (blue-grey) in one column, staging-queue macros (dark) in the west band](doc/pictures/fgu_routed.png)
+![Routed top of clean-2: four lanes (blue-grey) in one column, staging-queue macros (dark) in the west band](doc/pictures/fgu_routed.png)
 
-The picture is the routed top of top-eco-18 (the third top placement after its ECO stage),
-drawn by `flow/scripts/layout_picture.py`. `doc/pictures/fgu_lane_routed.png` shows the routed
-lane of the clean run clean-1.
+The routed top of the clean run clean-2, drawn by `flow/scripts/layout_picture.py`.
 
 ## Status
 
-Figures below come from the clean run clean-1 (`make signoff` on 24395af, `runs/clean_signoff.rst`)
-where it reached them, and otherwise from the runs named.
+Figures come from the clean run clean-2: `make signoff SIGNOFF_FLAGS=--record` from a clean
+clone of 2b9f194 with `build/` empty (`runs/clean_signoff.rst`), unless a row names another run.
+That run gave SIGNOFF PASS at `fgu_lane` and SIGNOFF FAIL at `fgu`, on one check
+(electrical: four data pins at 323 to 329 ps of slew at SS against 320), so the design is not
+signed off and there is no netlist freeze yet. No revision is signed off and release 1.0 is not
+made.
 
 Closed:
 
-- The lane: `make signoff` from a clean clone of 24395af, with `build/` empty, gave SIGNOFF
-  PASS at `fgu_lane` in both modes with every check run, and its scan shift and targets
-  passed (clean-1, recorded in `runs/signoff.csv`).
-- The revisions' behaviour and benches: the specification of A1 (ECO one, the top) and B0
-  (ECO two, the lane) is in `doc/revisions.rst`, checked against concrete cases in
-  `doc/design_review.rst` (R13 to R20). The patched benches pass every base test and the new
-  directed tests, with coverage and mutants at the base's bars (`runs/eco_bench.rst`).
-- Hand-off views of the A0 lane (`make handoff`, `doc/integration.rst`), built from clean-1's
-  routed lane.
+- The lane: SIGNOFF PASS in both modes with every check run, scan shift and targets passed,
+  recorded in `runs/signoff.csv` (clean-2, as in clean-1).
+- The top's routing time: spreading the staging-queue tag gates' subtree buffers after the
+  tree (`FGU_SPREAD_GATES`, `runs/top_tag_tree.rst`) let the top route clean in 2 h 23 min on
+  twelve threads, where clean-1 had not finished after four hours.
+- The top's clock slew: 50.7 ps at TT against 60 (57.9 ps before), and every other check of
+  the top but electrical passed in clean-2 (28 checks), with its scan shift and targets.
+- Flat timing of both levels at SS and FF in both modes (clean-2: setup +2.7 ps, hold
+  +3.4 ps), so the pending list is empty. Flat hold had missed by 3.6 ps on `scan_in[17]`
+  (flat-route-5) before the top's tree was balanced to the lanes' mean.
+- The revisions' behaviour and benches (`doc/revisions.rst`, `doc/design_review.rst` R13 to
+  R20, `runs/eco_bench.rst`), and the four-state simulation of A1's and B0's RTL.
+- Hand-off views of the A0 lane (`make handoff`, `doc/integration.rst`).
 
 Open:
 
-- The top in the clean run. clean-1 had not finished the top's detailed routing four hours
-  after it began (four passes took 45, 70, 51 and 40 minutes on twelve threads, leaving 60
-  violations), so the
-  top has no clean sign-off, flat timing was not run, and there is no netlist freeze. The
-  top's last SIGNOFF PASS is top-signoff-7 (5363e45), on an older flow.
-- Top routing time. The cause is traced to one corner of the west band, where the 64 tag
-  clock gates' subtrees (three BUFx24 each) are all placed at one spot and fill bins to 98%
-  after the tree (`runs/top_tag_tree.rst`). A lower placement density did not move them, and
-  cutting each subtree to one buffer raised the tag registers' clock slew to 103 ps at SS.
-  Spreading the 192 buffers over the tag array after the tree left no bin over 80%, with
-  46.3 ps of tag clock slew and no overflow at global route (top-tagspread-1). It is in the
-  flow as an option (`FGU_SPREAD_GATES`, unset), not yet judged by detailed routing.
-- Flat timing at FF missed hold by 3.6 ps on `scan_in[17]` (flat-route-5), listed in
-  `signoff/pending`. The cause is traced and the fix is in the flow, but no routed top on it
-  has been timed flat.
-- The ECO layouts. ECO two's patch, placed on clean-1's routed lane, passes equiv and rtl,
-  but its detailed routing did not converge; ECO one has been placed on the top's placed and
-  clock-tree databases only (`runs/eco_layout.rst`). Neither revision is signed off, and
-  release 1.0 is not made.
+- Top electrical: four BUFx2 repair buffers (`place3173`, `place3172`, `place3294`,
+  `place3074`) drive lane inputs along the column's west face over 220 um, and reach 323.2 to
+  329.2 ps at SS after routing. The ECO stage swapped them to SLVT and could do no more, since
+  it changes no wiring. The fix (stronger drivers at repair, or an upsizing step with its
+  routing in the ECO stage) needs another clean run.
+- Room for the ECOs: top hold is +3.4 ps at FF (aim 5 ps); setup +11.0 ps.
+- The routing time aims (top within about an hour on eight threads, the whole run within
+  about four hours) are missed: 2 h 23 min on twelve threads, and 4 h 54 min for the base.
+- The ECO layouts: ECO two's routing on the lane still does not converge, with its last
+  violations in one FMA square fed by unbuffered old nets (b0-route-6,
+  `runs/eco_layout.rst`); ECO one has not run on a routed top. No revision is signed off.
+- Hand-off views of the A0 top and of B0, and release 1.0.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Issue rate, conflict-free | 1000 per 1000 cycles | 1000 | bench `test=workload`, clean-1, 24395af |
-| Issue to completion, no bank conflict | at most 14 cycles | 13 | bench `test=workload`, clean-1, 24395af |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (lane); 30 of 30, 17 of 20 (top) | clean-1; mutants-tb, de9d7fd |
-| Coverage, lines and branches | 90% | 100%, 100% | clean-1, 24395af |
-| Setup and hold, SS and FF, both modes, lane | no negative slack | +76.8 ps, +16.3 ps | clean-1, 24395af |
-| Setup and hold, SS and FF, both modes, top | no negative slack | +14.5 ps, +8.7 ps | top-signoff-7, 5363e45 |
-| Static IR drop, lane and top | 1% and 2% shares of 3% | 0.66%; 1.31% VDD, 1.24% VSS | clean-1; top-signoff-7 |
-| Clock slew at register pins, TT | at most 60 ps | lane 27.1 ps, top 57.9 ps | clean-1; top-signoff-7 |
-| Port register skew, top, `clk` | at most 58.8 ps from the mean | 31.7 ps | top-signoff-7, 5363e45 |
-| SLVT share | at most 32% of cells | lane 0%, top 15.7% | lane-route-6; top-eco-17 |
-| Top channels | at most 12 um | 8.02 um | top-grt-8, f459b79 |
-| Outline | lane 117.428 by 58.56 um, top 170.532 by 260.82 um | the same | clean-1; top-signoff-7 |
-| Power, workload, TT | | lane 36.6 mW, top 169.4 mW with the lanes | clean-1; top-signoff-7 |
-| Cells placed | about 97,000 estimated, with 18 macros | 4 x 18,103 + 28,050 = 100,462 (clean-1's lane: 18,664) | lane-route-6; top-route-3; clean-1 |
-| Flat timing, both levels, SS and FF | no negative slack | setup +32.4 ps; hold -3.6 ps at FF | flat-route-5, f459b79 |
-| Whole sign-off, each level | SIGNOFF PASS | lane SIGNOFF PASS (28 checks); top SIGNOFF PASS (29) | clean-1; top-signoff-7 |
+| Issue rate, conflict-free | 1000 per 1000 cycles | 1000 | bench `test=workload`, clean-2, 2b9f194 |
+| Issue to completion, no bank conflict | at most 14 cycles | 13 | bench `test=workload`, clean-2, 2b9f194 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (lane); 30 of 30, 17 of 20 (top) | clean-2, 2b9f194 |
+| Coverage, lines and branches | 90% | 100%, 100% | clean-2, 2b9f194 |
+| Setup and hold, SS and FF, both modes, lane | no negative slack | +76.8 ps, +16.3 ps | clean-2, 2b9f194 |
+| Setup and hold, SS and FF, both modes, top | no negative slack | +11.0 ps, +3.4 ps | clean-2, 2b9f194 |
+| Static IR drop, lane and top | 1% and 2% shares of 3% | lane 0.66%; top 1.31% | clean-2, 2b9f194 |
+| Clock slew at register pins, TT | at most 60 ps | lane 27.1 ps, top 50.7 ps | clean-2, 2b9f194 |
+| Port register skew, top, `clk` | at most 58.8 ps from the mean | 47.0 ps | clean-2, 2b9f194 |
+| Outline | lane 117.428 by 58.56 um, top 170.532 by 260.82 um | the same | clean-2, 2b9f194 |
+| Power, workload, TT | | lane 36.6 mW, top 169.9 mW with the lanes | clean-2, 2b9f194 |
+| Cells placed | about 97,000 estimated, with 18 macros | 4 x 18,664 + 24,880 = 99,536 | clean-2, 2b9f194 |
+| Flat timing, both levels, SS and FF | no negative slack | setup +2.7 ps, hold +3.4 ps at FF; SS and FF, both modes, pass | clean-2, 2b9f194 |
+| Whole sign-off, each level | SIGNOFF PASS | lane SIGNOFF PASS (28 checks); top SIGNOFF FAIL (electrical; 28 checks passed) | clean-2, 2b9f194 |
+| Top detailed routing | within about an hour on eight threads (aim) | 2 h 23 min on twelve threads (clean-1: unfinished after 4 h) | clean-2, 2b9f194 |
+| Whole `make signoff` | within about four hours (aim) | 4 h 54 min for the base | clean-2, 2b9f194 |
 
 Figures that rest on the banks' typical-only Liberty are estimates. Every run is listed in
 `runs/table.rst`, with a record of each that decided something.
@@ -100,8 +99,10 @@ the top's clock tree on the routed lane's views, routes the top and closes it by
 runs `signoff` on each level, and then the four-state simulation, the scan shift through every
 chain of both final netlists, the targets of both levels and flat timing. Each step's start and
 end go to `build/signoff/times.txt`, and it fails at the end if any step failed. The lane's
-half took 1 h 48 min in clean-1; the top's detailed routing alone took over three hours there,
-so the whole run does not yet fit in four hours.
+half took 1 h 49 min in clean-2 and the top's detailed routing 2 h 23 min on twelve threads.
+After the base, it runs the revisions: ECO two on the routed lane (B0), ECO one on the routed
+top (A1), the B0 top, their sign-off runs, four-state simulations and scan shifts. That part
+has not yet run end to end (`runs/eco_layout.rst`); `REVISIONS=0` leaves it out.
 
 Other targets:
 
@@ -116,7 +117,8 @@ Other targets:
 | `make targets-lane`, `make targets-top`, `make flat-timing` | the targets that `signoff` does not measure, and flat timing across the hierarchy |
 | `make eco-one-src`, `make eco-two-src`, `make eco-b0-src` | a copy of the sources with a revision's patches applied |
 | `make vectors`, `make model-check`, `make eco-two-model-check` | the model's vectors and its self-check, for the base and for B0 |
-| `make eco-two-layout`, `make eco-one-layout` | ECO two on the routed A0 lane and ECO one on the routed A0 top (routing does not converge yet, `runs/eco_layout.rst`) |
+| `make eco-two-layout`, `make eco-one-layout`, `make eco-b0-layout` | ECO two on the routed A0 lane, ECO one on the routed A0 top, and the B0 top on the B0 lane's views (`runs/eco_layout.rst`) |
+| `make eco-fourstate-a1`, `make eco-fourstate-b0`, `make eco-scan-lane-b0`, `make eco-scan-a1` | the four-state simulation of each revision's RTL, and the scan shift of its final database |
 | `make handoff` | GDS, LEF, netlist, SPEF, Liberty at three corners and stand-alone SDCs of each level, for A0 and B0 (`doc/integration.rst`) |
 
 | Folder | Holds |
