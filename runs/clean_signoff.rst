@@ -138,7 +138,23 @@ clock step found 30 data drivers over it, swapped each to a faster flavour in th
 and left these four, already SLVT, since it changes no wiring. The cause is a driver too
 small for a 220 um broadcast; the fix belongs in the flow (a larger driver or a split net
 at repair, or an upsizing step with its routing in the ECO stage) and needs another clean
-run. Every other check passed, and the figures were recorded in ``runs/signoff.csv``:
+run. A read-only timing session on the routed top with the flow's own extraction
+(``6_final.spef``, SS Liberty) gave the same four slews (329.2, 326.3, 324.4 and 323.2 ps);
+with ``replace_cell`` to BUFx4f_ASAP7_75t_SL on the same wires, ``report_check_types
+-max_slew -violators`` listed none. BUFx4f is wider than BUFx2, so that change needs room in
+the row and the driver's nets routed again.
+
+The fix is now in the flow, before detailed routing: after repair at global route,
+``post_global_route.tcl`` sizes every buffer or inverter that drives pins of more than one
+lane to at least x4 (``FGU_BROADCAST_DRIVE = 4``, BUFx4f or INVx4 in the cell's own
+threshold voltage), and the incremental global route that follows routes them again.
+Trial top-bcast-1 ran the top's global-route step with it on clean-2's tree database
+(``do-5_1_grt``, eight threads, 9 min): 90 drivers of the 90 nets into more than one lane
+were resized, the four above among them, legalization moved cells 0.6 um at most, and
+setup (-5.96 ps), hold (+15.00 ps) and wire (363,397 um) on the estimate came out as in
+clean-2. Detailed routing and sign-off of it have not run; the next clean run judges it.
+
+Every other check passed, and the figures were recorded in ``runs/signoff.csv``:
 
 .. list-table::
    :header-rows: 1

@@ -1093,3 +1093,15 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - 24,880
      - 4,024
      - :doc:`clean_signoff`
+   * - top-bcast-1
+     - fgu
+     - eee4811 (tree)
+     - clean-2's tree database, global route with drivers into more than one lane sized to x4: 90 resized, 0.6 um largest move
+     - -5.96 (global route)
+     - not recorded
+     - +15.00 (global route)
+     - 0
+     - not run
+     - 24,882
+     - not recorded
+     - :doc:`clean_signoff`

@@ -164,6 +164,9 @@ export FGU_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75
 export PRE_GLOBAL_ROUTE_TCL = $(FGU_SCRIPTS)/pre_global_route.tcl
 export FGU_LAYER_ADJUSTMENTS = M2 0.6 M3 0.5 M4 0.15 M5 0.15 M6 0.15 M7 0.15
 export POST_GLOBAL_ROUTE_TCL = $(FGU_SCRIPTS)/post_global_route.tcl
+# Buffers and inverters that drive more than one lane take at least this drive
+# (post_global_route.tcl): four BUFx2 broadcasts failed sign-off's slew limit in clean-2.
+export FGU_BROADCAST_DRIVE = 4
 
 # Detailed routing
 # The router's violations are written after every pass, to show where each pass spends

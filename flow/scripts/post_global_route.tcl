@@ -6,6 +6,44 @@
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
+
+# Drivers of nets that reach more than one lane
+# Such a net runs along the lane column, up to 220 um. Repair sized four of them BUFx2 on
+# the global-route estimate, and after detailed routing they reached 323 to 329 ps of
+# slew at SS against 320, which the metal-neutral ECO stage could not mend (clean-2). A
+# buffer or inverter driving pins of more than one FGU_BLOCK_MASTER instance is sized to
+# at least FGU_BROADCAST_DRIVE, in its own threshold voltage; with BUFx4f on the same
+# wires, the four read under the limit.
+if {[info exists ::env(FGU_BROADCAST_DRIVE)] && [info exists ::env(FGU_BLOCK_MASTER)]} {
+  set broadcast_resized 0
+  set broadcast_nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set blocks 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[[$iterm getInst] getMaster] getName] eq $::env(FGU_BLOCK_MASTER)} {
+        incr blocks
+      }
+    }
+    if {$blocks < 2 || $driver eq ""} continue
+    incr broadcast_nets
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> kind drive fast vt]} continue
+    if {$drive >= $::env(FGU_BROADCAST_DRIVE)} continue
+    set new [expr {$kind eq "BUF" ? "BUFx$::env(FGU_BROADCAST_DRIVE)f_ASAP7_75t_$vt" : "INVx$::env(FGU_BROADCAST_DRIVE)_ASAP7_75t_$vt"}]
+    if {[[ord::get_db] findMaster $new] eq "NULL"} {
+      puts "Broadcast: no $new for [$driver getName]"
+      continue
+    }
+    puts "Broadcast: [$driver getName] $master -> $new ([$net getName], $blocks lanes)"
+    replace_cell [$driver getName] $new
+    incr broadcast_resized
+  }
+  puts "Broadcast: $broadcast_resized of the drivers of $broadcast_nets nets into more than one lane resized"
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_slew.rpt
 estimate_parasitics -global_routing

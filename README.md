@@ -42,8 +42,9 @@ Open:
 - Top electrical: four BUFx2 repair buffers (`place3173`, `place3172`, `place3294`,
   `place3074`) drive lane inputs along the column's west face over 220 um, and reach 323.2 to
   329.2 ps at SS after routing. The ECO stage swapped them to SLVT and could do no more, since
-  it changes no wiring. The fix (stronger drivers at repair, or an upsizing step with its
-  routing in the ECO stage) needs another clean run.
+  it changes no wiring. The flow now sizes every driver into more than one lane to x4 at
+  global route (`FGU_BROADCAST_DRIVE`, trial top-bcast-1 at global route only); it needs
+  another clean run.
 - Room for the ECOs: top hold is +3.4 ps at FF (aim 5 ps); setup +11.0 ps.
 - The routing time aims (top within about an hour on eight threads, the whole run within
   about four hours) are missed: 2 h 23 min on twelve threads, and 4 h 54 min for the base.
@@ -82,7 +83,7 @@ Figures that rest on the banks' typical-only Liberty are estimates. Every run is
 
 ## Building
 
-The test command, which CI runs (23 minutes on a clean clone of ed846dc):
+The test command, which CI runs (17 minutes on a clean clone of eee4811):
 
     make ci
 
