@@ -335,24 +335,16 @@ extra iterations, no overflow.
 .. list-table::
    :header-rows: 1
 
-   * - Pass
-     - 1
-     - 2
-     - 3
-     - 4
-     - 5
-     - 6
-     - 7
-     - 8
-   * - Violations after it
-     - 8,288
-     - 2,569
-     - 2,442
-     - 738
-     - 548
-     - 455
-     - 380
-     - 323
+   * - Passes
+     - 1 to 7
+     - 8 to 14
+     - 15 to 21
+     - 22 to 27
+   * - Violations after each
+     - 8,288, 2,569, 2,442, 738, 548, 455, 380
+     - 323, 249, 177, 144, 111, 102, 76
+     - 49, 49, 15, 9, 3, 3, 1
+     - 1, 1, 1, 1, 1, 1
 
 The report after the sixth pass still put 366 of its 455 violations in the same square. The nets
 there show why the spread did not clear it: the copied cones include the X2 alignment
@@ -363,8 +355,9 @@ patch stage marks every old net do-not-touch, so they were never buffered:
 pins of 820 nets, against 1,685 pins of 591 nets in A0. Since every net is now routed
 again, the next step is to let repair buffer the old nets whose pins changed, and to
 copy less: the patched netlist's alignment logic differs from the base's in structure only.
-The run was still converging slowly, about one sixth fewer violations a pass at four
-minutes a pass, when this record was written; B0 has no routed lane yet.
+The passes went on at three to four minutes each, in effect on one thread, and from the
+22nd pass one M2 short stayed. The run was stopped after its 27th pass, about 2 h 25 min
+into detailed routing, to land this record; B0 has no routed lane yet.
 
 ECO one on the top
 ------------------
@@ -511,8 +504,8 @@ control output after reset.
 What failed and what was not run
 --------------------------------
 
-- The routed B0 lane is not finished: b0-route-6's detailed routing still had 323
-  violations after its eighth pass, all but a few in one square of the FMA, so the variant
+- The routed B0 lane is not finished: b0-route-6's detailed routing still had one
+  violation (an M2 short) after its 27th pass, when it was stopped, so the variant
   has no ``6_final.odb`` or GDS, and its final report, moved-instance count on the routed
   lane, views, scan shift and ``signoff run signoff/fgu_lane_b0.toml`` were not run. The
   stage's steps ran one by one (patch, check, routing) in b0-route-4 to b0-route-6; ``make

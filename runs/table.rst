@@ -1060,12 +1060,12 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
    * - b0-route-6
      - fgu_lane
      - 7ecec90 (tree)
-     - as b0-route-5, new cells spread to 5 um bins under 70%: global route 148,573 um; still routing, 323 violations after the eighth pass
+     - as b0-route-5, new cells spread to 5 um bins under 70%: global route 148,573 um; one M2 short left from the 22nd pass, stopped after the 27th
      - +77.2 (patch stage)
      - not recorded
      - +11.3 (patch stage)
      - 0
-     - 323 after the eighth pass
+     - 1 after the 27th pass
      - 20,738
      - not recorded
      - :doc:`eco_layout`

@@ -19,7 +19,8 @@ clone of 2b9f194 with `build/` empty (`runs/clean_signoff.rst`), unless a row na
 That run gave SIGNOFF PASS at `fgu_lane` and SIGNOFF FAIL at `fgu`, on one check
 (electrical: four data pins at 323 to 329 ps of slew at SS against 320), so the design is not
 signed off and there is no netlist freeze yet. No revision is signed off and release 1.0 is not
-made.
+made. Since 2b9f194 the top's flow sizes drivers into more than one lane to x4 at global route,
+and the ECO stage has changed; no clean run has been made on them.
 
 Closed:
 
@@ -48,9 +49,10 @@ Open:
 - Room for the ECOs: top hold is +3.4 ps at FF (aim 5 ps); setup +11.0 ps.
 - The routing time aims (top within about an hour on eight threads, the whole run within
   about four hours) are missed: 2 h 23 min on twelve threads, and 4 h 54 min for the base.
-- The ECO layouts: ECO two's routing on the lane still does not converge, with its last
-  violations in one FMA square fed by unbuffered old nets (b0-route-6,
-  `runs/eco_layout.rst`); ECO one has not run on a routed top. No revision is signed off.
+- The ECO layouts: ECO two's routing on the lane came down to one M2 short that 27 passes
+  did not clear, after the last violations had gathered in one FMA square fed by unbuffered
+  old nets (b0-route-6, `runs/eco_layout.rst`); ECO one has not run on a routed top. No
+  revision is signed off.
 - Hand-off views of the A0 top and of B0, and release 1.0.
 
 | Target | Specification | Measured | Run, commit |
