@@ -91,10 +91,19 @@ ECO_ONE_FLOW = $(FLOW_TOP) FLOW_VARIANT=$(ECO_ONE_VARIANT)
 
 .PHONY: eco-two-synth eco-two-layout eco-two-views eco-one-synth eco-one-layout eco-b0-layout
 
+# Routing of the patched level (eco_route.tcl): with 1, the nets whose pins the patch left
+# as they were keep their base wires, and the others are routed on guides from a global
+# route of the whole level (eco_guides.tcl); with 0, every signal net is routed again.
+# Kept wires were tried on the top (a1-route-1, runs/eco_layout.rst): the first detailed
+# pass had 5,194 violations at 70% of the die after 76 minutes and grew to 14.6 GB, and was
+# stopped, so both levels route every net again.
+ECO_ONE_ROUTE_KEEP ?= 0
+ECO_TWO_ROUTE_KEEP ?= 0
+
 # Run the patch, repair and routing stages of one level: $(1) flow, $(2) results of the
 # routed start, $(3) the base's synthesized netlist, $(4) the base's reports, $(5) and $(6)
 # the variant's results and reports, $(7) top module, $(8) name stem of new cells, $(9)
-# block LEFs beside the kit's
+# block LEFs beside the kit's, $(10) 1 to keep the unchanged nets' wires
 define eco_layout
 	mkdir -p $(5) $(6)
 	cp $(2)/6_final.odb $(5)/6_0_routed.odb
@@ -109,7 +118,8 @@ define eco_layout
 	  run RUN_SCRIPT=$(CURDIR)/eco/scripts/eco_apply.tcl
 	$(ECO_PATCH) --top $(7) --patched $(5)/1_2_yosys.v --routed $(5)/6_0_patched.v \
 	  --lef $(ECO_LEFS) $(9) --liberty $(ECO_LIBERTY) --ignore-ports 'scan_out*' --check
-	$(1) KEEP_VARS=1 RUN_LOG_NAME_STEM=6_0_eco_route run RUN_SCRIPT=$(CURDIR)/eco/scripts/eco_route.tcl
+	$(if $(filter 1,$(10)),$(1) KEEP_VARS=1 RUN_LOG_NAME_STEM=6_0_eco_guides run RUN_SCRIPT=$(CURDIR)/eco/scripts/eco_guides.tcl)
+	$(1) KEEP_VARS=1 ECO_ROUTE_KEEP=$(10) RUN_LOG_NAME_STEM=6_0_eco_route run RUN_SCRIPT=$(CURDIR)/eco/scripts/eco_route.tcl
 endef
 
 # Synthesize the B0 lane as the base lane was
@@ -119,7 +129,7 @@ eco-two-synth: eco-two-src
 
 # ECO two on the routed A0 lane
 eco-two-layout: eco-two-synth
-	$(call eco_layout,$(ECO_TWO_FLOW),$(FLOW_LANE_RESULTS),$(FLOW_LANE_RESULTS)/1_2_yosys.v,$(FLOW_WORK)/fgu_lane/reports/asap7/fgu_lane/base,$(ECO_TWO_RESULTS),$(ECO_TWO_REPORTS),fgu_lane,eco_b0,)
+	$(call eco_layout,$(ECO_TWO_FLOW),$(FLOW_LANE_RESULTS),$(FLOW_LANE_RESULTS)/1_2_yosys.v,$(FLOW_WORK)/fgu_lane/reports/asap7/fgu_lane/base,$(ECO_TWO_RESULTS),$(ECO_TWO_REPORTS),fgu_lane,eco_b0,,$(ECO_TWO_ROUTE_KEEP))
 	$(ECO_TWO_FLOW) do-6_final.sdc do-6_report do-gds
 	$(ECO_MOVED) $(FLOW_LANE_RESULTS)/6_final.odb $(ECO_TWO_RESULTS)/6_final.odb
 
@@ -135,7 +145,7 @@ eco-one-synth: eco-one-src $(FLOW_LANE_VIEWS)
 ECO_ONE_FINAL_VARIANT = a1_eco
 ECO_ONE_FINAL = $(FLOW_WORK)/fgu/results/asap7/fgu/$(ECO_ONE_FINAL_VARIANT)
 eco-one-layout: eco-one-synth
-	$(call eco_layout,$(ECO_ONE_FLOW),$(FLOW_TOP_ECO_RESULTS),$(FLOW_TOP_RESULTS)/1_2_yosys.v,$(FLOW_WORK)/fgu/reports/asap7/fgu/base,$(ECO_ONE_RESULTS),$(ECO_ONE_REPORTS),fgu,eco_a1,$(FLOW_LANE_VIEWS))
+	$(call eco_layout,$(ECO_ONE_FLOW),$(FLOW_TOP_ECO_RESULTS),$(FLOW_TOP_RESULTS)/1_2_yosys.v,$(FLOW_WORK)/fgu/reports/asap7/fgu/base,$(ECO_ONE_RESULTS),$(ECO_ONE_REPORTS),fgu,eco_a1,$(FLOW_LANE_VIEWS),$(ECO_ONE_ROUTE_KEEP))
 	$(MAKE) --no-print-directory flow-top-eco FLOW_TOP_RESULTS=$(ECO_ONE_RESULTS) FGU_ECO_VARIANT=$(ECO_ONE_FINAL_VARIANT)
 	$(ECO_MOVED) $(FLOW_TOP_ECO_RESULTS)/6_final.odb $(ECO_ONE_FINAL)/6_final.odb
 

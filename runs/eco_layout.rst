@@ -359,6 +359,49 @@ The passes went on at three to four minutes each, in effect on one thread, and f
 22nd pass one M2 short stayed. The run was stopped after its 27th pass, about 2 h 25 min
 into detailed routing, to land this record; B0 has no routed lane yet.
 
+b0-route-7 ran the patch stage again with one change (``eco_apply.tcl``, 2026-12-22): the
+old nets whose pins the patch changed are no longer held in repair, so that repair may
+buffer them like new nets; 17,156 old nets stayed held and 3,446 new or changed nets were
+free. ``repair_design`` found 10 slew violations and put 10 buffers into 5 nets, and
+setup repair took the worst endpoint (``u_fma/x1_base[5]``) from -60.7 ps to +3.0 ps by
+six threshold-voltage swaps; hold repair put in 11 buffers (+16.3 ps). That did not reach
+the cause: ``repair_design`` buffers a net only for slew, capacitance or fanout limits,
+and the 54 loads of ``x1_shift[6]`` break none of them, so the net was left as it was.
+Global routing gave 148,801 um with no overflow, and detailed routing, on four threads
+at the lowest priority beside clean-3's top, went as b0-route-6 did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Passes
+     - 1 to 6
+     - 7 to 12
+     - 13 to 18
+     - 19 to 25
+     - 26 to 32
+   * - Violations after each
+     - 8,642, 2,436, 2,310, 649, 483, 436
+     - 356, 284, 284, 282, 255, 244
+     - 147, 147, 144, 125, 114, 1,006
+     - 323, 209, 164, 101, 62, 62, 38
+     - 38, 32, 32, 23, 21, 21, 21
+
+After the sixth pass 390 of the 436 violations lay in the same square of the FMA (x 80 to
+90 um, y 20 to 30 um), which holds 258 new cells and 68% of its area in cells (57% in A0),
+and after the 31st pass all 21 did. The run was stopped after its 32nd pass, about 3 h 50
+min into detailed routing, most of it spent in one worker at a time.
+
+b0-route-8 took the spread further, to 5 um bins under 60% (``ECO_SPREAD_DENSITY=0.60``),
+in a build of its own on clean-2's lane, which is byte for byte clean-1's: 1,416 of the
+1,631 new cells moved, 16,450 um in all, setup after repair read +1.2 ps and hold +16.3 ps,
+and global routing took 165,533 um (148,801 at 70%) with no overflow. Its first passes left
+9,127, 3,052, 2,645, 769 and 374 violations, no better than at 70%, and it was stopped
+after the fifth pass to free the machine for clean-3's sign-off. Spreading moves the copied
+cones away from the registers that they read and adds wire without removing the square's
+demand. The cause lies in what is copied: the patched netlist's X2 alignment logic is new in
+structure though not in function, and a patch that reused the base's nets where they are
+equal in function, not only in structure, would leave it out.
+
 ECO one on the top
 ------------------
 
@@ -424,6 +467,51 @@ register is clocked 84 ps before the launching one::
 
 Four old cells moved in legalization, all of them resized by repair, against 2% of 26,154
 (the goal allows 523).
+
+ECO one on the routed top (a1-route-1)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The first routed top, clean-2's after its ECO stage (``eco/6_final.odb``), was copied into a
+build of its own, and ECO one's steps ran on it one by one (2026-12-22). The patch matched
+the trials on the placed top: 217 endpoints reconnected, seven new registers, 1,698 gates
+copied, 1,705 cells added and 1,615 removed. Each new register went on a register leaf
+of the built tree (``clknet_leaf_23_clk_regs`` and ``clknet_leaf_24_clk_regs``, 17.5 and
+20.3 ps, 4 to 6 um from their drivers) and into scan chain 16. On the routed base's
+extraction, less the 2,785 changed nets, and on placement estimates for those:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+   * - Routed A0 top, before the patch
+     - +2.0
+     - +3.4
+   * - After the patch, before repair
+     - +2.0
+     - -41.1
+   * - After repair, changed old nets free (b0-route-7's rule)
+     - +0.2
+     - +3.4
+
+Nine old cells were resized and one moved, of 24,886 (the goal allows 497).
+``eco_patch.py --check`` passed on every endpoint. With the old nets all held (the rule
+before b0-route-7) hold repair stopped at -8.0 ps.
+
+The routing stage then tried keeping the wires of every net whose pins the patch left as
+they were (``ECO_ROUTE_KEEP = 1``), since routing the whole top again takes as long as the
+base's routing. ``eco_guides.tcl`` took the kept wires off in a session of its own, routed
+the whole top globally (382,728 um, no overflow, 522 s on three threads, most of it pin
+access) and wrote the guides of the 2,920 nets without wires (47,262 guides);
+``eco_route.tcl`` gave those nets these guides in the patched database, where 22,826 nets
+kept their wires, and ran the detailed router. Its first pass, on three threads at the
+lowest priority beside clean-3's top, stood at 70% of the die after 76 minutes with 5,194
+violations and had grown to 14.6 GB, and was stopped so that the machine's memory held
+clean-3's routing (20.6 GB). Routing among the kept wires was thus neither quicker nor
+cleaner than routing the whole top, whose first pass leaves about 11,000 violations that
+the next three passes clear, and ``make eco-one-layout`` routes every net again
+(``ECO_ONE_ROUTE_KEEP = 0``). A1 has no routed top yet.
 
 Figures
 -------
@@ -504,19 +592,20 @@ control output after reset.
 What failed and what was not run
 --------------------------------
 
-- The routed B0 lane is not finished: b0-route-6's detailed routing still had one
-  violation (an M2 short) after its 27th pass, when it was stopped, so the variant
-  has no ``6_final.odb`` or GDS, and its final report, moved-instance count on the routed
-  lane, views, scan shift and ``signoff run signoff/fgu_lane_b0.toml`` were not run. The
-  stage's steps ran one by one (patch, check, routing) in b0-route-4 to b0-route-6; ``make
-  eco-two-layout`` has not run end to end in its present form.
+- The routed B0 lane is not finished: b0-route-7 still had 21 violations, all in one square of the FMA, after its
+  32nd pass, and b0-route-8 (a wider spread) 374 after its fifth, when both were stopped. The variant has no ``6_final.odb`` or
+  GDS, and its final report, moved-instance count on the routed lane, views, scan shift and
+  ``signoff run signoff/fgu_lane_b0.toml`` were not run. The stage's steps ran one by one
+  (patch, check, routing) in b0-route-4 to b0-route-8; ``make eco-two-layout`` has not run
+  end to end in its present form.
 - The routing stage routes every signal net again instead of only the changed ones: the
-  incremental global routing crashed or ran on without end (b0-route-1, b0-route-2), and
-  a global route around the base's kept wires ended in congestion (b0-route-3).
-- ECO one did not run on a routed top. ``make eco-one-layout`` is written for the top after
-  the base's ECO stage (clean-2's routed top is the first) and has not been run. The claim's path into ``head_bank[0]`` misses
-  setup by 11.6 ps at the tree stage on placement estimates, before the flow's own repair at
-  global route.
+  incremental global routing crashed or ran on without end (b0-route-1, b0-route-2), a
+  global route around the base's kept wires ended in congestion (b0-route-3), and detailed
+  routing among the kept wires on guides from a whole global route was slower and dirtier
+  than the base's (a1-route-1).
+- ECO one's patch stage ran on clean-2's routed top (a1-route-1), whose base is not the
+  netlist freeze; its routing was stopped, so A1 has no routed top, and ``make
+  eco-one-layout`` has not run end to end.
 - frozen fails ``clock_tree`` on the new flops, which the revision allows and the
   configuration must list under ``except``. The removed cells, which ``placement`` counts,
   are listed in each variant's ``eco_removed.txt``.

@@ -1105,3 +1105,51 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - 24,882
      - not recorded
      - :doc:`clean_signoff`
+   * - b0-route-7
+     - fgu_lane
+     - 32309e2 (tree)
+     - as b0-route-6, old nets whose pins the patch changed left free in repair (10 buffers in 5 nets); global route 148,801 um; detailed routing beside clean-3 at the lowest priority, the same FMA square left
+     - +3.0 (patch stage)
+     - not recorded
+     - +16.3 (patch stage)
+     - 0
+     - 21 after the 32nd pass, stopped
+     - not recorded
+     - not recorded
+     - :doc:`eco_layout`
+   * - b0-route-8
+     - fgu_lane
+     - 32309e2 (tree)
+     - as b0-route-7, new cells spread to 5 um bins under 60%: 1,416 cells moved 16,450 um; global route 165,533 um
+     - +1.2 (patch stage)
+     - not recorded
+     - +16.3 (patch stage)
+     - 0
+     - 374 after the fifth pass, stopped
+     - not recorded
+     - not recorded
+     - :doc:`eco_layout`
+   * - a1-route-1
+     - fgu
+     - 32309e2 (tree)
+     - ECO one on clean-2's routed top: patch stage, then routing with the unchanged nets' wires kept; first detailed pass at 70% after 76 min with 5,194 violations and 14.6 GB, stopped
+     - +0.2 (patch stage)
+     - not recorded
+     - +3.4 (patch stage)
+     - 0
+     - 5,194 at 70% of the first pass
+     - not recorded
+     - not recorded
+     - :doc:`eco_layout`
+   * - handoff-2
+     - fgu_lane, fgu
+     - 32309e2 (tree)
+     - ``make handoff-A0-fgu`` on clean-2's routed lane and top (the latter failing sign-off on electrical): every view written, both levels' SDCs pass the own check, 9 min on two threads
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 24,880
+     - not recorded
+     - :doc:`clean_signoff`

@@ -614,20 +614,29 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair the new logic with the old nets held
-# The old nets are marked do-not-touch, so that repair buffers only the nets that the
-# patch made. Marking the old cells stops repair_design with RSZ-3006 at the first old
-# load, so they may be resized, and only a resized old cell may move in legalization.
-# A trial on a database without a clock tree stops before repair, because its slack
-# means nothing.
+# Repair the new logic with the unchanged old nets held
+# The old nets whose pins the patch left as they were are marked do-not-touch, so that
+# repair buffers only the nets that the patch made or changed. An old net that gained
+# loads is repaired like a new one: held, x1_shift[6] of B0's lane went from 4 to 54
+# loads with no buffer, and the detailed router's last violations gathered round its
+# loads (b0-route-6). Marking the old cells stops repair_design with RSZ-3006 at the
+# first old load, so they may be resized, and only a resized old cell may move in
+# legalization. A trial on a database without a clock tree stops before repair, because
+# its slack means nothing.
 if {$has_tree} {
   set old_nets {}
+  set repairable 0
   foreach net [$block getNets] {
+    if {[dict exists $changed_names [eco_plain [$net getName]]]} {
+      incr repairable
+      continue
+    }
     if {[dict exists $start_nets [$net getName]] && ![$net isDoNotTouch]} {
       $net setDoNotTouch 1
       lappend old_nets $net
     }
   }
+  puts "ECO: [llength $old_nets] old nets held in repair, $repairable new or changed nets free"
   repair_design_helper
   # Pin swaps, cloning and buffer removal rewire old nets, which stops repair (ODB-0372)
   set margins {}
