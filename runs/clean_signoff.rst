@@ -1,6 +1,139 @@
 Clean sign-off runs
 ===================
 
+Clean sign-off run clean-3
+--------------------------
+
+``REVISIONS=0 make signoff SIGNOFF_FLAGS=--record`` started from a clean clone of commit
+32309e2, with an empty ``build/``, on this machine's 15 cores, with the thread counts of
+clean-2 (lane six, top eight, the top's detailed routing twelve). It started at 00:41 UTC on
+2026-12-22. ``REVISIONS=0`` left the revisions out, since ECO two's routing on the lane had
+not converged (b0-route-6) and ECO one's routing of the top takes as long as the base's. The
+changes from clean-2 (2b9f194) are in the top's flow: drivers of nets into more than one
+lane are sized to x4 after repair at global route (``FGU_BROADCAST_DRIVE = 4``), the cure for
+clean-2's electrical failure, and in the ECO scripts, which the base does not run. The
+lane's inputs are the same, and its netlist came out byte for byte as clean-1's and
+clean-2's.
+
+Beside it ran ECO trials at the lowest priority (b0-route-7, b0-route-8 and a1-route-1 in
+:doc:`eco_layout`, and handoff-2 below), stopped or paused while the top's last passes ran
+in one thread at a time.
+
+From ``build/signoff/times.txt`` of the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start (UTC)
+     - Duration
+     - Result
+   * - fourstate
+     - 00:41
+     - 5 s
+     - pass
+   * - lane-place
+     - 00:41
+     - 6 min 16 s
+     - pass
+   * - lane-views-placed
+     - 00:47
+     - 1 min 23 s
+     - pass
+   * - lane-route (tree, global and detailed routing, fill, final report)
+     - 00:48
+     - 55 min 51 s
+     - pass
+   * - top-place, beside lane-route
+     - 00:48
+     - 17 min 3 s
+     - pass
+   * - lane-views
+     - 01:44
+     - 2 min 1 s
+     - pass
+   * - lane-signoff (``signoff run signoff/fgu_lane.toml -j 4 --record``)
+     - 01:46
+     - 20 min 17 s
+     - SIGNOFF PASS, 28 checks passed
+   * - scan-lane, targets-lane
+     - 02:07
+     - 25 s
+     - pass
+   * - top-cts
+     - 01:46
+     - 6 min 21 s
+     - pass
+   * - top-route (global and detailed routing)
+     - 01:53
+     - still in its seventh detailed pass at 05:35, when this record was written
+     - no verdict yet
+
+The lane gave SIGNOFF PASS with the figures of clean-1 and clean-2 (setup +76.8 ps, hold
++16.3 ps, clock slew 27.1 ps), recorded again in ``runs/signoff.csv``, which did not change.
+
+The top's routing
+^^^^^^^^^^^^^^^^^
+
+Global routing resized the drivers of all 90 nets into more than one lane to BUFx4f (the
+four of clean-2's failure among them) and gave, as in clean-2 and top-bcast-1, setup
+-5.96 ps and hold +15.00 ps on the estimate. Detailed routing on twelve threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - clean-3: violations after it, duration
+     - clean-2: violations after it, duration
+   * - first
+     - 11,083, 31 min 29 s
+     - 11,166, 32 min 45 s
+   * - second
+     - 1,267, 37 min 24 s
+     - 1,314, 38 min 2 s
+   * - third
+     - 824, 27 min 16 s
+     - 826, 28 min 44 s
+   * - fourth
+     - 53, 22 min 5 s
+     - 36, 17 min 52 s
+   * - fifth
+     - 15, 47 min 52 s
+     - 1
+   * - sixth
+     - 13, 21 min 31 s
+     - 1
+   * - seventh
+     - still at 50% with 13 violations after 25 minutes, at 05:35
+     - 0, in 25 min 39 s for the fifth to seventh together
+
+The first three passes took 96 minutes, as in clean-2 (99), and the tail did not: the fourth
+pass left 53 violations against 36, and the fifth took 47 min 52 s in what was in effect
+one worker at a time, while the ECO trials ran beside it at the lowest priority on the
+threads that the top's twelve left free (they were paused at 04:53 and stopped at 05:12).
+That the trials slowed the top's serial tail is likely but not measured. After the sixth
+pass all 13 violations (five shorts, five spacing, three end-of-line, on M3 and M4) lay in
+one 1 um spot at (13.5, 191.6) um, where the gated clocks of the staging-queue tag gates
+32, 34, 54 and 56 (``clknet_0_u_staging_queue/g_tags[32].u_gate.gated_clk`` and its
+neighbours, which carry the tree's double-spacing rule) meet ``head_tags[10]`` and a hold
+delay net, ``delaynet_11_clk``. It is the tag gates' corner that ``FGU_SPREAD_GATES`` spread
+in clean-2, seen again at a smaller scale.
+
+So clean-3 has no verdict at the top when this is written, and the design is still not
+signed off: the run goes on after this record, and its top's routing, ECO stage, sign-off,
+scan shift, targets and flat timing will be in its build (``build/signoff/times.txt``,
+``build/signoff/fgu.full``).
+
+handoff-2
+^^^^^^^^^
+
+``make handoff-A0-fgu HANDOFF_CORES=2 REVISIONS=A0`` ran on clean-2's routed lane and top, in
+a build of their own, beside clean-3 (2026-12-22, about ten minutes to 01:40 UTC): it wrote the A0 lane's
+and top's GDS, LEF, netlist, SPEF at each corner, both modes' stand-alone SDCs and Liberty at
+the slow, typical and fast corners, each in a session of its own, and the own SDC check
+passed on both levels' SDCs (``PASS endpoints of all modes``). clean-2's top failed sign-off
+on electrical, so these views are a trial of the target, not a hand-off.
+
 Clean sign-off run clean-2
 --------------------------
 

@@ -1153,3 +1153,27 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - 24,880
      - not recorded
      - :doc:`clean_signoff`
+   * - clean-3 (lane)
+     - fgu_lane
+     - 32309e2
+     - ``REVISIONS=0 make signoff`` from a clean clone: SIGNOFF PASS, recorded; netlist byte for byte clean-2's
+     - +76.8
+     - 0
+     - +16.3
+     - 0
+     - 0
+     - 18,664
+     - 3,375
+     - :doc:`clean_signoff`
+   * - clean-3 (top)
+     - fgu
+     - 32309e2
+     - the same run: 90 broadcast drivers sized to x4 at global route; detailed routing 11,083, 1,267, 824, 53, 15, 13 violations after passes 1 to 6, still in the seventh at 05:35; no verdict when recorded
+     - -5.96 (global route)
+     - not recorded
+     - +15.00 (global route)
+     - 0
+     - 13 after the sixth pass
+     - not recorded
+     - not recorded
+     - :doc:`clean_signoff`

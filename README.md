@@ -19,13 +19,15 @@ clone of 2b9f194 with `build/` empty (`runs/clean_signoff.rst`), unless a row na
 That run gave SIGNOFF PASS at `fgu_lane` and SIGNOFF FAIL at `fgu`, on one check
 (electrical: four data pins at 323 to 329 ps of slew at SS against 320), so the design is not
 signed off and there is no netlist freeze yet. No revision is signed off and release 1.0 is not
-made. Since 2b9f194 the top's flow sizes drivers into more than one lane to x4 at global route,
-and the ECO stage has changed; no clean run has been made on them.
+made. The next clean run, clean-3 (32309e2, with drivers into more than one lane sized to x4
+at global route), gave SIGNOFF PASS at `fgu_lane` again, and its top was still in its seventh detailed-routing pass (13 violations in one
+spot among the tag gates' clocks) after 3 h 42 min when this was written, so it has no
+verdict at the top yet (`runs/clean_signoff.rst`).
 
 Closed:
 
 - The lane: SIGNOFF PASS in both modes with every check run, scan shift and targets passed,
-  recorded in `runs/signoff.csv` (clean-2, as in clean-1).
+  recorded in `runs/signoff.csv` (clean-3 and clean-2, as in clean-1, on the same netlist).
 - The top's routing time: spreading the staging-queue tag gates' subtree buffers after the
   tree (`FGU_SPREAD_GATES`, `runs/top_tag_tree.rst`) let the top route clean in 2 h 23 min on
   twelve threads, where clean-1 had not finished after four hours.
@@ -40,20 +42,25 @@ Closed:
 
 Open:
 
-- Top electrical: four BUFx2 repair buffers (`place3173`, `place3172`, `place3294`,
-  `place3074`) drive lane inputs along the column's west face over 220 um, and reach 323.2 to
-  329.2 ps at SS after routing. The ECO stage swapped them to SLVT and could do no more, since
-  it changes no wiring. The flow now sizes every driver into more than one lane to x4 at
-  global route (`FGU_BROADCAST_DRIVE`, trial top-bcast-1 at global route only); it needs
-  another clean run.
+- Top electrical: four BUFx2 repair buffers drove lane inputs along the column's west face
+  over 220 um and reached 323.2 to 329.2 ps at SS after routing (clean-2). The flow now sizes
+  every driver into more than one lane to x4 at global route (`FGU_BROADCAST_DRIVE`); in
+  clean-3 all 90 such drivers were resized.
+  Whether that clears the electrical check awaits clean-3's sign-off of the top.
 - Room for the ECOs: top hold is +3.4 ps at FF (aim 5 ps); setup +11.0 ps.
 - The routing time aims (top within about an hour on eight threads, the whole run within
-  about four hours) are missed: 2 h 23 min on twelve threads, and 4 h 54 min for the base.
-- The ECO layouts: ECO two's routing on the lane came down to one M2 short that 27 passes
-  did not clear, after the last violations had gathered in one FMA square fed by unbuffered
-  old nets (b0-route-6, `runs/eco_layout.rst`); ECO one has not run on a routed top. No
-  revision is signed off.
-- Hand-off views of the A0 top and of B0, and release 1.0.
+  about four hours) are missed: 2 h 23 min on twelve threads, and 4 h 54 min for the base
+  (clean-2); clean-3's top took longer, its serial last passes slowed with ECO trials beside
+  it.
+- The ECO layouts (`runs/eco_layout.rst`): ECO two's routing on the lane still stalls in one
+  FMA square of copied alignment logic (b0-route-7: 21 violations after 32 passes;
+  b0-route-8, a wider spread, no better), and the cure is a patch that reuses the base's nets
+  where they are equal in function. ECO one's patch stage ran on clean-2's routed top (hold
+  +3.4 ps, setup +0.2 ps after repair), and routing only its changed nets among the kept
+  wires ran slower than routing the whole top (a1-route-1, stopped). No revision is routed
+  or signed off.
+- Hand-off views of the A0 top from a signed-off top (they were written from clean-2's top,
+  handoff-2) and of B0, and release 1.0.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
