@@ -66,7 +66,7 @@ From ``build/signoff/times.txt`` of the run:
      - pass
    * - top-route (global and detailed routing)
      - 01:53
-     - still in its seventh detailed pass at 05:35, when this record was written
+     - still in its eighth detailed pass at 05:40, when this record was written
      - no verdict yet
 
 The lane gave SIGNOFF PASS with the figures of clean-1 and clean-2 (setup +76.8 ps, hold
@@ -104,8 +104,11 @@ four of clean-2's failure among them) and gave, as in clean-2 and top-bcast-1, s
      - 13, 21 min 31 s
      - 1
    * - seventh
-     - still at 50% with 13 violations after 25 minutes, at 05:35
+     - 13, 23 min 3 s
      - 0, in 25 min 39 s for the fifth to seventh together
+   * - eighth
+     - running at 05:40
+     -
 
 The first three passes took 96 minutes, as in clean-2 (99), and the tail did not: the fourth
 pass left 53 violations against 36, and the fifth took 47 min 52 s in what was in effect

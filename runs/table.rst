@@ -1168,12 +1168,12 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
    * - clean-3 (top)
      - fgu
      - 32309e2
-     - the same run: 90 broadcast drivers sized to x4 at global route; detailed routing 11,083, 1,267, 824, 53, 15, 13 violations after passes 1 to 6, still in the seventh at 05:35; no verdict when recorded
+     - the same run: 90 broadcast drivers sized to x4 at global route; detailed routing 11,083, 1,267, 824, 53, 15, 13, 13 violations after passes 1 to 7, still in the eighth at 05:40; no verdict when recorded
      - -5.96 (global route)
      - not recorded
      - +15.00 (global route)
      - 0
-     - 13 after the sixth pass
+     - 13 after the seventh pass
      - not recorded
      - not recorded
      - :doc:`clean_signoff`

@@ -20,8 +20,9 @@ That run gave SIGNOFF PASS at `fgu_lane` and SIGNOFF FAIL at `fgu`, on one check
 (electrical: four data pins at 323 to 329 ps of slew at SS against 320), so the design is not
 signed off and there is no netlist freeze yet. No revision is signed off and release 1.0 is not
 made. The next clean run, clean-3 (32309e2, with drivers into more than one lane sized to x4
-at global route), gave SIGNOFF PASS at `fgu_lane` again, and its top was still in its seventh detailed-routing pass (13 violations in one
-spot among the tag gates' clocks) after 3 h 42 min when this was written, so it has no
+at global route), gave SIGNOFF PASS at `fgu_lane` again, and its top was still in its eighth detailed-routing pass (13 violations in one
+spot among the tag gates' clocks after the sixth and seventh) 3 h 47 min after its routing
+began, when this was written, so it has no
 verdict at the top yet (`runs/clean_signoff.rst`).
 
 Closed:
