@@ -93,7 +93,7 @@ Figures that rest on the banks' typical-only Liberty are estimates. Every run is
 
 ## Building
 
-The test command, which CI runs (17 minutes on a clean clone of eee4811):
+The test command, which CI runs (23 minutes on a clean clone of 597b8a0, beside a routing run):
 
     make ci
 
