@@ -7,7 +7,10 @@ import fnmatch
 import gzip
 import random
 import re
+import shutil
+import subprocess
 import sys
+import tempfile
 import zlib
 from pathlib import Path
 
@@ -124,9 +127,11 @@ def source_pattern(key):
     return value
 
 
-def simulate(netlist, functions):
-    """Patterns of every net, from ports, sequential outputs and constants"""
+def simulate(netlist, functions, overrides=None):
+    """Patterns of every net, from ports, sequential outputs and constants; overrides hold
+    chosen source nets at given patterns"""
     values = {"1'b0": 0, "1'b1": MASK}
+    values.update(overrides or {})
     pending = list(netlist.members)
     while pending:
         net = pending[-1]
@@ -198,6 +203,120 @@ def live_cells(netlist, ignored_ports):
     return live
 
 
+def truth_rows(expression, pins):
+    """On-set rows of a cell output as BLIF cubes over its input pins"""
+    rows = []
+    for index in range(1 << len(pins)):
+        values = {pin: (index >> position) & 1 for position, pin in enumerate(pins)}
+        if eval(expression, {}, values) & 1:
+            rows.append("".join(str(values[pin]) for pin in pins))
+    return rows
+
+
+def prove_pairs(patched, routed, functions, pairs, fixed, work):
+    """Prove pairs of nets equal (or each other's inverse) by SAT sweeping in ABC
+
+    A pair is (side, patched net, target, inverted): side "p" is the patched netlist as it
+    is, "p0" and "p1" the patched netlist with the nets in fixed (the change's new sources)
+    held at 0 or 1; the target is a routed net, or the constant "1'b0" or "1'b1". Both cones
+    are written into one BLIF model down to the sources that the simulation shares between
+    the netlists (ports, register outputs by register name, constants), with one miter
+    output a pair: the XOR of its two sides, or XNOR for an inverse. ABC's fraig merges only
+    the nodes that its SAT solver proves equal, so a miter output that ends as the constant
+    0 is a proof; one that does not, within its conflict limit, is no reuse. The caller adds
+    a control pair that differs on the simulation patterns, which must stay unproven.
+    Returns the indices of the proven pairs.
+    """
+    abc = shutil.which("yosys-abc") or shutil.which("abc")
+    if abc is None:
+        sys.exit("eco_patch: no ABC (yosys-abc) for the proofs of functional reuse")
+    names = {}
+    lines = []
+    inputs = []
+    rows_cache = {}
+    done = set()
+
+    def source_name(key):
+        if key not in names:
+            names[key] = f"s{len(names)}"
+            inputs.append(names[key])
+        return names[key]
+
+    def node(netlist, side, start):
+        """BLIF name of a net of one side, its cone written on the way"""
+        pending = [start]
+        while pending:
+            net = pending[-1]
+            if (side, net) in done:
+                pending.pop()
+                continue
+            driver = netlist.driver.get(net)
+            name = None
+            if net in CONSTANT_NETS:
+                name = "c1" if net == "1'b1" else "c0"
+            elif side in ("p0", "p1") and net in fixed:
+                name = "c0" if side == "p0" else "c1"
+            elif driver is None:
+                name = source_name(("port:" if netlist.ports.get(net) == "input" else side + ":undriven:") + net)
+            elif is_sequential(netlist.cells[driver[0]][0]):
+                name = source_name(f"cell:{register_name(driver[0])}:{driver[1]}")
+            elif function(netlist.cells[driver[0]][0]) in ("TIEHI", "TIELO"):
+                name = "c1" if function(netlist.cells[driver[0]][0]) == "TIEHI" else "c0"
+            if name is not None:
+                names[(side, net)] = name
+                done.add((side, net))
+                pending.pop()
+                continue
+            cell, pin = driver
+            master = netlist.cells[cell][0]
+            cell_inputs = sorted(netlist.inputs(cell).items())
+            waiting = [input_net for _, input_net in cell_inputs if (side, input_net) not in done]
+            if waiting:
+                pending.extend(waiting)
+                continue
+            expression = functions.get(master, {}).get(pin)
+            if expression is None:
+                sys.exit(f"eco_patch: no function for {master} pin {pin}")
+            pins = tuple(input_pin for input_pin, _ in cell_inputs)
+            if (master, pin) not in rows_cache:
+                rows_cache[(master, pin)] = truth_rows(expression, pins)
+            name = f"n{len(names)}"
+            names[(side, net)] = name
+            lines.append(".names " + " ".join(names[(side, input_net)] for _, input_net in cell_inputs) + f" {name}")
+            lines.extend(f"{row} 1" for row in rows_cache[(master, pin)])
+            done.add((side, net))
+            pending.pop()
+        return names[(side, start)]
+
+    outputs = []
+    for index, (side, patched_net, target, inverted) in enumerate(pairs):
+        first = node(patched, side, patched_net)
+        second = node(routed, "r", target)
+        outputs.append(f"x{index}")
+        lines.append(f".names {first} {second} x{index}")
+        lines.extend(["00 1", "11 1"] if inverted else ["01 1", "10 1"])
+    blif = Path(work) / "miter.blif"
+    swept = Path(work) / "swept.blif"
+    with open(blif, "w") as file:
+        file.write(".model miter\n.inputs " + " ".join(inputs) + "\n.outputs " + " ".join(outputs) + "\n")
+        file.write(".names c0\n.names c1\n1\n")
+        file.write("\n".join(lines) + "\n.end\n")
+    result = subprocess.run([abc, "-c", f"read_blif {blif}; strash; fraig -C 20000; strash; fraig -C 20000; strash; write_blif {swept}"],
+                            capture_output=True, text=True)
+    if result.returncode or not swept.exists():
+        sys.exit(f"eco_patch: ABC failed on the miter of functional reuse:\n{result.stdout}{result.stderr}")
+    # A constant output is written as '.names xN' with the row ' 0' or none
+    proven = set()
+    text = swept.read_text().split("\n")
+    for position, line in enumerate(text):
+        fields = line.split()
+        if len(fields) == 2 and fields[0] == ".names" and fields[1].startswith("x"):
+            following = text[position + 1].strip() if position + 1 < len(text) else ""
+            if following in ("0", "") or following.startswith("."):
+                proven.add(int(fields[1][1:]))
+    return proven
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
@@ -209,6 +328,8 @@ def main():
     parser.add_argument("--ignore-ports", nargs="*", default=[], help="outputs that scan rewired")
     parser.add_argument("--prefix", help="name stem of new cells and nets")
     parser.add_argument("--output", help="the patch to write")
+    parser.add_argument("--structural-only", action="store_true",
+                        help="reuse only nets of the base's structure, no functional reuse")
     parser.add_argument("--check", action="store_true",
                         help="fail unless the database's endpoints already match the netlist")
     arguments = parser.parse_args()
@@ -323,6 +444,125 @@ def main():
                 break
     print(f"eco_patch: {len(routed_by_key)} structural keys of the base found in the routed database", flush=True)
 
+    # Functional reuse
+    # A net that the change leaves alone in function (no new register or input in its cone)
+    # can be new in structure, since synthesis maps the changed RTL afresh: a routed net with
+    # the same simulation patterns, or their inverse, is a candidate, and one that ABC proves
+    # equal over the shared sources is reused, through an inverter for an inverse. A net that
+    # one new source reaches is rebuilt from its two cofactors where each is a constant or a
+    # routed net (or its inverse), proven so with the source held at 0 and at 1: a gate or
+    # two then select between old nets by the new source, in place of a copy of its cone.
+    functional = {}
+    cofactors = {}
+    if not arguments.structural_only:
+        routed_by_value = {}
+        for name, value in routed_values.items():
+            if name in CONSTANT_NETS or value in (0, MASK) or name not in routed.parent:
+                continue
+            routed_by_value.setdefault(value, name)
+
+        # The new sources that reach each net: new registers' outputs and newly read inputs
+        fixed = {net for cell in added_cells for net in patched.outputs(cell).values()}
+        fixed |= {patched.net(port) for port in new_sources if port in patched.ports}
+        reach = {}
+
+        def sources_of(start):
+            pending = [start]
+            while pending:
+                net = pending[-1]
+                if net in reach:
+                    pending.pop()
+                    continue
+                driver = patched.driver.get(net)
+                if net in fixed:
+                    reach[net] = frozenset([net])
+                elif driver is None or is_sequential(patched.cells[driver[0]][0]):
+                    reach[net] = frozenset()
+                else:
+                    inputs = list(patched.inputs(driver[0]).values())
+                    waiting = [input_net for input_net in inputs if input_net not in reach]
+                    if waiting:
+                        pending.extend(waiting)
+                        continue
+                    reach[net] = frozenset().union(*(reach[input_net] for input_net in inputs))
+                pending.pop()
+            return reach[start]
+
+        held = []
+        for level in (0, MASK):
+            overrides = {net: level for net in fixed}
+            held.append(simulate(patched, functions, overrides))
+
+        def match(value):
+            if value == 0:
+                return ("1'b0", False)
+            if value == MASK:
+                return ("1'b1", False)
+            if value in routed_by_value:
+                return (routed_by_value[value], False)
+            if (~value & MASK) in routed_by_value:
+                return (routed_by_value[~value & MASK], True)
+            return None
+
+        candidates = []
+        seen = set()
+        pending = [patched_ends[end] for end in changed]
+        while pending:
+            net = pending.pop()
+            if net in seen or net in CONSTANT_NETS:
+                continue
+            seen.add(net)
+            driver = patched.driver.get(net)
+            if driver is None or is_sequential(patched.cells[driver[0]][0]):
+                continue
+            if function(patched.cells[driver[0]][0]) in ("TIEHI", "TIELO"):
+                continue
+            if not is_tainted(net):
+                if shapes.key_of(patched, net) in routed_by_key:
+                    continue
+                found = match(patched_values[net])
+                if found and found[0] not in CONSTANT_NETS:
+                    candidates.append(("p", net, *found))
+            elif len(sources_of(net)) == 1:
+                low, high = match(held[0][net]), match(held[1][net])
+                if low and high:
+                    candidates.append(("p0", net, *low))
+                    candidates.append(("p1", net, *high))
+            pending.extend(patched.inputs(driver[0]).values())
+        if candidates:
+            # The control: the first candidate against a routed net of other patterns
+            control = next(pair for pair in candidates if pair[0] == "p")
+            other = next(name for value, name in routed_by_value.items()
+                         if value not in (patched_values[control[1]], ~patched_values[control[1]] & MASK))
+            with tempfile.TemporaryDirectory() as work:
+                proven = prove_pairs(patched, routed, functions, candidates + [("p", control[1], other, False)],
+                                     fixed, work)
+            if len(candidates) in proven:
+                sys.exit("eco_patch: the proof's control pair was proven equal; the miter is wrong")
+            halves = {}
+            for index in proven:
+                side, net, target, inverted = candidates[index]
+                if side == "p":
+                    functional[net] = (target, inverted)
+                else:
+                    halves.setdefault(net, {})[side] = (target, inverted)
+            for net, sides in halves.items():
+                if len(sides) == 2:
+                    cofactors[net] = (next(iter(sources_of(net))), sides["p0"], sides["p1"])
+        print(f"eco_patch: functional reuse: {len(candidates)} candidates by simulation "
+              f"({sum(1 for pair in candidates if pair[0] != 'p') // 2} nets by cofactors), "
+              f"{len(functional)} nets proven equal to a routed net ({sum(1 for _, inverted in functional.values() if inverted)} "
+              f"as inverses), {len(cofactors)} nets with both cofactors proven; the control pair stayed unproven",
+              flush=True)
+    masters = collections.defaultdict(collections.Counter)
+    for master, _ in patched.cells.values():
+        masters[function(master)][master] += 1
+
+    def master_of(name, fallback):
+        return masters[name].most_common(1)[0][0] if masters[name] else fallback
+
+    inverter = master_of("INV", "INVx1_ASAP7_75t_R")
+
     # Copy cones from the patched netlist until they meet a net of the routed database
     lines = []
     resolved = {}
@@ -333,6 +573,62 @@ def main():
         counter[kind] += 1
         path = origin.rsplit("/", 1)[0] + "/" if "/" in origin else ""
         return f"{path}{arguments.prefix}_{kind}{counter[kind]}"
+
+    def gate(kind, origin, pins):
+        """A new gate of one function, its output net's reference"""
+        master = master_of(kind, f"{kind}x1_ASAP7_75t_R" if kind == "INV" else f"{kind}x2_ASAP7_75t_R")
+        name = new_name(origin, "cell")
+        output = new_name(origin, "net")
+        lines.append(["cell", name, master, origin])
+        lines.append(["net", output])
+        lines.append(["connect", name, "Y", "new", output])
+        for pin, reference in pins:
+            lines.append(["connect", name, pin] + reference)
+        copied[f"{kind} (reuse)"] += 1
+        return ["new", output]
+
+    inverses = {}
+
+    def target_reference(target, inverted, origin):
+        """A routed net or constant, or its inverse through one shared inverter"""
+        if target in CONSTANT_NETS:
+            bit = (target == "1'b1") != inverted
+            return ["constant", "1" if bit else "0"]
+        if not inverted:
+            return ["net", target]
+        if target not in inverses:
+            inverses[target] = gate("INV", origin, [("A", ["net", target])])
+        return inverses[target]
+
+    def select(net, origin, source, low, high):
+        """A net rebuilt from its cofactors: low where the new source is 0, high where 1"""
+        source_reference = resolve(source)
+
+        def inverse_source():
+            if ("source", source) not in inverses:
+                inverses[("source", source)] = gate("INV", origin, [("A", source_reference)])
+            return inverses[("source", source)]
+
+        low_constant = low[0] in CONSTANT_NETS and ((low[0] == "1'b1") != low[1])
+        high_constant = high[0] in CONSTANT_NETS and ((high[0] == "1'b1") != high[1])
+        low_is = None if low[0] not in CONSTANT_NETS else int(low_constant)
+        high_is = None if high[0] not in CONSTANT_NETS else int(high_constant)
+        if low == high:
+            return target_reference(*low, origin)
+        if (low_is, high_is) == (0, 1):
+            return source_reference
+        if (low_is, high_is) == (1, 0):
+            return inverse_source()
+        if high_is == 0:
+            return gate("AND2", origin, [("A", inverse_source()), ("B", target_reference(*low, origin))])
+        if high_is == 1:
+            return gate("OR2", origin, [("A", source_reference), ("B", target_reference(*low, origin))])
+        if low_is == 0:
+            return gate("AND2", origin, [("A", source_reference), ("B", target_reference(*high, origin))])
+        if low_is == 1:
+            return gate("OR2", origin, [("A", inverse_source()), ("B", target_reference(*high, origin))])
+        return gate("AO22", origin, [("A1", source_reference), ("A2", target_reference(*high, origin)),
+                                     ("B1", inverse_source()), ("B2", target_reference(*low, origin))])
 
     def resolve(net):
         if net in resolved:
@@ -345,6 +641,12 @@ def main():
         elif not is_tainted(net) and shapes.key_of(patched, net) in routed_by_key:
             reference = ["net", routed_by_key[shapes.key_of(patched, net)]]
             counter["reused"] += 1
+        elif net in functional:
+            reference = target_reference(*functional[net], driver[0])
+            counter["reused_inverse" if functional[net][1] else "reused_functional"] += 1
+        elif net in cofactors:
+            reference = select(net, driver[0], *cofactors[net])
+            counter["cofactors"] += 1
         elif driver is None:
             if patched.ports.get(net) != "input":
                 sys.exit(f"eco_patch: {net} has no driver")
@@ -405,7 +707,9 @@ def main():
     print(f"eco_patch: {len(added_cells)} new registers:")
     for cell in added_cells:
         print(f"eco_patch:   {cell} {patched.cells[cell][0]}")
-    print(f"eco_patch: {sum(copied.values())} gates copied, {counter['reused']} nets of the routed database reused")
+    print(f"eco_patch: {sum(copied.values())} gates copied, {counter['reused']} nets of the routed database reused "
+          f"by structure, {counter['reused_functional']} by proven function and {counter['reused_inverse']} "
+          f"through an inverter, {counter['cofactors']} nets rebuilt from proven cofactors")
     for name, count in copied.most_common():
         print(f"eco_patch:   {name:10s} {count}")
     print(f"eco_patch: wrote {arguments.output}")
