@@ -477,3 +477,23 @@ handoff-1 (``make handoff-A0-fgu_lane``, 3 min 57 s on two threads) wrote the A0
 its three Liberty files, LEF, netlist and GDS are byte for byte the flow's own, its SPEF
 differs from the flow's only in the header, and both stand-alone SDCs (988 constraints each)
 pass the project's SDC check. b0-route-3 applied ECO two to a copy (:doc:`eco_layout`).
+
+clean-3 completed: top SIGNOFF PASS
+-----------------------------------
+
+The session boundary stopped clean-3 in its top routing step after the detailed router
+had reached 0 violations (eighth pass, 3 h 53 min) and before the database was written.
+The top's remaining steps were run in the same build (clone of 32309e2) by the same make
+targets, detailed routing again from the kept global route (``5_1_grt.odb``) on twelve
+threads (``top-route-resumed``, 06:21 to 10:09 UTC, the same passes and the same 0
+violations, since the router repeats at a fixed thread count), then top-fill, top-eco,
+``signoff run signoff/fgu.toml --record``, scan-top, targets-top and flat-timing:
+
+- top-signoff: SIGNOFF PASS fgu, 29 checks passed (33 min); setup +14.4 ps, hold +2.1 ps.
+- scan-top PASS (20 chains), targets-top PASS, flat timing PASS at SS and FF in both
+  modes (flat setup +7.2 ps, flat hold +2.1 ps at FF).
+- With the lane's SIGNOFF PASS of the same run, both levels of 32309e2 are signed off.
+  The run was resumed, not one uninterrupted ``make signoff``; top hold room 2.1 ps is
+  under the 5 ps aim, and the top's routing (3 h 48 min resumed) misses the one-hour aim.
+- ``runs/signoff.csv`` holds this run's figures; ``doc/pictures/fgu_routed.png`` is its
+  routed top.

@@ -616,3 +616,17 @@ What failed and what was not run
   16,083 of 17,470 instances, 92.06% against 2.0%, and it printed FAIL and exited 1.
   ``eco_patch.py --check`` was seen to fail on the unpatched ``4_cts`` lane, where it printed
   the eight missing registers and FAIL.
+
+b0-route-9: functional reuse
+----------------------------
+
+``eco_patch.py`` now reuses routed nets proven equal in function (ABC fraig on one miter,
+with a control pair that must stay unproven) and rebuilds nets that one new source reaches
+from their two proven cofactors. ECO two on the lane (clean-1's routed lane): 574 gates
+copied (1,622 before), 583 cells added, 211 removed, 0 old cells moved; ``--check`` PASS.
+Global route 137,439 um, no overflow; detailed routing on three threads 6,480, 1,378,
+1,137, 36, 7, 7, 0 violations (1 h 33 min). GDS written. The flow's final report read
+setup -11.3 ps (copied OR3x1 driving 11 loads in ``u_fma``) and one data slew of 331.7 ps
+against 320; ``signoff run signoff/fgu_lane_b0.toml`` gave SIGNOFF FAIL; the lane's
+scan shift with the new flops passed. A timing ECO on the B0 lane (the Vt-swap stage of
+the top) is the next step; not run.

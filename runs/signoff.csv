@@ -4,18 +4,18 @@ fgu,bench_issue_rate_permille,1000
 fgu,bench_latency_cycles,13
 fgu,bench_window_end_ns,3741
 fgu,bench_window_start_ns,1154
-fgu,cell_area_um2,4023.54
+fgu,cell_area_um2,4027.48
 fgu,core_area_um2,43579
 fgu,die_area_um2,44478.2
 fgu,excepted_endpoints,0
 fgu,exceptions,2
-fgu,hold_slack_ns,0.003422
+fgu,hold_slack_ns,0.002107
 fgu,period_ns,1.1764
-fgu,power_mw,169.888
-fgu,setup_slack_ns,0.010976
+fgu,power_mw,169.892
+fgu,setup_slack_ns,0.014352
 fgu,synth_cells,21680
 fgu,timed_endpoints,21470
-fgu,wire_length_um,311921
+fgu,wire_length_um,311685
 fgu_lane,bench_cycles,3672
 fgu_lane,bench_issue_rate_permille,1000
 fgu_lane,bench_latency_cycles,13
