@@ -8,60 +8,29 @@ and completes in order within 14 cycles when it meets no bank conflict. The desi
 levels: the lane partition `fgu_lane`, hardened once and placed four times, and the top `fgu`,
 with 18 SRAM macros in all.
 
-![Routed top of clean-2: four lanes (blue-grey) in one column, staging-queue macros (dark) in the west band](doc/pictures/fgu_routed.png)
-
-The routed top of the clean run clean-2, drawn by `flow/scripts/layout_picture.py`.
-
 ## Status
 
-Figures come from the clean run clean-2: `make signoff SIGNOFF_FLAGS=--record` from a clean
-clone of 2b9f194 with `build/` empty (`runs/clean_signoff.rst`), unless a row names another run.
-That run gave SIGNOFF PASS at `fgu_lane` and SIGNOFF FAIL at `fgu`, on one check
-(electrical: four data pins at 323 to 329 ps of slew at SS against 320), so the design is not
-signed off and there is no netlist freeze yet. No revision is signed off and release 1.0 is not
-made. The next clean run, clean-3 (32309e2, with drivers into more than one lane sized to x4
-at global route), gave SIGNOFF PASS at `fgu_lane` again, and its top was still in its eighth detailed-routing pass (13 violations in one
-spot among the tag gates' clocks after the sixth and seventh) 3 h 47 min after its routing
-began, when this was written, so it has no
-verdict at the top yet (`runs/clean_signoff.rst`).
-
-Closed:
-
-- The lane: SIGNOFF PASS in both modes with every check run, scan shift and targets passed,
-  recorded in `runs/signoff.csv` (clean-3 and clean-2, as in clean-1, on the same netlist).
-- The top's routing time: spreading the staging-queue tag gates' subtree buffers after the
-  tree (`FGU_SPREAD_GATES`, `runs/top_tag_tree.rst`) let the top route clean in 2 h 23 min on
-  twelve threads, where clean-1 had not finished after four hours.
-- The top's clock slew: 50.7 ps at TT against 60 (57.9 ps before), and every other check of
-  the top but electrical passed in clean-2 (28 checks), with its scan shift and targets.
-- Flat timing of both levels at SS and FF in both modes (clean-2: setup +2.7 ps, hold
-  +3.4 ps), so the pending list is empty. Flat hold had missed by 3.6 ps on `scan_in[17]`
-  (flat-route-5) before the top's tree was balanced to the lanes' mean.
-- The revisions' behaviour and benches (`doc/revisions.rst`, `doc/design_review.rst` R13 to
-  R20, `runs/eco_bench.rst`), and the four-state simulation of A1's and B0's RTL.
-- Hand-off views of the A0 lane (`make handoff`, `doc/integration.rst`).
+Figures come from clean-3: `REVISIONS=0 make signoff SIGNOFF_FLAGS=--record` from a clean
+clone of 32309e2 with `build/` empty, whose top steps were resumed in the same build after
+a session boundary stopped it once detailed routing had finished (`runs/clean_signoff.rst`).
+It gave SIGNOFF PASS at `fgu_lane` (28 checks) and at `fgu` (29 checks), and the scan shift,
+targets and flat timing of both levels passed. 32309e2 is the netlist freeze for both ECOs.
+Because the run was resumed rather than one uninterrupted `make signoff`, it is recorded as such.
 
 Open:
 
-- Top electrical: four BUFx2 repair buffers drove lane inputs along the column's west face
-  over 220 um and reached 323.2 to 329.2 ps at SS after routing (clean-2). The flow now sizes
-  every driver into more than one lane to x4 at global route (`FGU_BROADCAST_DRIVE`); in
-  clean-3 all 90 such drivers were resized.
-  Whether that clears the electrical check awaits clean-3's sign-off of the top.
-- Room for the ECOs: top hold is +3.4 ps at FF (aim 5 ps); setup +11.0 ps.
-- The routing time aims (top within about an hour on eight threads, the whole run within
-  about four hours) are missed: 2 h 23 min on twelve threads, and 4 h 54 min for the base
-  (clean-2); clean-3's top took longer, its serial last passes slowed with ECO trials beside
-  it.
-- The ECO layouts (`runs/eco_layout.rst`): ECO two's routing on the lane still stalls in one
-  FMA square of copied alignment logic (b0-route-7: 21 violations after 32 passes;
-  b0-route-8, a wider spread, no better), and the cure is a patch that reuses the base's nets
-  where they are equal in function. ECO one's patch stage ran on clean-2's routed top (hold
-  +3.4 ps, setup +0.2 ps after repair), and routing only its changed nets among the kept
-  wires ran slower than routing the whole top (a1-route-1, stopped). No revision is routed
-  or signed off.
-- Hand-off views of the A0 top from a signed-off top (they were written from clean-2's top,
-  handoff-2) and of B0, and release 1.0.
+- Aims missed: the top's detailed routing took 3 h 48 min on twelve threads (aim about one
+  hour on eight); top hold room +2.1 ps at FF (aim 5 ps).
+- Revisions: ECO two on the lane now copies 574 gates (1,622 before) by proven functional
+  reuse and routes clean (b0-route-9), but `signoff run signoff/fgu_lane_b0.toml` fails on
+  slack (setup about -11 ps in copied FMA logic) and electrical (one data slew). The A1 and
+  B0 tops are not routed. No revision is signed off, `--release` has not run, and release 1.0
+  is not made (`runs/eco_layout.rst`).
+
+Figures in the table below without a run name come from clean-2 (2b9f194). clean-3 top: setup
++14.4 ps, hold +2.1 ps, 169.9 mW; flat setup +7.2 ps, hold +2.1 ps at FF.
+
+![Routed top of clean-3](doc/pictures/fgu_routed.png)
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
