@@ -22,11 +22,11 @@ variables change what it reads and writes:
    * - Variable
      - Default
      - Use
-   * - ``REVISIONS``
+   * - ``HANDOFF_REVISIONS``
      - ``A0 B0``
      - The revisions to write. A revision whose databases do not exist stops the target with
        a message that names the missing file, so you name the others alone, for example
-       ``make handoff REVISIONS=A0``.
+       ``make handoff HANDOFF_REVISIONS=A0``.
    * - ``FLOW_WORK``
      - ``build/flow``
      - The flow's work folder that holds the routed databases.
@@ -488,7 +488,7 @@ Revisions
      - base
      - base
      - None
-     - ``make handoff REVISIONS=A0``
+     - ``make handoff HANDOFF_REVISIONS=A0``
    * - A1
      - A0
      - ECO one
@@ -501,7 +501,7 @@ Revisions
      - ECO one
      - ``issue_reserved`` selects flush-to-zero and denormals-as-zero for ``FADD`` to
        ``FNMADD``.
-     - ``make handoff REVISIONS=B0``, once the ``b0`` databases are built
+     - ``make handoff HANDOFF_REVISIONS=B0``, once the ``b0_eco`` lane and ``b0`` top databases are built
 
 An ECO keeps every port, pin, macro, the clock tree and the grid, so the outline, pins and
 supply are the same in every revision. The netlist, the timing views, the parasitics and the

@@ -79,6 +79,12 @@ ECO_CLOCK_SLEW ?= 50
 ECO_SPREAD_BIN ?= 5
 ECO_SPREAD_DENSITY ?= 0.70
 
+# Setup margin in ps of the patched netlist's repair, which works on placement estimates
+# for the new nets. On B0's lane it read +10.4 ps, and the flow's final report of the
+# routed lane -11.3 ps on a copied gate's path (b0-route-9): the routed figure was
+# 21.7 ps worse, so the repair keeps 25 ps.
+ECO_SETUP_MARGIN ?= 25
+
 ECO_TWO_VARIANT = b0
 ECO_TWO_RESULTS = $(FLOW_WORK)/fgu_lane/results/asap7/fgu_lane/$(ECO_TWO_VARIANT)
 ECO_TWO_REPORTS = $(FLOW_WORK)/fgu_lane/reports/asap7/fgu_lane/$(ECO_TWO_VARIANT)
@@ -114,6 +120,7 @@ define eco_layout
 	  --lef $(ECO_LEFS) $(9) --liberty $(ECO_LIBERTY) --ignore-ports 'scan_out*' \
 	  --prefix $(8) --output $(5)/eco_patch.txt
 	$(1) KEEP_VARS=1 RUN_LOG_NAME_STEM=6_0_eco_patch ECO_NAME=$(8) ECO_PATCH=$(5)/eco_patch.txt \
+	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SPREAD_BIN=$(ECO_SPREAD_BIN) ECO_SPREAD_DENSITY=$(ECO_SPREAD_DENSITY) \
 	  run RUN_SCRIPT=$(CURDIR)/eco/scripts/eco_apply.tcl
 	$(ECO_PATCH) --top $(7) --patched $(5)/1_2_yosys.v --routed $(5)/6_0_patched.v \
@@ -128,10 +135,15 @@ eco-two-synth: eco-two-src
 	  $(ECO_TWO_RESULTS)/1_2_yosys.v
 
 # ECO two on the routed A0 lane
+# The routed B0 lane then goes through the metal-neutral ECO stage of the top (threshold
+# voltage on its extraction, no change to the wiring) as the variant b0_eco, whose
+# 6_final is the revision's database.
+ECO_TWO_FINAL_VARIANT = b0_eco
+ECO_TWO_FINAL = $(FLOW_WORK)/fgu_lane/results/asap7/fgu_lane/$(ECO_TWO_FINAL_VARIANT)
 eco-two-layout: eco-two-synth
 	$(call eco_layout,$(ECO_TWO_FLOW),$(FLOW_LANE_RESULTS),$(FLOW_LANE_RESULTS)/1_2_yosys.v,$(FLOW_WORK)/fgu_lane/reports/asap7/fgu_lane/base,$(ECO_TWO_RESULTS),$(ECO_TWO_REPORTS),fgu_lane,eco_b0,,$(ECO_TWO_ROUTE_KEEP))
-	$(ECO_TWO_FLOW) do-6_final.sdc do-6_report do-gds
-	$(ECO_MOVED) $(FLOW_LANE_RESULTS)/6_final.odb $(ECO_TWO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory flow-lane-eco FLOW_LANE_ECO_FROM=$(ECO_TWO_VARIANT) FGU_LANE_ECO_VARIANT=$(ECO_TWO_FINAL_VARIANT)
+	$(ECO_MOVED) $(FLOW_LANE_RESULTS)/6_final.odb $(ECO_TWO_FINAL)/6_final.odb
 
 # Synthesize the A1 top as the base top was, on the A0 lane's views
 eco-one-synth: eco-one-src $(FLOW_LANE_VIEWS)
@@ -149,10 +161,11 @@ eco-one-layout: eco-one-synth
 	$(MAKE) --no-print-directory flow-top-eco FLOW_TOP_RESULTS=$(ECO_ONE_RESULTS) FGU_ECO_VARIANT=$(ECO_ONE_FINAL_VARIANT)
 	$(ECO_MOVED) $(FLOW_TOP_ECO_RESULTS)/6_final.odb $(ECO_ONE_FINAL)/6_final.odb
 
-# Timing views of the B0 lane, written as the base lane's are, for the B0 top
+# Timing views of the B0 lane, written as the base lane's are, for the B0 top, with the
+# SLVT library that its ECO stage may use
 eco-two-views:
-	$(MAKE) --no-print-directory flow-lane-views FLOW_VARIANT=$(ECO_TWO_VARIANT) \
-	  FLOW_LANE_RESULTS=$(ECO_TWO_RESULTS) FLOW_VIEW_STAGE=6_final
+	$(MAKE) --no-print-directory flow-lane-views FLOW_VARIANT=$(ECO_TWO_FINAL_VARIANT) \
+	  FLOW_LANE_RESULTS=$(ECO_TWO_FINAL) FLOW_VIEW_STAGE=6_final ASAP7_USE_VT='$(FLOW_LANE_ECO_VT)'
 
 # The B0 top: the routed A1 top, timed and merged with the B0 lane's views and GDS
 ECO_B0_RESULTS = $(FLOW_WORK)/fgu/results/asap7/fgu/b0
@@ -160,7 +173,7 @@ eco-b0-layout: eco-two-views
 	mkdir -p $(ECO_B0_RESULTS)
 	cp $(ECO_ONE_FINAL)/6_final.odb $(ECO_B0_RESULTS)/6_1_fill.odb
 	for name in 5_route 6_1_fill; do cp $(ECO_ONE_FINAL)/6_final.sdc $(ECO_B0_RESULTS)/$$name.sdc; done
-	$(FLOW_TOP) FGU_LANE_VIEWS=$(ECO_TWO_RESULTS) FLOW_VARIANT=b0 do-6_final.sdc do-6_report do-gds
+	$(FLOW_TOP) FGU_LANE_VIEWS=$(ECO_TWO_FINAL) FLOW_VARIANT=b0 do-6_final.sdc do-6_report do-gds
 
 # The project's own checks on each revision
 # The four-state simulation runs the base's bench on the revision's RTL (each file that
@@ -175,7 +188,7 @@ eco-fourstate-b0: eco-b0-src
 	$(PYTHON) tests/fourstate/run.py --build build/dft/fourstate/b0 \
 	  $(call ECO_SWAPS,$(ECO_B0_SOURCES),eco/one/rtl.patch eco/two/rtl.patch)
 eco-scan-lane-b0:
-	$(PYTHON) tests/scan/scan_shift.py fgu_lane --odb $(ECO_TWO_RESULTS)/6_final.odb \
+	$(PYTHON) tests/scan/scan_shift.py fgu_lane --odb $(ECO_TWO_FINAL)/6_final.odb \
 	  --chains $(ECO_TWO_REPORTS)/scan_chains.txt --build build/dft/scan/fgu_lane_b0
 eco-scan-a1:
 	$(PYTHON) tests/scan/scan_shift.py fgu --odb $(ECO_ONE_FINAL)/6_final.odb \

@@ -93,11 +93,27 @@ flow-sources:
 	  LANE_DATABASE=$(FLOW_LANE_RESULTS)/6_final.odb \
 	  openroad -exit -no_init -no_splash flow/scripts/power_sources.tcl
 
-# ECO on the routed top, as the flow variant "eco": nets of the base run's routed
-# database are renamed apart from instances, and cells change threshold voltage on its
-# extracted parasitics, with no change to the wiring (flow/scripts/eco_top.tcl); then
-# the flow's final report and GDS merge run on it.
-# Sign-off reads this variant's 6_final.
+# ECO on a routed level, as a flow variant of its own: nets of the routed database are
+# renamed apart from instances, and cells change threshold voltage on its extracted
+# parasitics, with no change to the wiring (flow/scripts/eco_top.tcl, which serves both
+# levels); then the flow's final report and GDS merge run on it.
+# $(1) the level's flow, $(2) results holding the routed 6_1_fill, $(3) the variant's
+# results, $(4) the variant
+define FLOW_ECO_STAGE
+mkdir -p $(3)
+cp $(2)/6_1_fill.odb $(3)/6_0_routed.odb
+for name in 6_0_routed 5_route 6_1_fill; do \
+  cp $(2)/6_1_fill.sdc $(3)/$$name.sdc; done
+for step in extract clock paths; do \
+  FGU_ECO_STEP=$$step FGU_ECO_SETUP_MARGIN=$(FGU_ECO_SETUP_MARGIN) FGU_ECO_HOLD_MARGIN=$(FGU_ECO_HOLD_MARGIN) \
+  FGU_ECO_CLOCK_SLEW=$(FGU_ECO_CLOCK_SLEW) \
+  $(1) FLOW_VARIANT=$(4) KEEP_VARS=1 RUN_LOG_NAME_STEM=6_0_eco_$$step CORNERS='slow typical fast' \
+  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl || exit 1; done
+$(1) FLOW_VARIANT=$(4) do-6_final.sdc do-6_report do-gds
+endef
+
+# The top's ECO stage, as the variant "eco", on the base run's routed top. Sign-off
+# reads this variant's 6_final.
 FGU_ECO_VARIANT ?= eco
 FLOW_TOP_ECO_RESULTS = $(FLOW_WORK)/fgu/results/asap7/fgu/$(FGU_ECO_VARIANT)
 # Margins in ps: setup at the slow corner, hold at the fast corner, and the clock slew
@@ -111,13 +127,16 @@ FGU_ECO_HOLD_MARGIN ?= 8
 FGU_ECO_CLOCK_SLEW ?= 48
 .PHONY: flow-top-eco
 flow-top-eco:
-	mkdir -p $(FLOW_TOP_ECO_RESULTS)
-	cp $(FLOW_TOP_RESULTS)/6_1_fill.odb $(FLOW_TOP_ECO_RESULTS)/6_0_routed.odb
-	for name in 6_0_routed 5_route 6_1_fill; do \
-	  cp $(FLOW_TOP_RESULTS)/6_1_fill.sdc $(FLOW_TOP_ECO_RESULTS)/$$name.sdc; done
-	for step in extract clock paths; do \
-	  FGU_ECO_STEP=$$step FGU_ECO_SETUP_MARGIN=$(FGU_ECO_SETUP_MARGIN) FGU_ECO_HOLD_MARGIN=$(FGU_ECO_HOLD_MARGIN) \
-	  FGU_ECO_CLOCK_SLEW=$(FGU_ECO_CLOCK_SLEW) \
-	  $(FLOW_TOP) FLOW_VARIANT=$(FGU_ECO_VARIANT) KEEP_VARS=1 RUN_LOG_NAME_STEM=6_0_eco_$$step CORNERS='slow typical fast' \
-	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl || exit 1; done
-	$(FLOW_TOP) FLOW_VARIANT=$(FGU_ECO_VARIANT) do-6_final.sdc do-6_report do-gds
+	$(call FLOW_ECO_STAGE,$(FLOW_TOP),$(FLOW_TOP_RESULTS),$(FLOW_TOP_ECO_RESULTS),$(FGU_ECO_VARIANT))
+
+# The same stage on a routed lane variant: FLOW_LANE_ECO_FROM names the variant that
+# holds the routed 6_1_fill, FGU_LANE_ECO_VARIANT the variant written. The base lane
+# needs none; revision B0's lane runs it after ECO two (eco/eco.mk). The lane was built
+# with the L and R flavours (L first); the stage may use SL as well, as the top does
+# (SLVT is allowed up to 32% of cells), since most of the lane's cells are L already.
+FLOW_LANE_ECO_FROM ?= base
+FGU_LANE_ECO_VARIANT ?= eco
+FLOW_LANE_ECO_VT ?= LVT RVT SLVT
+.PHONY: flow-lane-eco
+flow-lane-eco:
+	$(call FLOW_ECO_STAGE,$(FLOW_LANE) ASAP7_USE_VT='$(FLOW_LANE_ECO_VT)',$(FLOW_WORK)/fgu_lane/results/asap7/fgu_lane/$(FLOW_LANE_ECO_FROM),$(FLOW_WORK)/fgu_lane/results/asap7/fgu_lane/$(FGU_LANE_ECO_VARIANT),$(FGU_LANE_ECO_VARIANT))

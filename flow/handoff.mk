@@ -2,19 +2,23 @@
 
 # The views of each revision and level go to HANDOFF_OUT/REVISION/LEVEL, from the routed
 # databases under FLOW_WORK. A revision whose databases are not built stops the target:
-# name the others alone, as in make handoff REVISIONS=A0.
+# name the others alone, as in make handoff HANDOFF_REVISIONS=A0. (REVISIONS is make
+# signoff's switch for the revisions, 0 or 1.)
 HANDOFF_OUT ?= $(CURDIR)/build/handoff
-REVISIONS ?= A0 B0
+HANDOFF_REVISIONS ?= A0 B0
 HANDOFF_CORES ?= 2
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 
 # Routed databases
-# A0's top is the base run's ECO stage. B0's lane and top are the ECO flow variants b0.
+# A0's top is the base run's ECO stage. B0's lane is the ECO flow variant b0_eco (ECO two
+# and the lane's ECO stage), B0's top the variant b0.
 HANDOFF_FROM_A0_fgu_lane = $(FLOW_WORK)/fgu_lane/results/asap7/fgu_lane/base
 HANDOFF_FROM_A0_fgu = $(FLOW_WORK)/fgu/results/asap7/fgu/$(FGU_ECO_VARIANT)
-HANDOFF_FROM_B0_fgu_lane = $(FLOW_WORK)/fgu_lane/results/asap7/fgu_lane/b0
+HANDOFF_FROM_B0_fgu_lane = $(FLOW_WORK)/fgu_lane/results/asap7/fgu_lane/b0_eco
 HANDOFF_FROM_B0_fgu = $(FLOW_WORK)/fgu/results/asap7/fgu/b0
+# B0's lane holds SLVT cells from its ECO stage, so its sessions load that library too
+HANDOFF_VT_B0_fgu_lane = ASAP7_USE_VT='$(FLOW_LANE_ECO_VT)'
 
 # One openroad session in a level's flow settings: revision, level, corners, then the
 # make arguments of the session
@@ -23,7 +27,8 @@ HANDOFF_FROM_B0_fgu = $(FLOW_WORK)/fgu/results/asap7/fgu/b0
 handoff_orfs = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   NUM_CORES=$(HANDOFF_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' DESIGN_CONFIG=$(CURDIR)/flow/$(2)/config.mk \
   WORK_HOME=$(HANDOFF_OUT)/work/$(1)/$(2) FGU_LANE_VIEWS=$(HANDOFF_OUT)/$(1)/fgu_lane \
-  HANDOFF_DATABASE=$(HANDOFF_FROM_$(1)_$(2)) HANDOFF_VIEWS=$(HANDOFF_OUT)/$(1)/$(2) CORNERS="$(3)"
+  HANDOFF_DATABASE=$(HANDOFF_FROM_$(1)_$(2)) HANDOFF_VIEWS=$(HANDOFF_OUT)/$(1)/$(2) CORNERS="$(3)" \
+  $(HANDOFF_VT_$(1)_$(2))
 
 # Build one revision's views of one level
 # GDS, abstract, netlist and SPEF come from one session, the SDC of each mode from a
@@ -33,7 +38,7 @@ define handoff_level
 @for file in 6_final.odb 6_final.gds; do \
   if [ ! -f $(HANDOFF_FROM_$(1)_$(2))/$$file ]; then \
     echo "handoff: revision $(1) has no $(2) database $(HANDOFF_FROM_$(1)_$(2))/$$file;" \
-      "build it, or leave $(1) out with REVISIONS"; \
+      "build it, or leave $(1) out with HANDOFF_REVISIONS"; \
     exit 1; \
   fi; \
 done
@@ -59,8 +64,8 @@ $(PYTHON) flow/scripts/handoff_check_sdc.py --design $(2) --netlist $(HANDOFF_OU
 endef
 
 # Every revision named, lane before top
-HANDOFF_LANES = $(REVISIONS:%=handoff-%-fgu_lane)
-HANDOFF_TOPS = $(REVISIONS:%=handoff-%-fgu)
+HANDOFF_LANES = $(HANDOFF_REVISIONS:%=handoff-%-fgu_lane)
+HANDOFF_TOPS = $(HANDOFF_REVISIONS:%=handoff-%-fgu)
 .PHONY: handoff $(HANDOFF_LANES) $(HANDOFF_TOPS)
 handoff: $(HANDOFF_TOPS)
 

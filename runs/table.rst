@@ -1177,3 +1177,27 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - not recorded
      - not recorded
      - :doc:`clean_signoff`
+   * - top-route-resumed (clean-3)
+     - fgu
+     - 32309e2
+     - clean-3's top resumed in its build after a session boundary: detailed routing again from the kept global route, twelve threads, 3 h 48 min, 0 violations; fill, ECO stage, ``signoff run signoff/fgu.toml``: SIGNOFF PASS (29 checks), recorded; scan-top, targets-top and flat timing PASS
+     - +14.4
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - not recorded
+     - 4,027 (cells)
+     - :doc:`clean_signoff`
+   * - b0-route-9
+     - fgu_lane
+     - 50c0cb9 (tree)
+     - ECO two on clean-1's routed lane with functional reuse: 574 gates copied, 583 cells added, 211 removed, 0 moved; detailed routing 0 violations in 1 h 33 min on three threads; GDS; ``signoff run signoff/fgu_lane_b0.toml``: SIGNOFF FAIL (slack, electrical); scan shift PASS
+     - -11.3 (flow's final report)
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+     - :doc:`eco_layout`

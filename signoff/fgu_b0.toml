@@ -39,9 +39,9 @@ max = 2.0
 
 [[macro]]
 name = "fgu_lane"
-lef = "$work/fgu_lane/results/asap7/fgu_lane/b0/fgu_lane.lef"
-gds = "$work/fgu_lane/results/asap7/fgu_lane/b0/6_final.gds"
-lib = { slow = "$work/fgu_lane/results/asap7/fgu_lane/b0/fgu_lane_slow.lib", typical = "$work/fgu_lane/results/asap7/fgu_lane/b0/fgu_lane_typical.lib", fast = "$work/fgu_lane/results/asap7/fgu_lane/b0/fgu_lane_fast.lib" }
+lef = "$work/fgu_lane/results/asap7/fgu_lane/b0_eco/fgu_lane.lef"
+gds = "$work/fgu_lane/results/asap7/fgu_lane/b0_eco/6_final.gds"
+lib = { slow = "$work/fgu_lane/results/asap7/fgu_lane/b0_eco/fgu_lane_slow.lib", typical = "$work/fgu_lane/results/asap7/fgu_lane/b0_eco/fgu_lane_typical.lib", fast = "$work/fgu_lane/results/asap7/fgu_lane/b0_eco/fgu_lane_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -4,8 +4,8 @@ design = "build/eco/two/src/designs/fgu_lane.json"
 
 [files]
 synth = "build/flow/fgu_lane/results/asap7/fgu_lane/b0/1_2_yosys.v"
-odb = "build/flow/fgu_lane/results/asap7/fgu_lane/b0/6_final.odb"
-gds = "build/flow/fgu_lane/results/asap7/fgu_lane/b0/6_final.gds"
+odb = "build/flow/fgu_lane/results/asap7/fgu_lane/b0_eco/6_final.odb"
+gds = "build/flow/fgu_lane/results/asap7/fgu_lane/b0_eco/6_final.gds"
 
 [frozen]
 start = "build/flow/fgu_lane/results/asap7/fgu_lane/base/6_final.odb"

@@ -1,6 +1,6 @@
-# Metal-neutral ECO on the routed top
+# Metal-neutral ECO on a routed level: the top, and revision B0's lane
 #
-# Reads the routed database of the base run (copied into this variant as 6_0_routed),
+# Reads the routed database of the level's run (copied into this variant as 6_0_routed),
 # and writes this variant's 6_1_fill.odb, from which the flow's final report and GDS
 # merge run as usual (make flow-top-eco). No cell is added, moved or resized and no
 # wire changes, so the routing stands as the base run left it:
@@ -42,6 +42,15 @@ if {$step in {extract clock}} {
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# Cell libraries that the flow names and the database lacks: B0's lane was built with
+# the L and R flavours, and its ECO stage is run with SL as well (flow/flow.mk)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  if {![string match *asap7sc7p5t_28_*_1x_*.lef $lef]} continue
+  if {[$db findLib [file rootname [file tail $lef]]] ne "NULL"} continue
+  read_lef -library $lef
+  puts "ECO: read the cell library [file tail $lef]"
+}
 
 set setup_margin $::env(FGU_ECO_SETUP_MARGIN)
 set hold_margin $::env(FGU_ECO_HOLD_MARGIN)
