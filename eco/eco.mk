@@ -193,3 +193,7 @@ eco-scan-lane-b0:
 eco-scan-a1:
 	$(PYTHON) tests/scan/scan_shift.py fgu --odb $(ECO_ONE_FINAL)/6_final.odb \
 	  --chains $(ECO_ONE_REPORTS)/scan_chains.txt --build build/dft/scan/fgu_a1
+# The B0 top holds A1's top cells and chains, with the B0 lanes around them
+eco-scan-b0:
+	$(PYTHON) tests/scan/scan_shift.py fgu --odb $(ECO_B0_RESULTS)/6_final.odb \
+	  --chains $(ECO_ONE_REPORTS)/scan_chains.txt --build build/dft/scan/fgu_b0

@@ -630,3 +630,32 @@ setup -11.3 ps (copied OR3x1 driving 11 loads in ``u_fma``) and one data slew of
 against 320; ``signoff run signoff/fgu_lane_b0.toml`` gave SIGNOFF FAIL; the lane's
 scan shift with the new flops passed. A timing ECO on the B0 lane (the Vt-swap stage of
 the top) is the next step; not run.
+
+b0-route-10: the lane's ECO stage, B0 lane SIGNOFF PASS
+--------------------------------------------------------
+
+``make eco-two-layout FLOW_CORES=3`` on clean-4's routed A0 lane (the same netlist, byte for
+byte, as clean-1 to clean-3), in 51 min 35 s on this machine. Two changes from b0-route-9:
+
+- The patched netlist's repair keeps 25 ps of setup margin (``ECO_SETUP_MARGIN``), since
+  b0-route-9's routed lane read 21.7 ps worse than its repair's estimate. Repair changed
+  the threshold voltage of two cells and buffered three nets for slew and eight for hold;
+  its estimate read setup +29.8 ps and hold +16.3 ps. The footprint-neutral swaps left
+  the routing as b0-route-9's: global route 137,439 um with no overflow, detailed routing
+  6,480, 1,378, 1,137, 36, 7, 7, 0 violations (40 min on three threads).
+- The routed lane then goes through the top's metal-neutral ECO stage as the variant
+  ``b0_eco`` (``make flow-lane-eco``), with the SLVT library read in. On its extraction it
+  read setup -4.08 ps at SS and hold +13.60 ps at FF; it swapped the two data drivers over
+  their slew limit (``u_write_port/fill_stored[33]`` SDFHx1 L to SL, ``u_fma/_2794_`` INVx8
+  R to L) and two cells on the worst setup paths (R to L), and left setup +5.72 ps and hold
+  +13.60 ps. No wire changed.
+
+``moved_instances.py``: 20,049 instances at the start, 20,434 at the end (fillers aside),
+0 moved (0.00% against 2.0%), 211 removed, 596 added, 8 resized: PASS.
+
+``signoff run signoff/fgu_lane_b0.toml -j 3`` gave 29 checks passed, among them slack
+(36 of 36: setup +5.7 ps, hold +13.6 ps), electrical, frozen, equiv, rtl and drc, and failed
+only on record, since ``runs/signoff.csv`` had no row for ``fgu_lane_b0``. The run with
+``--record`` follows (b0-signoff-11). ``make eco-scan-lane-b0`` passed through every chain
+with the eight new flops in. Figures: 16,728 synthesized cells, 2,481.2 um2 of cells,
+105,590 um of wire, 36.7 mW on the workload.

@@ -33,3 +33,21 @@ fgu_lane,setup_slack_ns,0.076791
 fgu_lane,synth_cells,16238
 fgu_lane,timed_endpoints,7508
 fgu_lane,wire_length_um,97425.9
+fgu_lane_b0,bench_cycles,3672
+fgu_lane_b0,bench_issue_rate_permille,1000
+fgu_lane_b0,bench_latency_cycles,13
+fgu_lane_b0,bench_window_end_ns,3741
+fgu_lane_b0,bench_window_start_ns,1154
+fgu_lane_b0,cell_area_um2,2481.18
+fgu_lane_b0,core_area_um2,6511.91
+fgu_lane_b0,die_area_um2,6876.58
+fgu_lane_b0,excepted_endpoints,0
+fgu_lane_b0,exceptions,2
+fgu_lane_b0,hold_slack_ns,0.013596
+fgu_lane_b0,moved_instances_pct,0
+fgu_lane_b0,period_ns,1.1764
+fgu_lane_b0,power_mw,36.7375
+fgu_lane_b0,setup_slack_ns,0.005718
+fgu_lane_b0,synth_cells,16728
+fgu_lane_b0,timed_endpoints,7540
+fgu_lane_b0,wire_length_um,105588
