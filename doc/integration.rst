@@ -52,7 +52,7 @@ The views are read from these databases, under ``FLOW_WORK``:
      - ``fgu_lane/results/asap7/fgu_lane/base/6_final.*``
      - ``fgu/results/asap7/fgu/eco/6_final.*``, the base run after its ECO stage
    * - B0
-     - ``fgu_lane/results/asap7/fgu_lane/b0/6_final.*``
+     - ``fgu_lane/results/asap7/fgu_lane/b0_eco/6_final.*``, ECO two after the lane's ECO stage
      - ``fgu/results/asap7/fgu/b0/6_final.*``
 
 Each level gets these files, named after the level:
@@ -518,23 +518,17 @@ timing. Power and static drop count each macro at 3 mW, not from its view. The b
 layout either (the flow allows ``fake.*`` to be empty in the GDS merge), so the GDS holds an
 empty cell for each, and DRC and LVS treat them as black boxes.
 
-Each level has given SIGNOFF PASS in a whole ``signoff`` run, the lane in lane-signoff-6
-(ced99e6) and the top in top-signoff-7 (5363e45), with setup slack of +109.1 ps and +14.5 ps
-at SS and hold slack of +3.6 ps and +8.7 ps at FF. The flow has changed since then, and no
-clean ``make signoff`` has passed on one commit yet, so there is no netlist freeze. Timing
-across both levels flat missed hold at FF by 3.6 ps on ``scan_in[17]`` (flat-route-5), and that
-miss is listed in ``signoff/pending``. Revisions A1 and B0 are not built physically.
+Both levels of A0 gave SIGNOFF PASS in clean-4, one uninterrupted ``make signoff`` from a clean
+clone of 4282120 whose base flow and sources are those of the netlist freeze, 32309e2: the lane
+with setup +76.8 ps at SS and hold +16.3 ps at FF, the top with +14.4 ps and +2.1 ps. Flat timing
+across both levels passed at SS and FF in both modes (setup +7.2 ps, hold +2.1 ps). B0's lane
+gave SIGNOFF PASS in b0-signoff-11 (setup +5.7 ps, hold +13.6 ps). Its ECO stage may take cells
+of the SLVT flavour (one register, ``u_write_port/fill_stored[33]``, in b0-route-10), so a
+session that reads B0's lane netlist loads the SLVT Liberty as well. A1's and B0's tops are not
+signed off, so B0's top views are not a hand-off yet.
 
-``make handoff`` has been run on A0's lane alone (handoff-1), on the routed lane of
-``make signoff`` on 24395af, in 4 to 6 minutes on two threads beside the running sign-off. Its
-three timing views and its abstract were the same, byte for byte, as the views that the flow
-wrote for the top from the same database, its netlist was the flow's ``6_final.v`` and its
-parasitics the flow's ``6_final.spef``. Both SDC passed the check, each giving the same 988
-constraints as the session that wrote it. The check failed on ``constraints/fgu_lane_func.sdc``
-(a sourced file and eight lines with a ``$``) and on a copy of the hand-off SDC with one budget
-changed and one port group misnamed. A0's top was not written, because the routed top of that
-build was not finished. Copies of the top's sessions with the parasitics left out ran on its
-placed top instead, and wrote the constraints of both modes (1,542 constraints each, passing the
-check), the abstract, the netlist and the fast timing view. None of these is a hand-off view. B0
-was not written either, because no ``b0`` database exists, and the target stopped with its
-message.
+handoff-3 ran on clean-4's databases, in a build of its own: ``make handoff-A0-fgu`` wrote A0's
+lane and top (5 min 56 s on two threads), and ``make handoff-B0-fgu_lane`` B0's lane (2 min 13 s).
+Each level got every file listed above, with Liberty written one corner a session, and the
+SDC check passed on both modes of each level (``PASS endpoints of all modes``). B0's top was not
+written, because its database is not built yet.

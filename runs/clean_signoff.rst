@@ -1,6 +1,172 @@
 Clean sign-off runs
 ===================
 
+Clean sign-off run clean-4
+--------------------------
+
+``REVISIONS=0 make signoff SIGNOFF_FLAGS=--record`` started from a clean clone of commit
+4282120, with an empty ``build/``, at 15:58 UTC on 2026-12-22, on a newly laid machine with an
+empty build cache (every database of earlier runs was gone). 4282120 differs from the freeze,
+32309e2, only in documents, run records and the ECO scripts, which ``REVISIONS=0`` does not
+run. Thread counts as in clean-2 and clean-3 (lane six, top eight, the top's detailed routing
+twelve). ECO two on the lane and the lanes' hand-off views ran beside it in a build of their
+own, reading clean-4's routed lane (:doc:`eco_layout`).
+
+It ran uninterrupted to the end, and every step passed (``signoff.sh: every step passed``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start (UTC)
+     - Duration
+     - Result
+   * - fourstate
+     - 15:58
+     - 4 s
+     - pass
+   * - lane-place
+     - 15:58
+     - 4 min 40 s
+     - pass
+   * - lane-views-placed
+     - 16:03
+     - 43 s
+     - pass
+   * - lane-route (tree, global and detailed routing, fill, final report)
+     - 16:04
+     - 28 min 6 s
+     - pass
+   * - top-place, beside lane-route
+     - 16:04
+     - 8 min 14 s
+     - pass
+   * - lane-views
+     - 16:32
+     - 1 min 9 s
+     - pass
+   * - lane-signoff (``signoff run signoff/fgu_lane.toml -j 4 --record``)
+     - 16:33
+     - 10 min 13 s
+     - SIGNOFF PASS, 28 checks passed
+   * - scan-lane, targets-lane
+     - 16:43
+     - 13 s
+     - pass
+   * - top-cts
+     - 16:33
+     - 2 min 52 s
+     - pass
+   * - top-route (global and detailed routing)
+     - 16:36
+     - 1 h 39 min 49 s, of it detailed routing 1 h 32 min 4 s
+     - pass, 0 violations after the eighth pass
+   * - top-fill
+     - 18:16
+     - 15 s
+     - pass
+   * - top-eco
+     - 18:16
+     - 4 min 35 s
+     - pass
+   * - top-signoff (``signoff run signoff/fgu.toml -j 10 --record``)
+     - 18:21
+     - 11 min 16 s
+     - SIGNOFF PASS, 29 checks passed
+   * - scan-top, targets-top
+     - 18:32
+     - 23 s
+     - pass
+   * - flat-timing
+     - 18:33
+     - 6 min 35 s
+     - PASS in all eight sessions
+
+The whole run took 2 h 41 min (``real 160m52s``), from 15:58:46 to 18:39:38.
+
+Both levels' netlists, databases and figures came out as clean-3's: the lane's synthesized
+netlist byte for byte, the top's detailed router with the same violations after each pass,
+``runs/signoff.csv`` unchanged by the run's ``--record``, and the layout picture of the routed
+top byte for byte clean-3's. The figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fgu_lane
+     - fgu
+   * - setup, SS, func
+     - +76.8 ps
+     - +14.4 ps
+   * - hold, FF, func and shift
+     - +16.3 ps
+     - +2.1 ps
+   * - clock slew, TT (limit 60 ps)
+     - 27.1 ps
+     - 49.1 ps
+   * - port register skew (limit 58.8 ps)
+     - 12.3 ps
+     - 51.3 ps
+   * - static IR drop (shares 1% and 2%)
+     - 0.66%
+     - 1.31%
+   * - power on the workload, TT
+     - 36.6 mW
+     - 169.9 mW with the lanes
+   * - placed cells, wire
+     - 18,664, 97,426 um
+     - 24,882, 311,685 um
+   * - mutants caught, control mutants
+     - 28 of 30, 17 of 20
+     - 30 of 30, 17 of 20
+
+Flat timing (``build/checks/flat_timing/comparison.txt``): setup +7.2 ps at SS and hold
++2.1 ps at FF, both on paths inside the top, the same in both modes; paths out of the lanes
+keep 13.4 ps of hold at FF and paths into them 46.0 ps.
+
+The top's detailed routing, on twelve threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - clean-4: violations after it, duration
+     - clean-3: violations after it, duration
+   * - first
+     - 11,083, 13 min 31 s
+     - 11,083, 31 min 29 s
+   * - second
+     - 1,267, 16 min 24 s
+     - 1,267, 37 min 24 s
+   * - third
+     - 824, 11 min 55 s
+     - 824, 27 min 16 s
+   * - fourth
+     - 53, 8 min 1 s
+     - 53, 22 min 5 s
+   * - fifth
+     - 15, 18 min 50 s
+     - 15, 47 min 52 s
+   * - sixth
+     - 13, 8 min 0 s
+     - 13, 21 min 31 s
+   * - seventh
+     - 13, 7 min 50 s
+     - 13, 23 min 3 s
+   * - eighth
+     - 0, 7 min 29 s
+     - 0, not timed (stopped before the database was written)
+
+The router's work is the same pass for pass; the time is 40% of clean-3's, which ran on the
+earlier machine with ECO trials beside it, so the difference lies in the machine and its
+load and not in the design. The aim of about an hour on eight threads is still missed: the
+first three passes, which route the whole top, took 42 minutes, and the fourth to eighth
+passes 50 minutes for the last 53 violations, which gather in the corner of the staging
+queue's tag gates (clean-3, below). That serial tail is the part left to cut. The whole
+``make signoff`` of the base, at 2 h 41 min, is inside the four hours aimed at. Top hold at FF
+keeps +2.1 ps, under the 5 ps aimed at for the ECOs; clock slew keeps 10.9 ps under its limit
+at the top and 32.9 ps at the lane, and lane hold +16.3 ps.
+
 Clean sign-off run clean-3
 --------------------------
 

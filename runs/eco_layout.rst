@@ -655,7 +655,12 @@ byte, as clean-1 to clean-3), in 51 min 35 s on this machine. Two changes from b
 
 ``signoff run signoff/fgu_lane_b0.toml -j 3`` gave 29 checks passed, among them slack
 (36 of 36: setup +5.7 ps, hold +13.6 ps), electrical, frozen, equiv, rtl and drc, and failed
-only on record, since ``runs/signoff.csv`` had no row for ``fgu_lane_b0``. The run with
-``--record`` follows (b0-signoff-11). ``make eco-scan-lane-b0`` passed through every chain
+only on record, since ``runs/signoff.csv`` had no row for ``fgu_lane_b0``. The whole run
+again with ``--record`` (b0-signoff-11, ``-j 4``, 9 min 28 s) wrote its 18 figures to
+``runs/signoff.csv`` and gave::
+
+    SIGNOFF PASS fgu_lane_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+So the B0 lane is signed off, from commit 5dded08's flow on clean-4's A0 lane. ``make eco-scan-lane-b0`` passed through every chain
 with the eight new flops in. Figures: 16,728 synthesized cells, 2,481.2 um2 of cells,
 105,590 um of wire, 36.7 mW on the workload.

@@ -1201,3 +1201,51 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - not recorded
      - not recorded
      - :doc:`eco_layout`
+   * - clean-4 (lane)
+     - fgu_lane
+     - 4282120
+     - ``REVISIONS=0 make signoff SIGNOFF_FLAGS=--record`` from a clean clone, uninterrupted: SIGNOFF PASS (28 checks), scan and targets PASS; the same netlist and figures as clean-3
+     - +76.8
+     - 0
+     - +16.3
+     - 0
+     - 0
+     - 18,664
+     - 2,438 (cells)
+     - :doc:`clean_signoff`
+   * - clean-4 (top)
+     - fgu
+     - 4282120
+     - the same run: detailed routing 1 h 32 min on twelve threads (the same eight passes as clean-3), ECO stage, SIGNOFF PASS (29 checks), scan, targets and flat timing PASS; whole run 2 h 41 min, every step passed
+     - +14.4
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 24,882
+     - 4,027 (cells)
+     - :doc:`clean_signoff`
+   * - b0-route-10, b0-signoff-11
+     - fgu_lane
+     - 5dded08
+     - ECO two on clean-4's lane with 25 ps of setup margin in repair, then the lane's metal-neutral ECO stage (variant ``b0_eco``, four swaps, SLVT read in); 0 old cells moved; ``signoff run signoff/fgu_lane_b0.toml --record``: SIGNOFF PASS (29 checks); scan shift PASS
+     - +5.7
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 20,434 (instances, fillers aside)
+     - 2,481 (cells)
+     - :doc:`eco_layout`
+   * - handoff-3
+     - fgu_lane, fgu
+     - 5dded08
+     - ``make handoff-A0-fgu`` and ``make handoff-B0-fgu_lane`` on clean-4's and b0-route-10's databases: every view written, SDC check PASS on each level and mode
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - :doc:`../doc/integration`
