@@ -142,7 +142,7 @@ ECO_TWO_FINAL_VARIANT = b0_eco
 ECO_TWO_FINAL = $(FLOW_WORK)/fgu_lane/results/asap7/fgu_lane/$(ECO_TWO_FINAL_VARIANT)
 eco-two-layout: eco-two-synth
 	$(call eco_layout,$(ECO_TWO_FLOW),$(FLOW_LANE_RESULTS),$(FLOW_LANE_RESULTS)/1_2_yosys.v,$(FLOW_WORK)/fgu_lane/reports/asap7/fgu_lane/base,$(ECO_TWO_RESULTS),$(ECO_TWO_REPORTS),fgu_lane,eco_b0,,$(ECO_TWO_ROUTE_KEEP))
-	$(MAKE) --no-print-directory flow-lane-eco FLOW_LANE_ECO_FROM=$(ECO_TWO_VARIANT) FGU_LANE_ECO_VARIANT=$(ECO_TWO_FINAL_VARIANT)
+	$(MAKE) --no-print-directory flow-lane-eco FLOW_LANE_ECO_FROM=$(ECO_TWO_VARIANT) FGU_LANE_ECO_VARIANT=$(ECO_TWO_FINAL_VARIANT) FGU_ECO_KEEP_CLOCK_TREE=1
 	$(ECO_MOVED) $(FLOW_LANE_RESULTS)/6_final.odb $(ECO_TWO_FINAL)/6_final.odb
 
 # Synthesize the A1 top as the base top was, on the A0 lane's views
@@ -153,26 +153,48 @@ eco-one-synth: eco-one-src $(FLOW_LANE_VIEWS)
 # ECO one on the routed A0 top, after the base's own ECO stage
 # The routed A1 top then goes through the top's own ECO stage (threshold voltage and
 # sizing on its extraction, no change to the wiring) as the variant a1_eco, whose
-# 6_final is the revision's database.
+# 6_final then goes through the metal ECO for what no flavour reached (eco-one-fix, below),
+# whose variant a1_fix holds the revision's database.
 ECO_ONE_FINAL_VARIANT = a1_eco
 ECO_ONE_FINAL = $(FLOW_WORK)/fgu/results/asap7/fgu/$(ECO_ONE_FINAL_VARIANT)
 eco-one-layout: eco-one-synth
 	$(call eco_layout,$(ECO_ONE_FLOW),$(FLOW_TOP_ECO_RESULTS),$(FLOW_TOP_RESULTS)/1_2_yosys.v,$(FLOW_WORK)/fgu/reports/asap7/fgu/base,$(ECO_ONE_RESULTS),$(ECO_ONE_REPORTS),fgu,eco_a1,$(FLOW_LANE_VIEWS),$(ECO_ONE_ROUTE_KEEP))
-	$(MAKE) --no-print-directory flow-top-eco FLOW_TOP_RESULTS=$(ECO_ONE_RESULTS) FGU_ECO_VARIANT=$(ECO_ONE_FINAL_VARIANT)
-	$(ECO_MOVED) $(FLOW_TOP_ECO_RESULTS)/6_final.odb $(ECO_ONE_FINAL)/6_final.odb
+	$(MAKE) --no-print-directory flow-top-eco FLOW_TOP_RESULTS=$(ECO_ONE_RESULTS) FGU_ECO_VARIANT=$(ECO_ONE_FINAL_VARIANT) FGU_ECO_KEEP_CLOCK_TREE=1
+	$(MAKE) --no-print-directory eco-one-fix
+
+# Metal ECO for hold and slew misses that the ECO stage could not reach with a flavour
+# (eco/scripts/eco_fix.tcl), as the variant a1_fix on the A1 top after its ECO stage;
+# the flow's final report and GDS merge then run on it. Sign-off reads a1_fix's 6_final.
+ECO_FIX_HOLD_MARGIN ?= 2
+ECO_FIX_HOLD_CELL ?= HB1xp67_ASAP7_75t_R
+ECO_FIX_SLEW_CELL ?= BUFx4f_ASAP7_75t_SL
+ECO_ONE_FIX_VARIANT = a1_fix
+ECO_ONE_FIX = $(FLOW_WORK)/fgu/results/asap7/fgu/$(ECO_ONE_FIX_VARIANT)
+.PHONY: eco-one-fix
+eco-one-fix:
+	mkdir -p $(ECO_ONE_FIX)
+	cp $(ECO_ONE_FINAL)/6_final.odb $(ECO_ONE_FIX)/6_0_routed.odb
+	for name in 6_0_routed 5_route 6_1_fill; do cp $(ECO_ONE_FINAL)/6_final.sdc $(ECO_ONE_FIX)/$$name.sdc; done
+	$(FLOW_TOP) FLOW_VARIANT=$(ECO_ONE_FIX_VARIANT) KEEP_VARS=1 RUN_LOG_NAME_STEM=6_0_eco_fix CORNERS='slow fast' \
+	  ECO_FIX_SPEF=$(ECO_ONE_FINAL)/eco.spef ECO_FIX_HOLD_MARGIN=$(ECO_FIX_HOLD_MARGIN) \
+	  ECO_FIX_HOLD_CELL=$(ECO_FIX_HOLD_CELL) ECO_FIX_SLEW_CELL=$(ECO_FIX_SLEW_CELL) \
+	  run RUN_SCRIPT=$(CURDIR)/eco/scripts/eco_fix.tcl
+	$(FLOW_TOP) FLOW_VARIANT=$(ECO_ONE_FIX_VARIANT) do-6_final.sdc do-6_report do-gds
+	$(ECO_MOVED) $(FLOW_TOP_ECO_RESULTS)/6_final.odb $(ECO_ONE_FIX)/6_final.odb
 
 # Timing views of the B0 lane, written as the base lane's are, for the B0 top, with the
 # SLVT library that its ECO stage may use
 eco-two-views:
 	$(MAKE) --no-print-directory flow-lane-views FLOW_VARIANT=$(ECO_TWO_FINAL_VARIANT) \
-	  FLOW_LANE_RESULTS=$(ECO_TWO_FINAL) FLOW_VIEW_STAGE=6_final ASAP7_USE_VT='$(FLOW_LANE_ECO_VT)'
+	  FLOW_LANE_RESULTS=$(ECO_TWO_FINAL) FLOW_VIEW_STAGE=6_final ASAP7_USE_VT='$(FLOW_LANE_ECO_VT)' \
+	  FLOW_VIEW_OBS_REFERENCE=$(FLOW_LANE_VIEWS)
 
 # The B0 top: the routed A1 top, timed and merged with the B0 lane's views and GDS
 ECO_B0_RESULTS = $(FLOW_WORK)/fgu/results/asap7/fgu/b0
 eco-b0-layout: eco-two-views
 	mkdir -p $(ECO_B0_RESULTS)
-	cp $(ECO_ONE_FINAL)/6_final.odb $(ECO_B0_RESULTS)/6_1_fill.odb
-	for name in 5_route 6_1_fill; do cp $(ECO_ONE_FINAL)/6_final.sdc $(ECO_B0_RESULTS)/$$name.sdc; done
+	cp $(ECO_ONE_FIX)/6_final.odb $(ECO_B0_RESULTS)/6_1_fill.odb
+	for name in 5_route 6_1_fill; do cp $(ECO_ONE_FIX)/6_final.sdc $(ECO_B0_RESULTS)/$$name.sdc; done
 	$(FLOW_TOP) FGU_LANE_VIEWS=$(ECO_TWO_FINAL) FLOW_VARIANT=b0 do-6_final.sdc do-6_report do-gds
 
 # The project's own checks on each revision
@@ -191,7 +213,7 @@ eco-scan-lane-b0:
 	$(PYTHON) tests/scan/scan_shift.py fgu_lane --odb $(ECO_TWO_FINAL)/6_final.odb \
 	  --chains $(ECO_TWO_REPORTS)/scan_chains.txt --build build/dft/scan/fgu_lane_b0
 eco-scan-a1:
-	$(PYTHON) tests/scan/scan_shift.py fgu --odb $(ECO_ONE_FINAL)/6_final.odb \
+	$(PYTHON) tests/scan/scan_shift.py fgu --odb $(ECO_ONE_FIX)/6_final.odb \
 	  --chains $(ECO_ONE_REPORTS)/scan_chains.txt --build build/dft/scan/fgu_a1
 # The B0 top holds A1's top cells and chains, with the B0 lanes around them
 eco-scan-b0:

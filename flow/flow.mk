@@ -33,6 +33,9 @@ flow-lane-%:
 # obstructs the whole outline, so that those of the placed and the routed lane are the
 # same.
 FLOW_VIEW_STAGE ?= 3_place
+# A reference abstract whose obstruction layers the written one keeps (whole_obstruction.py):
+# B0's lane names the A0 lane's, so that its SLVT implant layers are not obstructed
+FLOW_VIEW_OBS_REFERENCE ?=
 FLOW_VIEW = $(firstword $(subst _, ,$(FLOW_VIEW_STAGE)))_view
 FLOW_LANE_VIEWS = $(FLOW_LANE_RESULTS)/fgu_lane.lef
 define FLOW_WRITE_VIEWS
@@ -43,7 +46,7 @@ if [ -f $(FLOW_LANE_RESULTS)/$(FLOW_VIEW_STAGE).spef ]; then \
 $(FLOW_LANE) do-generate_abstract ABSTRACT_SOURCE=$(FLOW_VIEW) CORNERS=slow
 $(FLOW_LANE) do-generate_abstract ABSTRACT_SOURCE=$(FLOW_VIEW) CORNERS=fast
 $(FLOW_LANE) do-generate_abstract ABSTRACT_SOURCE=$(FLOW_VIEW) CORNERS=typical
-$(PYTHON) flow/scripts/whole_obstruction.py $(FLOW_LANE_RESULTS)/fgu_lane.lef
+$(PYTHON) flow/scripts/whole_obstruction.py $(FLOW_LANE_RESULTS)/fgu_lane.lef $(FLOW_VIEW_OBS_REFERENCE)
 $(FLOW_LANE) KEEP_VARS=1 ABSTRACT_SOURCE=$(FLOW_VIEW) CORNERS='slow fast typical' \
   RUN_LOG_NAME_STEM=lane_clock run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_clock.tcl
 endef
@@ -106,7 +109,7 @@ for name in 6_0_routed 5_route 6_1_fill; do \
   cp $(2)/6_1_fill.sdc $(3)/$$name.sdc; done
 for step in extract clock paths; do \
   FGU_ECO_STEP=$$step FGU_ECO_SETUP_MARGIN=$(FGU_ECO_SETUP_MARGIN) FGU_ECO_HOLD_MARGIN=$(FGU_ECO_HOLD_MARGIN) \
-  FGU_ECO_CLOCK_SLEW=$(FGU_ECO_CLOCK_SLEW) \
+  FGU_ECO_CLOCK_SLEW=$(FGU_ECO_CLOCK_SLEW) FGU_ECO_KEEP_CLOCK_TREE=$(FGU_ECO_KEEP_CLOCK_TREE) \
   $(1) FLOW_VARIANT=$(4) KEEP_VARS=1 RUN_LOG_NAME_STEM=6_0_eco_$$step CORNERS='slow typical fast' \
   run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl || exit 1; done
 $(1) FLOW_VARIANT=$(4) do-6_final.sdc do-6_report do-gds
@@ -125,6 +128,9 @@ FLOW_TOP_ECO_RESULTS = $(FLOW_WORK)/fgu/results/asap7/fgu/$(FGU_ECO_VARIANT)
 FGU_ECO_SETUP_MARGIN ?= 5
 FGU_ECO_HOLD_MARGIN ?= 8
 FGU_ECO_CLOCK_SLEW ?= 48
+# 1 at a revision, whose sign-off keeps the start's clock tree: no clock driver or clock
+# gate changes flavour
+FGU_ECO_KEEP_CLOCK_TREE ?= 0
 .PHONY: flow-top-eco
 flow-top-eco:
 	$(call FLOW_ECO_STAGE,$(FLOW_TOP),$(FLOW_TOP_RESULTS),$(FLOW_TOP_ECO_RESULTS),$(FGU_ECO_VARIANT))

@@ -19,6 +19,8 @@ HANDOFF_FROM_B0_fgu_lane = $(FLOW_WORK)/fgu_lane/results/asap7/fgu_lane/b0_eco
 HANDOFF_FROM_B0_fgu = $(FLOW_WORK)/fgu/results/asap7/fgu/b0
 # B0's lane holds SLVT cells from its ECO stage, so its sessions load that library too
 HANDOFF_VT_B0_fgu_lane = ASAP7_USE_VT='$(FLOW_LANE_ECO_VT)'
+# and its abstract obstructs the layers of A0's, whose layout the top was made with
+HANDOFF_OBS_REFERENCE_B0_fgu_lane = $(HANDOFF_FROM_A0_fgu_lane)/fgu_lane.lef
 
 # One openroad session in a level's flow settings: revision, level, corners, then the
 # make arguments of the session
@@ -47,7 +49,7 @@ mkdir -p $(HANDOFF_OUT)/$(1)/$(2)
 cp $(HANDOFF_FROM_$(1)_$(2))/6_final.gds $(HANDOFF_OUT)/$(1)/$(2)/$(2).gds
 $(call handoff_orfs,$(1),$(2),slow) RUN_LOG_NAME_STEM=handoff_views \
   run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_views.tcl
-$(PYTHON) flow/scripts/whole_obstruction.py $(HANDOFF_OUT)/$(1)/$(2)/$(2).lef
+$(PYTHON) flow/scripts/whole_obstruction.py $(HANDOFF_OUT)/$(1)/$(2)/$(2).lef $(HANDOFF_OBS_REFERENCE_$(1)_$(2))
 for mode in $(HANDOFF_MODES); do \
   $(call handoff_orfs,$(1),$(2),$(HANDOFF_CORNERS)) HANDOFF_MODE=$$mode RUN_LOG_NAME_STEM=handoff_sdc_$$mode \
     run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_sdc.tcl || exit 1; \

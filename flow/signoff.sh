@@ -113,6 +113,7 @@ lane=$!
     while [ ! -f "$out/b0_views.done" ]; do sleep 30; done
     step eco-b0-layout $MAKE --no-print-directory eco-b0-layout FLOW_CORES=$TOP_CORES
     step b0-signoff $SIGNOFF run signoff/fgu_b0.toml -j 10 --out $out/fgu_b0.full $SIGNOFF_FLAGS
+    step scan-b0 $MAKE --no-print-directory eco-scan-b0
   fi
   wait $flat
 ) &

@@ -1248,4 +1248,4 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - not run
      - not recorded
      - not recorded
-     - :doc:`../doc/integration`
+     - ``doc/integration.rst``

@@ -11,8 +11,9 @@ patience = 3
 # judges a build made elsewhere
 [vars]
 work = "build/flow"
-# The flow variant that holds this revision's routed top, after the top's ECO stage
-variant = "a1_eco"
+# The flow variant that holds this revision's routed top, after the top's ECO stage and
+# the metal ECO for what it left (eco-one-fix)
+variant = "a1_fix"
 
 [[macro]]
 name = "fakeregfile_64x64"

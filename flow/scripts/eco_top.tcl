@@ -52,6 +52,14 @@ foreach lef $::env(ADDITIONAL_LEFS) {
   puts "ECO: read the cell library [file tail $lef]"
 }
 
+# A revision keeps the clock tree of the database it starts from (sign-off's [frozen]
+# clock_tree counts clock gates and clock buffers), so with FGU_ECO_KEEP_CLOCK_TREE = 1 no
+# clock driver or clock gate changes flavour. A1's first ECO stage swapped the clock gate
+# u_store_buffer/g_entry[1].u_gate.u_cell for setup, and frozen failed on it (a1-signoff-1).
+set keep_clock_tree [expr {[info exists ::env(FGU_ECO_KEEP_CLOCK_TREE)] && $::env(FGU_ECO_KEEP_CLOCK_TREE) eq "1"}]
+proc eco_is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
 set setup_margin $::env(FGU_ECO_SETUP_MARGIN)
 set hold_margin $::env(FGU_ECO_HOLD_MARGIN)
 set clock_slew_limit $::env(FGU_ECO_CLOCK_SLEW)
@@ -262,6 +270,10 @@ if {$step eq "clock"} {
   set report $::env(REPORTS_DIR)/eco_slew_typical.rpt
   report_check_types -scenes typical -max_slew -violators -max_count 1000000 > $report
   set drivers [eco_slew_drivers $report eco_clock_sink]
+  if {$keep_clock_tree} {
+    puts "ECO: the clock tree is kept, so [dict size $drivers] clock drivers over $clock_slew_limit ps are left"
+    set drivers {}
+  }
   dict for {name inst} $drivers {
     set master [eco_flavour $inst 1]
     if {$master eq ""} {
@@ -314,6 +326,7 @@ for {set round 0} {$round < 20} {incr round} {
     if {![llength $pin]} continue
     set inst [[sta::sta_to_db_pin $pin] getInst]
     if {[[$inst getMaster] isBlock]} continue
+    if {$keep_clock_tree && [eco_is_clock_gate $inst]} continue
     set master [eco_flavour $inst 1]
     if {$master eq ""} continue
     set hold_before [eco_worst fast min]

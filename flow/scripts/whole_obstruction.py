@@ -11,6 +11,10 @@ import sys
 # every obstructed layer, both abstracts are the same.
 path = sys.argv[1]
 text = open(path).read()
+# With a reference abstract, obstructions on layers that it has none on are dropped: B0's
+# lane holds SLVT cells, whose implant layers (SLVTN, SLVTP) the A0 abstract, from which
+# the A1 top was laid out, does not obstruct. Implant layers carry no routing at the top.
+reference = sys.argv[2] if len(sys.argv) > 2 else None
 size = re.search(r"^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;", text, re.MULTILINE)
 obstructions = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", text, re.MULTILINE | re.DOTALL)
 if not size or not obstructions:
@@ -20,6 +24,22 @@ body = re.sub(r"RECT\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s*;",
 count = len(re.findall(r"RECT", body))
 if not count:
     sys.exit(f"FAIL: {path} has no obstruction rectangle")
+if reference:
+    ref_text = open(reference).read()
+    ref_obs = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", ref_text, re.MULTILINE | re.DOTALL)
+    if not ref_obs:
+        sys.exit(f"FAIL: {reference} has no OBS section")
+    keep = set(re.findall(r"LAYER\s+(\S+)\s*;", ref_obs.group(1)))
+    blocks = re.split(r"(?=^\s*LAYER\s)", body, flags=re.MULTILINE)
+    kept = []
+    for block in blocks:
+        layer = re.match(r"\s*LAYER\s+(\S+)\s*;", block)
+        if layer and layer.group(1) not in keep:
+            print(f"{path}: obstruction on {layer.group(1)} dropped, none in {reference}")
+            continue
+        kept.append(block)
+    body = "".join(kept)
+    count = len(re.findall(r"RECT", body))
 text = text[:obstructions.start(1)] + body + text[obstructions.end(1):]
 open(path, "w").write(text)
 print(f"{path}: {count} obstruction rectangles set to 0 0 {size.group(1)} {size.group(2)}")
