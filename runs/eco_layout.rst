@@ -664,3 +664,58 @@ again with ``--record`` (b0-signoff-11, ``-j 4``, 9 min 28 s) wrote its 18 figur
 So the B0 lane is signed off, from commit 5dded08's flow on clean-4's A0 lane. ``make eco-scan-lane-b0`` passed through every chain
 with the eight new flops in. Figures: 16,728 synthesized cells, 2,481.2 um2 of cells,
 105,590 um of wire, 36.7 mW on the workload.
+
+a1-route-2: ECO one on clean-4's top
+------------------------------------
+
+``make eco-one-layout FLOW_CORES=12`` (5dded08's scripts) on clean-4's routed A0 top after its ECO
+stage, in a build of its own: 1,108 gates copied (536 nets proven equal to routed nets, 139 as
+inverses; 23 of 605 cofactor nets), 1,115 cells added (7 registers on existing clock leaves
+and in the existing chains), 842 removed, 5 old cells moved (0.02% against 2.0%, PASS). Repair
+resized 81 cells and added 13 slew and 12 hold buffers; its estimate read setup +4.0 ps and hold
++2.1 ps. Global route 380,547 um with no overflow; detailed routing of every signal net on
+twelve threads 11,455, 1,494, 1,033, 45, 9, 2, 2, 0 violations. The top's ECO stage then read
+setup -6.00 ps at SS and hold -0.58 ps at FF on its extraction.
+
+a1-signoff-1 (``signoff run signoff/fgu_a1.toml -j 10``) gave SIGNOFF FAIL, 26 checks passed,
+equiv, rtl, drc, lvs and the moved goal among them, and these failed:
+
+- slack: hold -0.58 ps at FF in both modes on the scan hop ``u_shuffle/source[115]`` to
+  ``u_shuffle/result[85]/SI``, both registers at R already, 61 ps of clock skew between leaves
+  ``clkbuf_leaf_112`` and ``clkbuf_leaf_109``;
+- electrical: three pins over 320 ps of slew at SS (worst ``u_shuffle/place3586/A``, 330.2 ps),
+  on the net of ``u_shuffle/source[245]``, already SL;
+- frozen: the ECO stage had swapped the clock gate ``u_store_buffer/g_entry[1].u_gate.u_cell``
+  from R to L for setup, and the revision keeps the start's clock tree;
+- levels: the lane's sign-off run was not in that build (clean-4's ``fgu_lane.full`` was then
+  copied in);
+- record: no row for ``fgu_a1`` yet.
+
+Fixes: the ECO stage no longer swaps clock drivers or clock gates at a revision
+(``FGU_ECO_KEEP_CLOCK_TREE = 1``); without that swap, setup reads -6.0 ps at SS on
+``store_ready`` into the same clock gate's enable, whose last NOR2x1 (SL) drives 15.7 fF at
+171 ps of slew. What no flavour reaches goes to ``eco-one-fix`` (``eco/scripts/eco_fix.tcl``):
+a hold cell before each register pin under 2 ps of hold at FF, a BUFx4f after the driver of
+each net over its slew limit and of each net into a setup miss at SS, placed with every old
+cell held, and an incremental route of the changed nets. On a1-route-2 it added
+``eco_fix_hold0`` (HB1xp67) before ``u_shuffle/result[85]/SI`` and buffers after
+``u_shuffle/source[245]`` and ``u_store_buffer/_3215_``; three nets lost their wires.
+
+The B0 top (``make eco-b0-layout``) on the first A1 database, with the B0 lane's views, failed
+sign-off (b0-top-signoff-1) on the same slack and electrical misses, on macros (the B0 lane's
+abstract obstructed the SLVT implant layers, which the A0 abstract that the top was laid out
+with does not; the B0 lane's views now keep the A0 abstract's layers), and on frozen and the
+moved goal: the tool refuses a start equal to the final layout, and B0's top is A1's top
+unchanged (``signoff/pending``).
+
+a1-fix-1 (``make eco-one-fix FLOW_CORES=12``, 20:04 to 20:28 UTC) placed the three cells legally
+and routed the three changed nets' guides incrementally in 28 s, but the detailed router, run
+on the whole loaded top, reported 591 violations after its first pass (9 min 47 s) and 537
+after its second (10 min 23 s): 536 metal spacing and one short, 313 on M2 and 222 on M1,
+nearly all between the rails (VSS 218, VDD 197) and clock nets with the tree's double-spacing
+rule (``clknet_0_*``, ``aclk_delayed*``), away from the three new cells. Those wires are A1's
+routed ones, which sign-off's DRC passed in a1-signoff-1 (3 of 3), so the router reads the
+database differently once reloaded; the cause is not found. The run was stopped at the
+session's limit, so A1 and B0 tops are not signed off. Next: read the loaded database's
+non-default rules against the routed run's, or carry the fix's cells into ECO one's own
+routing stage (``eco_route.tcl``), where the whole top routes clean in about 70 minutes.

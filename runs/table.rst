@@ -1249,3 +1249,39 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - not recorded
      - not recorded
      - ``doc/integration.rst``
+   * - a1-route-2, a1-signoff-1
+     - fgu
+     - 5dded08
+     - ECO one on clean-4's top: 1,108 gates copied, 1,115 cells added, 842 removed, 5 moved; every signal net routed again to 0 violations on twelve threads; ECO stage; ``signoff run signoff/fgu_a1.toml``: SIGNOFF FAIL (slack, electrical, frozen, levels, record), 26 passed
+     - -6.0 after the stage without the clock-gate swap (+5.2 with it)
+     - not recorded
+     - -0.58
+     - 0
+     - 0
+     - not recorded
+     - 4,068 (cells)
+     - :doc:`eco_layout`
+   * - b0-top-signoff-1
+     - fgu
+     - 5dded08
+     - the B0 top (A1's first database with the B0 lane's views): SIGNOFF FAIL (slack, electrical, macros, frozen, goals, record), 25 passed
+     - +5.2
+     - not recorded
+     - -0.58
+     - 0
+     - 0
+     - not recorded
+     - 4,068 (cells)
+     - :doc:`eco_layout`
+   * - a1-fix-1
+     - fgu
+     - 27592d9
+     - metal ECO on A1 (a hold cell, two buffers, incremental route): 591 and 537 violations after the first two detailed passes, spacing of clock wires to rails on M1 and M2; stopped
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 537 after the second pass
+     - not recorded
+     - not recorded
+     - :doc:`eco_layout`

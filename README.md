@@ -20,10 +20,16 @@ netlist freeze for both ECOs, and it repeated clean-3's databases and figures ex
   levels, the targets of both levels and flat timing passing. Revision B0's lane,
   `fgu_lane_b0`: SIGNOFF PASS (29 checks, b0-signoff-11), ECO two plus the lane's
   metal-neutral ECO stage on clean-4's lane, 0 old cells moved (`runs/eco_layout.rst`).
-- Open: revision A1's top (`fgu_a1`) and B0's top (`fgu_b0`) are not signed off, so no
-  `--release` has run and release 1.0 is not made. The top's detailed routing took 1 h 32 min
-  on twelve threads (aim: about an hour on eight), and the top's hold room is +2.1 ps at FF
-  (aim: 5 ps).
+- Open: revision A1's top (`fgu_a1`) is routed clean (a1-route-2, 5 old cells moved,
+  0.02%) but failed sign-off on one hold miss of -0.58 ps at FF on a scan hop, three data
+  slews over 320 ps at SS, and a clock gate that the ECO stage had swapped. The stage now
+  keeps the clock tree, which leaves setup -6.0 ps at SS on one clock-gate enable, and a
+  metal ECO for these (`make eco-one-fix`) did not converge: its detailed router read 537
+  spacing violations between clock wires and rails after two passes and was stopped.
+  B0's top (`fgu_b0`) is A1's top with B0's lanes and fails on the same misses; its frozen
+  check is pending as a tool limitation (`signoff/pending`). So no `--release` has run and
+  release 1.0 is not made. The top's detailed routing took 1 h 32 min on twelve threads (aim:
+  about an hour on eight), and the top's hold room is +2.1 ps at FF (aim: 5 ps).
 
 ![Routed top of clean-4](doc/pictures/fgu_routed.png)
 
@@ -44,7 +50,7 @@ netlist freeze for both ECOs, and it repeated clean-3's databases and figures ex
 | Flat timing, both levels, SS and FF | no negative slack | setup +7.2 ps at SS, hold +2.1 ps at FF, both modes | clean-4 |
 | Whole sign-off, each level | SIGNOFF PASS | lane and top SIGNOFF PASS | clean-4 |
 | Revision B0, lane | SIGNOFF PASS, at most 2% of instances moved | SIGNOFF PASS, setup +5.7 ps, hold +13.6 ps, 0 moved | b0-route-10, b0-signoff-11 |
-| Revisions A1 and B0, top | SIGNOFF PASS | not signed off | `runs/eco_layout.rst` |
+| Revisions A1 and B0, top | SIGNOFF PASS | SIGNOFF FAIL: A1 hold -0.58 ps, three slews, frozen clock gate; B0 the same | a1-signoff-1, b0-top-signoff-1 |
 | Top detailed routing | about an hour on eight threads (aim) | 1 h 32 min on twelve threads, missed | clean-4 |
 | Whole `make signoff` of the base | about four hours (aim) | 2 h 41 min | clean-4 |
 
@@ -60,7 +66,7 @@ Figures that rest on the banks' typical-only Liberty are estimates. Every run is
 
 ## Building
 
-The test command, which CI runs (9 min 22 s on a clean clone of e33d768, beside a routing run):
+The test command, which CI runs (10 min 23 s on a clean clone of 27592d9, beside a routing run):
 
     make ci
 
