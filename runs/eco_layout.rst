@@ -715,7 +715,11 @@ after its second (10 min 23 s): 536 metal spacing and one short, 313 on M2 and 2
 nearly all between the rails (VSS 218, VDD 197) and clock nets with the tree's double-spacing
 rule (``clknet_0_*``, ``aclk_delayed*``), away from the three new cells. Those wires are A1's
 routed ones, which sign-off's DRC passed in a1-signoff-1 (3 of 3), so the router reads the
-database differently once reloaded; the cause is not found. The run was stopped at the
+database differently once reloaded. drt-probe-1 ran the detailed router on A1's final
+database as it stands, with no cell or wire changed (fillers removed, 193 nets with
+non-default rules, 84 rules in the block): 535 violations after its first pass. So the
+violations come from reloading a routed top and routing it again, not from the fix's three
+cells; their cause is not found. The run was stopped at the
 session's limit, so A1 and B0 tops are not signed off. Next: read the loaded database's
 non-default rules against the routed run's, or carry the fix's cells into ECO one's own
 routing stage (``eco_route.tcl``), where the whole top routes clean in about 70 minutes.
