@@ -1285,3 +1285,15 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - not recorded
      - not recorded
      - :doc:`eco_layout`
+   * - drt-probe-1
+     - fgu
+     - 67a2c2a
+     - the detailed router on A1's final database, unchanged, reloaded: 535 violations after the first pass; stopped
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 535 after the first pass
+     - not recorded
+     - not recorded
+     - :doc:`eco_layout`
