@@ -153,8 +153,7 @@ eco-one-synth: eco-one-src $(FLOW_LANE_VIEWS)
 # ECO one on the routed A0 top, after the base's own ECO stage
 # The routed A1 top then goes through the top's own ECO stage (threshold voltage and
 # sizing on its extraction, no change to the wiring) as the variant a1_eco, whose
-# 6_final then goes through the metal ECO for what no flavour reached (eco-one-fix, below),
-# whose variant a1_fix holds the revision's database.
+# 6_final then goes through the metal ECO for what no flavour reached (eco-one-fix, below).
 ECO_ONE_FINAL_VARIANT = a1_eco
 ECO_ONE_FINAL = $(FLOW_WORK)/fgu/results/asap7/fgu/$(ECO_ONE_FINAL_VARIANT)
 eco-one-layout: eco-one-synth
@@ -162,14 +161,21 @@ eco-one-layout: eco-one-synth
 	$(MAKE) --no-print-directory flow-top-eco FLOW_TOP_RESULTS=$(ECO_ONE_RESULTS) FGU_ECO_VARIANT=$(ECO_ONE_FINAL_VARIANT) FGU_ECO_KEEP_CLOCK_TREE=1
 	$(MAKE) --no-print-directory eco-one-fix
 
-# Metal ECO for hold and slew misses that the ECO stage could not reach with a flavour
-# (eco/scripts/eco_fix.tcl), as the variant a1_fix on the A1 top after its ECO stage;
-# the flow's final report and GDS merge then run on it. Sign-off reads a1_fix's 6_final.
+# Metal ECO for hold, slew and setup misses that the ECO stage could not reach with a
+# flavour (eco/scripts/eco_fix.tcl), as the variant a1_fix on the A1 top after its ECO
+# stage: the new cells are placed with every old cell held, and every signal net is routed
+# again as in ECO one's routing stage (eco_route.tcl; ECO_FIX_ROUTE = incremental did not
+# converge, runs/eco_layout.rst). The top's ECO stage then runs once more on the new wiring
+# with the clock tree kept, as the variant a1_final, whose 6_final is the revision's
+# database that sign-off reads.
 ECO_FIX_HOLD_MARGIN ?= 2
 ECO_FIX_HOLD_CELL ?= HB1xp67_ASAP7_75t_R
 ECO_FIX_SLEW_CELL ?= BUFx4f_ASAP7_75t_SL
+ECO_FIX_ROUTE ?= full
 ECO_ONE_FIX_VARIANT = a1_fix
 ECO_ONE_FIX = $(FLOW_WORK)/fgu/results/asap7/fgu/$(ECO_ONE_FIX_VARIANT)
+ECO_ONE_DONE_VARIANT = a1_final
+ECO_ONE_DONE = $(FLOW_WORK)/fgu/results/asap7/fgu/$(ECO_ONE_DONE_VARIANT)
 .PHONY: eco-one-fix
 eco-one-fix:
 	mkdir -p $(ECO_ONE_FIX)
@@ -177,10 +183,14 @@ eco-one-fix:
 	for name in 6_0_routed 5_route 6_1_fill; do cp $(ECO_ONE_FINAL)/6_final.sdc $(ECO_ONE_FIX)/$$name.sdc; done
 	$(FLOW_TOP) FLOW_VARIANT=$(ECO_ONE_FIX_VARIANT) KEEP_VARS=1 RUN_LOG_NAME_STEM=6_0_eco_fix CORNERS='slow fast' \
 	  ECO_FIX_SPEF=$(ECO_ONE_FINAL)/eco.spef ECO_FIX_HOLD_MARGIN=$(ECO_FIX_HOLD_MARGIN) \
-	  ECO_FIX_HOLD_CELL=$(ECO_FIX_HOLD_CELL) ECO_FIX_SLEW_CELL=$(ECO_FIX_SLEW_CELL) \
+	  ECO_FIX_HOLD_CELL=$(ECO_FIX_HOLD_CELL) ECO_FIX_SLEW_CELL=$(ECO_FIX_SLEW_CELL) ECO_FIX_ROUTE=$(ECO_FIX_ROUTE) \
 	  run RUN_SCRIPT=$(CURDIR)/eco/scripts/eco_fix.tcl
-	$(FLOW_TOP) FLOW_VARIANT=$(ECO_ONE_FIX_VARIANT) do-6_final.sdc do-6_report do-gds
-	$(ECO_MOVED) $(FLOW_TOP_ECO_RESULTS)/6_final.odb $(ECO_ONE_FIX)/6_final.odb
+ifeq ($(ECO_FIX_ROUTE),full)
+	$(FLOW_TOP) FLOW_VARIANT=$(ECO_ONE_FIX_VARIANT) KEEP_VARS=1 ECO_ROUTE_KEEP=0 RUN_LOG_NAME_STEM=6_0_eco_route \
+	  run RUN_SCRIPT=$(CURDIR)/eco/scripts/eco_route.tcl
+endif
+	$(MAKE) --no-print-directory flow-top-eco FLOW_TOP_RESULTS=$(ECO_ONE_FIX) FGU_ECO_VARIANT=$(ECO_ONE_DONE_VARIANT) FGU_ECO_KEEP_CLOCK_TREE=1
+	$(ECO_MOVED) $(FLOW_TOP_ECO_RESULTS)/6_final.odb $(ECO_ONE_DONE)/6_final.odb
 
 # Timing views of the B0 lane, written as the base lane's are, for the B0 top, with the
 # SLVT library that its ECO stage may use
@@ -193,8 +203,8 @@ eco-two-views:
 ECO_B0_RESULTS = $(FLOW_WORK)/fgu/results/asap7/fgu/b0
 eco-b0-layout: eco-two-views
 	mkdir -p $(ECO_B0_RESULTS)
-	cp $(ECO_ONE_FIX)/6_final.odb $(ECO_B0_RESULTS)/6_1_fill.odb
-	for name in 5_route 6_1_fill; do cp $(ECO_ONE_FIX)/6_final.sdc $(ECO_B0_RESULTS)/$$name.sdc; done
+	cp $(ECO_ONE_DONE)/6_final.odb $(ECO_B0_RESULTS)/6_1_fill.odb
+	for name in 5_route 6_1_fill; do cp $(ECO_ONE_DONE)/6_final.sdc $(ECO_B0_RESULTS)/$$name.sdc; done
 	$(FLOW_TOP) FGU_LANE_VIEWS=$(ECO_TWO_FINAL) FLOW_VARIANT=b0 do-6_final.sdc do-6_report do-gds
 
 # The project's own checks on each revision
@@ -213,7 +223,7 @@ eco-scan-lane-b0:
 	$(PYTHON) tests/scan/scan_shift.py fgu_lane --odb $(ECO_TWO_FINAL)/6_final.odb \
 	  --chains $(ECO_TWO_REPORTS)/scan_chains.txt --build build/dft/scan/fgu_lane_b0
 eco-scan-a1:
-	$(PYTHON) tests/scan/scan_shift.py fgu --odb $(ECO_ONE_FIX)/6_final.odb \
+	$(PYTHON) tests/scan/scan_shift.py fgu --odb $(ECO_ONE_DONE)/6_final.odb \
 	  --chains $(ECO_ONE_REPORTS)/scan_chains.txt --build build/dft/scan/fgu_a1
 # The B0 top holds A1's top cells and chains, with the B0 lanes around them
 eco-scan-b0:

@@ -13,7 +13,7 @@ patience = 3
 work = "build/flow"
 # The flow variant that holds this revision's routed top, after the top's ECO stage and
 # the metal ECO for what it left (eco-one-fix)
-variant = "a1_fix"
+variant = "a1_final"
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -25,7 +25,7 @@ odb = "$work/fgu/results/asap7/fgu/$variant/6_final.odb"
 gds = "$work/fgu/results/asap7/fgu/$variant/6_final.gds"
 
 [frozen]
-start = "$work/fgu/results/asap7/fgu/a1_fix/6_final.odb"
+start = "$work/fgu/results/asap7/fgu/a1_final/6_final.odb"
 keep = ["pins", "outline", "clock_tree"]
 reason = "B0 takes the routed A1 top unchanged around the lanes after ECO two, so its pins, outline and clock tree stay"
 

@@ -12,12 +12,18 @@
 #    u_shuffle/source[245], SL, into three repair buffers, 330.2 ps against 320);
 # 3. puts the same buffer after the driver of each register or clock gate pin that misses
 #    setup at the slow corner, where every cell on the path is SL already;
-# 4. places the new cells legally with every old cell held, takes the wires off the nets
-#    whose pins changed, and routes them again incrementally (global route from the
-#    database's guides, then the detailed router, which keeps the other nets' wires).
+# 4. places the new cells legally with every old cell held.
 #
-# It writes this variant's 6_1_fill.odb, from which the flow's final report and GDS merge
-# run as usual. Each step's count goes to the log.
+# With ECO_FIX_ROUTE = full (the default), it then writes the placed database as this
+# variant's 6_0_patched.odb, and eco_route.tcl routes every signal net again as ECO one's
+# routing stage does (about 70 minutes on the top at twelve threads). With ECO_FIX_ROUTE =
+# incremental, it takes the wires off the nets whose pins changed and routes them again
+# incrementally (global route from the database's guides, then the detailed router over
+# the whole loaded top), and writes 6_1_fill.odb. The incremental way did not converge on
+# A1 (a1-fix-1 and drt-probe-1, runs/eco_layout.rst): after reloading the routed top, the
+# detailed router reports some 535 spacing violations between clock wires with the tree's
+# non-default rule and the rails in wires that sign-off's DRC passes, with no cell changed.
+# Each step's count goes to the log.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 set block [ord::get_db_block]
@@ -80,10 +86,16 @@ set start_insts {}
 foreach inst [$block getInsts] {
   dict set start_insts [$inst getName] 1
 }
+set route_mode [expr {[info exists ::env(ECO_FIX_ROUTE)] ? $::env(ECO_FIX_ROUTE) : "full"}]
+if {$route_mode ni {full incremental}} {
+  utl::error FLW 982 "ECO fix: ECO_FIX_ROUTE is $route_mode, not full or incremental"
+}
 remove_fillers
-source $::env(FASTROUTE_TCL)
-source_step_tcl PRE GLOBAL_ROUTE
-global_route -start_incremental
+if {$route_mode eq "incremental"} {
+  source $::env(FASTROUTE_TCL)
+  source_step_tcl PRE GLOBAL_ROUTE
+  global_route -start_incremental
+}
 
 set changed {}
 set count 0
@@ -125,6 +137,17 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $start_insts [$inst getName]]} { incr added }
+}
+puts "ECO fix: $added cells added, placed with every old cell held"
+if {$route_mode eq "full"} {
+  # eco_route.tcl routes every signal net of this database again
+  orfs_write_db $::env(RESULTS_DIR)/6_0_patched.odb
+  puts "ECO fix: placed database written for the full routing stage after [expr {[clock seconds] - $started}] s"
+  exit
+}
 
 # Wires off the nets whose pins changed; the new nets have none
 foreach name [dict keys $changed] {
