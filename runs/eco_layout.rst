@@ -723,3 +723,38 @@ cells; their cause is not found. The run was stopped at the
 session's limit, so A1 and B0 tops are not signed off. Next: read the loaded database's
 non-default rules against the routed run's, or carry the fix's cells into ECO one's own
 routing stage (``eco_route.tcl``), where the whole top routes clean in about 70 minutes.
+
+a1-fix-2: the fix's cells in a full route, A1 SIGNOFF PASS
+----------------------------------------------------------
+
+``eco-one-fix`` now places its cells as before and then routes every signal net again with
+ECO one's routing stage (``eco_route.tcl``, ``ECO_FIX_ROUTE = full``), after which the top's
+ECO stage runs once more with the clock tree kept, as the variant ``a1_final``. The
+incremental way stays as ``ECO_FIX_ROUTE = incremental`` and is not used.
+
+a1-fix-2 (``make eco-one-fix FLOW_CORES=12`` at 06878c4, 21:06 to 22:24 UTC, beside clean-5's
+placement and clock tree) started from A1's ``a1_eco`` database and its extraction. The fix
+stage found the same three objects as a1-fix-1 and added ``eco_fix_hold0`` (HB1xp67, R) before
+``u_shuffle/result[85]/SI``, ``eco_fix_slew0`` (BUFx4f, SL) after ``u_shuffle/source[245]`` and
+``eco_fix_slew1`` after ``u_store_buffer/_3215_`` on the clock gate's enable, placed with every
+old cell locked, in 25 s. (Its log line counted the added cells before the fillers were taken
+out and read -242,445; 06878c4 counts the new names.) The routing stage took the wires off
+25,944 signal nets, routed globally in 61 s and in detail in 62 min on twelve threads: seven
+passes with 11,654, 1,495, 1,002, 15, 3, 3 and 0 violations (11.4, 17.7, 13.7, 8.7, 4.9, 0 and
+3.6 min), peak 22.5 GB; 0 antenna violations. The ECO stage then read setup +1.87 ps at SS
+and hold +8.07 ps at FF before any change, put two flops of ``u_shuffle`` from L to SL for
+slew and two cells faster for setup, and left setup +1.87 ps, hold +8.07 ps, with three clock
+drivers over its own 48 ps aim left alone since the tree is kept. Moved instances against A0's
+top: 5 of 29,180 (0.02%), the same five as a1-route-2.
+
+a1-signoff-2 (``signoff run signoff/fgu_a1.toml -j 4 --record``, 30 min beside clean-5's top
+routing): SIGNOFF PASS, 30 checks passed (antenna, rebuilt, faults not applicable; record
+written, 18 figures in ``runs/signoff.csv``). Setup +0.9 ps at SS, hold +8.1 ps at FF, clock
+slew 48.8 ps, port skew 52.8 ps, IR drop 1.31%, 169.9 mW, 25,216 cells placed, wire
+322,524 um, 0 router violations. frozen: pins, outline and clock tree unchanged (seven new
+flops on existing leaves under ``except``), 1,176 cells added, 842 removed, 46 resized, 5 moved,
+19,149 nets rerouted; equiv: 4,831 of 4,831 registers and 220 of 220 outputs proved against
+the resynthesized patched netlist; rtl 7 of 7; goal moved_instances_pct 0.0198 (at most 2).
+The scan shift through every chain of ``a1_final`` passed (``make eco-scan-a1``, 41 s), with the
+hold cell in its chain. Setup's 0.9 ps is thin: the aim of some room at a revision is missed,
+and the endpoint is listed in the README.

@@ -1297,3 +1297,27 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - not recorded
      - not recorded
      - :doc:`eco_layout`
+   * - a1-fix-2
+     - fgu
+     - 06878c4
+     - metal ECO on A1 (a hold cell, two buffers) with every signal net routed again, then the ECO stage (a1_final): 0 violations after seven passes, 62 min on twelve threads
+     - +1.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 25,216
+     - 4,068 (cells)
+     - :doc:`eco_layout`
+   * - a1-signoff-2
+     - fgu
+     - 06878c4
+     - ``signoff run signoff/fgu_a1.toml --record``: SIGNOFF PASS, 30 checks
+     - +0.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 25,216
+     - 4,068 (cells)
+     - :doc:`eco_layout`
