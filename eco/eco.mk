@@ -206,6 +206,7 @@ eco-b0-layout: eco-two-views
 	cp $(ECO_ONE_DONE)/6_final.odb $(ECO_B0_RESULTS)/6_1_fill.odb
 	for name in 5_route 6_1_fill; do cp $(ECO_ONE_DONE)/6_final.sdc $(ECO_B0_RESULTS)/$$name.sdc; done
 	$(FLOW_TOP) FGU_LANE_VIEWS=$(ECO_TWO_FINAL) FLOW_VARIANT=b0 do-6_final.sdc do-6_report do-gds
+	$(ECO_MOVED) $(ECO_ONE_DONE)/6_final.odb $(ECO_B0_RESULTS)/6_final.odb
 
 # The project's own checks on each revision
 # The four-state simulation runs the base's bench on the revision's RTL (each file that

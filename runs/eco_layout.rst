@@ -758,3 +758,22 @@ the resynthesized patched netlist; rtl 7 of 7; goal moved_instances_pct 0.0198 (
 The scan shift through every chain of ``a1_final`` passed (``make eco-scan-a1``, 41 s), with the
 hold cell in its chain. Setup's 0.9 ps is thin: the aim of some room at a revision is missed,
 and the endpoint is listed in the README.
+
+b0-top-2: the B0 top on A1's final database
+-------------------------------------------
+
+b0-top-2 (``make eco-b0-layout FLOW_CORES=2``, 22:31 to 22:36 UTC) wrote the B0 lane's views
+again and timed and merged A1's final top (``a1_final``) with them. The project's count of
+moved instances (``moved_instances.py``, now part of ``eco-b0-layout``) read 0 of 29,514 moved
+against A1's top. The scan shift through every chain of the B0 top passed (``make
+eco-scan-b0``, 37 s).
+
+b0-top-signoff-2 (``signoff run signoff/fgu_b0.toml -j 6 --record``, signoff 1.6d, 22 min
+beside clean-5's top routing): SIGNOFF OPEN, 28 checks passed and two open, both on the
+pending list with a ``tool:`` reason: frozen again refused the run ("frozen.start is the final
+layout itself"), since B0's top database is A1's byte for byte, and the goal on moved
+instances has no figure without it. Macros passed this time (11 of 11): the B0 lane's abstract
+keeps the A0 abstract's obstruction layers. Setup +0.9 ps at SS and hold +8.1 ps at FF, the
+same endpoints as A1; clock slew 48.8 ps, port skew 52.8 ps, IR drop 1.32%, 170.5 mW; equiv
+4,831 of 4,831 registers; levels read the B0 lane's SIGNOFF PASS (b0-signoff-11). 17 figures
+written to ``runs/signoff.csv``.

@@ -1321,3 +1321,27 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - 25,216
      - 4,068 (cells)
      - :doc:`eco_layout`
+   * - b0-top-2
+     - fgu
+     - 1df98cc
+     - the A1 top (a1_final) timed and merged with the B0 lane's views; 0 instances moved against A1
+     - +1.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 25,216
+     - 4,068 (cells)
+     - :doc:`eco_layout`
+   * - b0-top-signoff-2
+     - fgu
+     - 1df98cc
+     - ``signoff run signoff/fgu_b0.toml --record``: SIGNOFF OPEN, 28 passed, frozen and the moved goal open (tool)
+     - +0.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 25,216
+     - 4,068 (cells)
+     - :doc:`eco_layout`
