@@ -53,7 +53,8 @@ The views are read from these databases, under ``FLOW_WORK``:
      - ``fgu/results/asap7/fgu/eco/6_final.*``, the base run after its ECO stage
    * - B0
      - ``fgu_lane/results/asap7/fgu_lane/b0_eco/6_final.*``, ECO two after the lane's ECO stage
-     - ``fgu/results/asap7/fgu/b0/6_final.*``
+     - ``fgu/results/asap7/fgu/b0/6_final.*``, A1's final top (``a1_final``: ECO one, its ECO
+       stage, the metal fix and the ECO stage again) timed and merged with B0's lanes
 
 Each level gets these files, named after the level:
 
@@ -501,7 +502,7 @@ Revisions
      - ECO one
      - ``issue_reserved`` selects flush-to-zero and denormals-as-zero for ``FADD`` to
        ``FNMADD``.
-     - ``make handoff HANDOFF_REVISIONS=B0``, once the ``b0_eco`` lane and ``b0`` top databases are built
+     - ``make handoff HANDOFF_REVISIONS=B0``, from the ``b0_eco`` lane and ``b0`` top databases
 
 An ECO keeps every port, pin, macro, the clock tree and the grid, so the outline, pins and
 supply are the same in every revision. The netlist, the timing views, the parasitics and the
@@ -524,11 +525,17 @@ with setup +76.8 ps at SS and hold +16.3 ps at FF, the top with +14.4 ps and +2.
 across both levels passed at SS and FF in both modes (setup +7.2 ps, hold +2.1 ps). B0's lane
 gave SIGNOFF PASS in b0-signoff-11 (setup +5.7 ps, hold +13.6 ps). Its ECO stage may take cells
 of the SLVT flavour (one register, ``u_write_port/fill_stored[33]``, in b0-route-10), so a
-session that reads B0's lane netlist loads the SLVT Liberty as well. A1's and B0's tops are not
-signed off, so B0's top views are not a hand-off yet.
+session that reads B0's lane netlist loads the SLVT Liberty as well. A1's top gave SIGNOFF PASS
+in a1-signoff-2 (setup +0.9 ps at SS, hold +8.1 ps at FF). B0's top, which is A1's top database
+with B0's lanes, gave SIGNOFF OPEN in b0-top-signoff-2: every check passed except frozen, which
+the sign-off tool refuses to run on a start equal to the final layout, and the goal on moved
+instances that comes from it; the project's own count read 0 instances moved against A1. Its
+timing, power, DRC, LVS and equivalence passed with the B0 lanes' views (setup +0.9 ps, hold
++8.1 ps).
 
 handoff-3 ran on clean-4's databases, in a build of its own: ``make handoff-A0-fgu`` wrote A0's
 lane and top (5 min 56 s on two threads), and ``make handoff-B0-fgu_lane`` B0's lane (2 min 13 s).
-Each level got every file listed above, with Liberty written one corner a session, and the
-SDC check passed on both modes of each level (``PASS endpoints of all modes``). B0's top was not
-written, because its database is not built yet.
+handoff-4 (``make handoff HANDOFF_REVISIONS=B0``, 6 min 22 s on two threads) wrote B0's lane
+again and B0's top from the ``b0`` database of b0-top-2. Each level got every file listed above,
+with Liberty written one corner a session, and the SDC check passed on both modes of each level
+(``PASS endpoints of all modes``).
