@@ -1345,3 +1345,15 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - 25,216
      - 4,068 (cells)
      - :doc:`eco_layout`
+   * - handoff-4
+     - both
+     - 11dc4bc
+     - ``make handoff HANDOFF_REVISIONS=B0``: B0's lane and top views, 6 min 22 s on two threads; SDC check PASS on both modes of each level
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not recorded
+     - not recorded
+     - ``doc/integration.rst``
