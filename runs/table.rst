@@ -1357,3 +1357,15 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - not recorded
      - not recorded
      - ``doc/integration.rst``
+   * - release-1
+     - all
+     - 11dc4bc
+     - ``signoff run --release`` on each configuration: fgu_lane, fgu, fgu_a1, fgu_lane_b0 SIGNOFF PASS; fgu_b0 SIGNOFF FAIL on frozen and its goal (tool rows)
+     - as recorded
+     - as recorded
+     - as recorded
+     - 0
+     - 0
+     - as recorded
+     - as recorded
+     - :doc:`release`
