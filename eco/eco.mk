@@ -172,6 +172,10 @@ ECO_FIX_HOLD_MARGIN ?= 2
 ECO_FIX_HOLD_CELL ?= HB1xp67_ASAP7_75t_R
 ECO_FIX_SLEW_CELL ?= BUFx4f_ASAP7_75t_SL
 ECO_FIX_ROUTE ?= full
+# Setup endpoints under this slack (ps) at SS, with over this slew (ps) at the pin, get a
+# buffer too; 0 takes only setup misses, as in a1-fix-2
+ECO_FIX_SETUP_MARGIN ?= 0
+ECO_FIX_SETUP_SLEW ?= 0
 ECO_ONE_FIX_VARIANT = a1_fix
 ECO_ONE_FIX = $(FLOW_WORK)/fgu/results/asap7/fgu/$(ECO_ONE_FIX_VARIANT)
 ECO_ONE_DONE_VARIANT = a1_final
@@ -184,6 +188,7 @@ eco-one-fix:
 	$(FLOW_TOP) FLOW_VARIANT=$(ECO_ONE_FIX_VARIANT) KEEP_VARS=1 RUN_LOG_NAME_STEM=6_0_eco_fix CORNERS='slow fast' \
 	  ECO_FIX_SPEF=$(ECO_ONE_FINAL)/eco.spef ECO_FIX_HOLD_MARGIN=$(ECO_FIX_HOLD_MARGIN) \
 	  ECO_FIX_HOLD_CELL=$(ECO_FIX_HOLD_CELL) ECO_FIX_SLEW_CELL=$(ECO_FIX_SLEW_CELL) ECO_FIX_ROUTE=$(ECO_FIX_ROUTE) \
+	  ECO_FIX_SETUP_MARGIN=$(ECO_FIX_SETUP_MARGIN) ECO_FIX_SETUP_SLEW=$(ECO_FIX_SETUP_SLEW) \
 	  run RUN_SCRIPT=$(CURDIR)/eco/scripts/eco_fix.tcl
 ifeq ($(ECO_FIX_ROUTE),full)
 	$(FLOW_TOP) FLOW_VARIANT=$(ECO_ONE_FIX_VARIANT) KEEP_VARS=1 ECO_ROUTE_KEEP=0 RUN_LOG_NAME_STEM=6_0_eco_route \
@@ -230,3 +235,25 @@ eco-scan-a1:
 eco-scan-b0:
 	$(PYTHON) tests/scan/scan_shift.py fgu --odb $(ECO_B0_RESULTS)/6_final.odb \
 	  --chains $(ECO_ONE_REPORTS)/scan_chains.txt --build build/dft/scan/fgu_b0
+
+# Targets and flat timing of each revision, as the base's (tests/targets): A1's top with the
+# A0 lanes, and B0's top with the B0 lanes. Flat timing reads each level's final netlist
+# and parasitics from its whole sign-off run.
+.PHONY: eco-targets-a1 eco-targets-b0 eco-flat-a1 eco-flat-b0
+ECO_SIGNOFF_A1 ?= build/signoff/fgu_a1.full
+ECO_SIGNOFF_LANE_B0 ?= build/signoff/fgu_lane_b0.full
+ECO_SIGNOFF_B0 ?= build/signoff/fgu_b0.full
+eco-targets-a1:
+	$(TARGETS_CHECK) fgu $(ECO_ONE_DONE)/6_final.odb
+eco-targets-b0:
+	$(TARGETS_CHECK) fgu_lane $(ECO_TWO_FINAL)/6_final.odb
+	$(TARGETS_CHECK) fgu $(ECO_B0_RESULTS)/6_final.odb
+eco-flat-a1:
+	$(or $(PYTHON),python3) tests/targets/flat_timing.py --threads $(TARGETS_THREADS) --out $(TARGETS_OUT)/flat_timing_a1 \
+	  --top-netlist $(ECO_SIGNOFF_A1)/layout/final.v --top-spef '$(ECO_SIGNOFF_A1)/parasitics/{CORNER}.spef' \
+	  --reference $(ECO_SIGNOFF_A1)/report.json
+eco-flat-b0:
+	$(or $(PYTHON),python3) tests/targets/flat_timing.py --threads $(TARGETS_THREADS) --out $(TARGETS_OUT)/flat_timing_b0 \
+	  --top-netlist $(ECO_SIGNOFF_B0)/layout/final.v --top-spef '$(ECO_SIGNOFF_B0)/parasitics/{CORNER}.spef' \
+	  --lane-netlist $(ECO_SIGNOFF_LANE_B0)/layout/final.v --lane-spef '$(ECO_SIGNOFF_LANE_B0)/parasitics/{CORNER}.spef' \
+	  --lane-lib '$(ECO_TWO_FINAL)/fgu_lane_{corner}.lib' --reference $(ECO_SIGNOFF_B0)/report.json

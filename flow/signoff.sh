@@ -110,10 +110,14 @@ lane=$!
     step eco-one-layout $MAKE --no-print-directory eco-one-layout FLOW_CORES=$TOP_ROUTE_CORES
     step a1-signoff $SIGNOFF run signoff/fgu_a1.toml -j 10 --out $out/fgu_a1.full $SIGNOFF_FLAGS
     step scan-a1 $MAKE --no-print-directory eco-scan-a1
+    step targets-a1 $MAKE --no-print-directory eco-targets-a1
+    step flat-timing-a1 $MAKE --no-print-directory eco-flat-a1 TARGETS_THREADS=8
     while [ ! -f "$out/b0_views.done" ]; do sleep 30; done
     step eco-b0-layout $MAKE --no-print-directory eco-b0-layout FLOW_CORES=$TOP_CORES
     step b0-signoff $SIGNOFF run signoff/fgu_b0.toml -j 10 --out $out/fgu_b0.full $SIGNOFF_FLAGS
     step scan-b0 $MAKE --no-print-directory eco-scan-b0
+    step targets-b0 $MAKE --no-print-directory eco-targets-b0
+    step flat-timing-b0 $MAKE --no-print-directory eco-flat-b0 TARGETS_THREADS=8
   fi
   wait $flat
 ) &

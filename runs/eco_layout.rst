@@ -777,3 +777,58 @@ keeps the A0 abstract's obstruction layers. Setup +0.9 ps at SS and hold +8.1 ps
 same endpoints as A1; clock slew 48.8 ps, port skew 52.8 ps, IR drop 1.32%, 170.5 mW; equiv
 4,831 of 4,831 registers; levels read the B0 lane's SIGNOFF PASS (b0-signoff-11). 17 figures
 written to ``runs/signoff.csv``.
+
+Targets and flat timing of the revisions
+----------------------------------------
+
+``make signoff`` ran the targets and flat timing on the base only. ``eco-targets-a1``,
+``eco-targets-b0``, ``eco-flat-a1`` and ``eco-flat-b0`` now run the same scripts on each
+revision, and ``flow/signoff.sh`` runs them after each revision's scan shift. They were run
+once by hand on the main build at 11dc4bc (A1's sign-off from a1-signoff-2, the B0 lane's from
+b0-signoff-11, the B0 top's from b0-top-signoff-2).
+
+targets-a1-1 and targets-b0-1 passed: the B0 lane at 53.1% utilization with 19,049 cells and
+one SLVT cell (0.01%), supplies up to M5; both tops with 25,216 cells, 18.2% SLVT (at most
+32%), channels of 8.02 um between the lanes (at most 12), supplies on M8 and M9.
+
+flat-a1-1 (8 min 36 s) and flat-b0-1 (9 min 23 s) failed on one path each, at SS in func:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup, flat
+     - Setup, top alone
+     - Sign-off
+     - Hold at FF, flat
+   * - flat-a1-1 (A1 top, A0 lanes)
+     - -8.1 ps
+     - -2.0 ps
+     - +0.9 ps
+     - +8.1 ps
+   * - flat-b0-1 (A1 top, B0 lanes)
+     - -10.1 ps
+     - -2.0 ps
+     - +0.9 ps
+     - +8.1 ps
+
+The path is the one that a1-signoff-2 named, from ``store_ready`` into the enable of
+``u_store_buffer/g_entry[4].u_gate.u_cell``::
+
+   590.0 1020.3 v input external delay
+    83.3 1263.9 ^ u_store_buffer/_3218_/Y (NOR2x1_ASAP7_75t_SL)   14.2 fF, 156.9 ps slew
+    11.1 1275.0 ^ u_store_buffer/g_entry[4].u_gate.u_cell/ENA (ICGx1_ASAP7_75t_R)
+   216.2 1392.6   clock network delay (propagated)
+   -90.8 1266.9   library setup time
+          -8.1   slack (VIOLATED)
+
+It is entry 1's path of a1-signoff-1 again, on another entry: after every net was routed
+again in a1-fix-2, this enable lost about 10 ps (it was over +10 ps in ``a1_eco``), and its
+cells were all SL already, so the ECO stage that followed could not mend it, and the clock
+gate stays as the tree has it. Flat timing reads it 6 to 8 ps worse than sign-off because the
+gate, early in the tree, gets its clock earlier with the lanes loaded flat. Both rows stand in
+``signoff/pending``. The fix stage now takes an optional margin: ``ECO_FIX_SETUP_MARGIN`` and
+``ECO_FIX_SETUP_SLEW`` (ps) also buffer setup endpoints under that slack whose pin slew is over
+the bound, as it did entry 1 (a1-fix-2). Its defaults (0) keep a1-fix-2's behaviour, and the
+next A1 run is to use about 20 ps and 100 ps, which takes every store-buffer enable whose slack
+the full route can move below the flat difference. That run has not been made.

@@ -1369,3 +1369,39 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - as recorded
      - as recorded
      - :doc:`release`
+   * - targets-a1-1, targets-b0-1
+     - both
+     - 11dc4bc
+     - the level targets on A1's top, B0's lane and B0's top: PASS
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 25,216 (top), 19,049 (B0 lane)
+     - not recorded
+     - :doc:`eco_layout`
+   * - flat-a1-1
+     - both
+     - 11dc4bc
+     - flat timing of A1 (A1 top, A0 lanes): FAIL, setup -8.1 ps at SS in func on a clock-gate enable
+     - -8.1
+     - -8.1
+     - +8.1
+     - not measured
+     - not measured
+     - not recorded
+     - not recorded
+     - :doc:`eco_layout`
+   * - flat-b0-1
+     - both
+     - 11dc4bc
+     - flat timing of B0 (A1 top, B0 lanes): FAIL, setup -10.1 ps at SS in func on the same enable
+     - -10.1
+     - -10.1
+     - +8.1
+     - not measured
+     - not measured
+     - not recorded
+     - not recorded
+     - :doc:`eco_layout`

@@ -70,14 +70,22 @@ close $file
 # path was at SL already (A1's store_ready into the clock gate of u_store_buffer entry 1,
 # -6.0 ps: its last NOR2x1 drove a 15.7 fF wire at 171 ps of slew, and the gate's setup time
 # was 91 ps). A buffer after the driver takes the wire, and the pin's slew falls.
+# ECO_FIX_SETUP_MARGIN (ps) takes endpoints under that slack too, where the pin's slew at
+# the slow corner is over ECO_FIX_SETUP_SLEW (ps): routing every net again moves a path's
+# slack by up to 10 ps, and flat timing reads clock-gate enables 6 ps worse than sign-off.
+set setup_margin [expr {[info exists ::env(ECO_FIX_SETUP_MARGIN)] ? $::env(ECO_FIX_SETUP_MARGIN) : 0}]
+set setup_slew [expr {[info exists ::env(ECO_FIX_SETUP_SLEW)] ? $::env(ECO_FIX_SETUP_SLEW) : 0}]
 foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 200 \
-    -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+    -endpoint_path_count 1 -slack_max $setup_margin -sort_by_slack] {
   set pin [$end pin]
+  set slack [expr {[$end slack] * 1e12}]
   set iterm [sta::sta_to_db_pin $pin]
   if {$iterm eq "NULL" || $iterm eq ""} continue
   set net [$iterm getNet]
   if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-  puts "ECO fix: setup endpoint [get_full_name $pin] on [$net getName]"
+  set slew [get_property $pin slew_max]
+  if {$slack >= 0 && $slew <= $setup_slew} continue
+  puts "ECO fix: setup endpoint [get_full_name $pin] on [$net getName], slack [format %.1f $slack] ps, slew [format %.1f $slew] ps"
   dict set slew_nets [$net getName] [get_nets -of_objects $pin]
 }
 puts "ECO fix: [llength $hold_pins] register pins under $hold_margin ps of hold at the fast corner, [dict size $slew_nets] data nets over their slew limit or into a setup miss at the slow corner"

@@ -10,26 +10,40 @@ with 18 SRAM macros in all.
 
 ## Status
 
-Figures come from clean-4: `REVISIONS=0 make signoff SIGNOFF_FLAGS=--record` from a clean
+Base figures come from clean-4: `REVISIONS=0 make signoff SIGNOFF_FLAGS=--record` from a clean
 clone of 4282120 with `build/` empty, one uninterrupted run of 2 h 41 min in which every step
 passed (`runs/clean_signoff.rst`). Its base flow and sources are those of 32309e2, the
-netlist freeze for both ECOs, and it repeated clean-3's databases and figures exactly.
+netlist freeze for both ECOs. The revisions' figures come from the runs named in the table,
+on clean-4's databases (`runs/eco_layout.rst`). Release 1.0 is not made.
 
 - Signed off: `fgu_lane` SIGNOFF PASS (28 checks) and `fgu` SIGNOFF PASS (29 checks) in
   clean-4, with the four-state simulation, the scan shift through every chain of both
   levels, the targets of both levels and flat timing passing. Revision B0's lane,
-  `fgu_lane_b0`: SIGNOFF PASS (29 checks, b0-signoff-11), ECO two plus the lane's
-  metal-neutral ECO stage on clean-4's lane, 0 old cells moved (`runs/eco_layout.rst`).
-- Open: revision A1's top (`fgu_a1`) is routed clean (a1-route-2, 5 old cells moved,
-  0.02%) but failed sign-off on one hold miss of -0.58 ps at FF on a scan hop, three data
-  slews over 320 ps at SS, and a clock gate that the ECO stage had swapped. The stage now
-  keeps the clock tree, which leaves setup -6.0 ps at SS on one clock-gate enable, and a
-  metal ECO for these (`make eco-one-fix`) did not converge: its detailed router read 537
-  spacing violations between clock wires and rails after two passes and was stopped.
-  B0's top (`fgu_b0`) is A1's top with B0's lanes and fails on the same misses; its frozen
-  check is pending as a tool limitation (`signoff/pending`). So no `--release` has run and
-  release 1.0 is not made. The top's detailed routing took 1 h 32 min on twelve threads (aim:
-  about an hour on eight), and the top's hold room is +2.1 ps at FF (aim: 5 ps).
+  `fgu_lane_b0`: SIGNOFF PASS (29 checks, b0-signoff-11), 0 old cells moved, scan shift and
+  targets passing.
+- Open: revision A1's top, `fgu_a1`, gives SIGNOFF PASS (30 checks, a1-signoff-2 at 06878c4;
+  1,176 cells added, 842 removed, 5 moved, 0.02%; equivalence proved on 4,831 of 4,831
+  registers), and its scan shift and targets pass, but the project's flat timing misses
+  setup by 8.1 ps at SS (flat-a1-1) on `store_ready` into the enable of the clock gate of
+  store-buffer entry 4, which sign-off reads at +0.9 ps. So A1 is not signed off.
+- Open: B0's top, `fgu_b0`, gives SIGNOFF OPEN (b0-top-signoff-2): 28 checks pass, and its
+  frozen check and the moved-instance goal that comes from it stay in `signoff/pending` with
+  a `tool:` reason. B0's top database is A1's byte for byte (B0 changes only the lanes), and
+  `signoff` refuses a frozen start equal to the final layout; it refused again under signoff
+  1.6d. The project's own count (`eco/scripts/moved_instances.py`) stands in: 0 of 29,514
+  instances moved against A1. Its flat timing misses on the same enable by 10.1 ps
+  (flat-b0-1). So B0's top is not signed off.
+- Release bars (release-1, `signoff run --release` on every configuration at 11dc4bc,
+  `runs/release.rst`): SIGNOFF PASS for `fgu_lane` (29 checks), `fgu` (30), `fgu_a1` (31) and
+  `fgu_lane_b0` (30); SIGNOFF FAIL for `fgu_b0` on the two tool rows alone (29 checks passed),
+  since `--release` allows nothing open.
+- clean-5, the first `make signoff` with the revisions from a clean clone (06878c4), repeated
+  the base's and B0 lane's sign-off figures exactly and ECO one's routing and ECO stage, and
+  was still routing A1's metal fix when this README was written; A1's and B0's top steps did
+  not run in it (`runs/clean_signoff.rst`). So `make signoff` has not yet run end to end with
+  the revisions.
+- Aims missed: the top's detailed routing took 1 h 32 min on twelve threads in clean-4 (aim:
+  about an hour on eight); the A0 top's hold room is +2.1 ps at FF (aim: 5 ps).
 
 ![Routed top of clean-4](doc/pictures/fgu_routed.png)
 
@@ -50,11 +64,14 @@ netlist freeze for both ECOs, and it repeated clean-3's databases and figures ex
 | Flat timing, both levels, SS and FF | no negative slack | setup +7.2 ps at SS, hold +2.1 ps at FF, both modes | clean-4 |
 | Whole sign-off, each level | SIGNOFF PASS | lane and top SIGNOFF PASS | clean-4 |
 | Revision B0, lane | SIGNOFF PASS, at most 2% of instances moved | SIGNOFF PASS, setup +5.7 ps, hold +13.6 ps, 0 moved | b0-route-10, b0-signoff-11 |
-| Revisions A1 and B0, top | SIGNOFF PASS | SIGNOFF FAIL: A1 hold -0.58 ps, three slews, frozen clock gate; B0 the same | a1-signoff-1, b0-top-signoff-1 |
+| Revision A1, top | SIGNOFF PASS, at most 2% of instances moved | SIGNOFF PASS, setup +0.9 ps, hold +8.1 ps, 5 moved (0.02%) | a1-fix-2, a1-signoff-2 |
+| Flat timing, A1 and B0 | no negative slack | setup -8.1 ps (A1) and -10.1 ps (B0) at SS on one clock-gate enable, missed; hold +8.1 ps at FF | flat-a1-1, flat-b0-1 |
+| Revision B0, top | SIGNOFF PASS, at most 2% of instances moved | SIGNOFF OPEN: 28 checks pass, frozen and its goal open (tool); setup +0.9 ps, hold +8.1 ps; 0 moved by the project's count | b0-top-2, b0-top-signoff-2 |
 | Top detailed routing | about an hour on eight threads (aim) | 1 h 32 min on twelve threads, missed | clean-4 |
 | Whole `make signoff` of the base | about four hours (aim) | 2 h 41 min | clean-4 |
 
-All figures are at the commit of the run (4282120 for clean-4, 5dded08 for the B0 lane).
+All figures are at the commit of the run (4282120 for clean-4, 5dded08 for the B0 lane,
+06878c4 for A1 and the B0 top).
 Figures that rest on the banks' typical-only Liberty are estimates. Every run is listed in
 `runs/table.rst`, with a record of each that decided something.
 
@@ -85,10 +102,12 @@ chain of both final netlists, the targets of both levels and flat timing. Each s
 end go to `build/signoff/times.txt`, and it fails at the end if any step failed. In clean-4
 the lane's half took 45 min and the base 2 h 41 min, the top's detailed routing 1 h 32 min on
 twelve threads. After the base, it runs the revisions: ECO two and the lane's ECO stage on
-the routed lane (B0), ECO one and the top's ECO stage on the routed top (A1), the B0 top,
-their sign-off runs, four-state simulations and scan shifts. That part has not yet run end
-to end inside `make signoff`; its steps were run one by one on clean-4's databases
-(`runs/eco_layout.rst`). `REVISIONS=0` leaves it out.
+the routed lane (B0), ECO one, the top's ECO stage, the metal fix with every net routed again
+and the ECO stage once more on the routed top (A1), the B0 top, and each revision's sign-off
+run, four-state simulation, scan shift, targets and flat timing. In clean-5 the B0 lane's part
+ran inside it and passed; the A1 and B0 tops' steps were run one by one on clean-4's
+databases (`runs/eco_layout.rst`), and each of ECO one's two routings takes about an hour on
+twelve threads. `REVISIONS=0` leaves the revisions out.
 
 Other targets:
 
@@ -103,7 +122,7 @@ Other targets:
 | `make targets-lane`, `make targets-top`, `make flat-timing` | the targets that `signoff` does not measure, and flat timing across the hierarchy |
 | `make eco-one-src`, `make eco-two-src`, `make eco-b0-src` | a copy of the sources with a revision's patches applied |
 | `make vectors`, `make model-check`, `make eco-two-model-check` | the model's vectors and its self-check, for the base and for B0 |
-| `make eco-two-layout`, `make eco-one-layout`, `make eco-b0-layout` | ECO two on the routed A0 lane, ECO one on the routed A0 top, and the B0 top on the B0 lane's views (`runs/eco_layout.rst`) |
+| `make eco-two-layout`, `make eco-one-layout`, `make eco-b0-layout` | ECO two on the routed A0 lane; ECO one on the routed A0 top, its ECO stage and its metal fix (`make eco-one-fix`: hold cell and buffers, every net routed again, the ECO stage again); and the B0 top on the B0 lane's views (`runs/eco_layout.rst`) |
 | `make eco-fourstate-a1`, `make eco-fourstate-b0`, `make eco-scan-lane-b0`, `make eco-scan-a1`, `make eco-scan-b0` | the four-state simulation of each revision's RTL, and the scan shift of its final database |
 | `make handoff` | GDS, LEF, netlist, SPEF, Liberty at three corners and stand-alone SDCs of each level, for A0 and B0; `HANDOFF_REVISIONS=A0` names one (`doc/integration.rst`) |
 
