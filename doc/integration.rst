@@ -531,7 +531,9 @@ with B0's lanes, gave SIGNOFF OPEN in b0-top-signoff-2: every check passed excep
 the sign-off tool refuses to run on a start equal to the final layout, and the goal on moved
 instances that comes from it; the project's own count read 0 instances moved against A1. Its
 timing, power, DRC, LVS and equivalence passed with the B0 lanes' views (setup +0.9 ps, hold
-+8.1 ps).
++8.1 ps). Flat timing of both tops with their lanes misses setup at SS on one clock-gate enable
+of the store buffer, by 8.1 ps in A1 and 10.1 ps in B0, so neither top revision is signed off
+yet, and B0's top views come from a database that a further metal fix will change.
 
 handoff-3 ran on clean-4's databases, in a build of its own: ``make handoff-A0-fgu`` wrote A0's
 lane and top (5 min 56 s on two threads), and ``make handoff-B0-fgu_lane`` B0's lane (2 min 13 s).
