@@ -83,7 +83,7 @@ Figures that rest on the banks' typical-only Liberty are estimates. Every run is
 
 ## Building
 
-The test command, which CI runs (10 min 23 s on a clean clone of 27592d9, beside a routing run):
+The test command, which CI runs (10 min 52 s on a clean clone of 0582893, beside a routing run):
 
     make ci
 
