@@ -832,3 +832,15 @@ gate, early in the tree, gets its clock earlier with the lanes loaded flat. Both
 the bound, as it did entry 1 (a1-fix-2). Its defaults (0) keep a1-fix-2's behaviour, and the
 next A1 run is to use about 20 ps and 100 ps, which takes every store-buffer enable whose slack
 the full route can move below the flat difference. That run has not been made.
+
+a1-fix-3 (unfinished): the fix stage with a setup margin
+--------------------------------------------------------
+
+a1-fix-3 (``make eco-one-fix FLOW_CORES=12 ECO_FIX_SETUP_MARGIN=20 ECO_FIX_SETUP_SLEW=100`` at
+0582893, from 01:49 UTC on 2026-12-23) runs in clean-5's build, whose ``a1_eco`` is the main
+build's byte for byte. Its fix stage took the same three cells as a1-fix-2 and a fourth,
+``eco_fix_slew2`` after ``u_store_buffer/_3218_`` on entry 4's enable (13.0 ps of slack and
+136.2 ps of slew at SS in ``a1_eco``). Entry 1's enable read -6.0 ps and 173.3 ps. No other
+endpoint under 20 ps had more than 100 ps of slew. The first two detailed passes left 11,343
+and 1,510 violations. The run was still routing at the landing and ends with the session, so
+its sign-off and flat timing have not been run.

@@ -1405,3 +1405,15 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - not recorded
      - not recorded
      - :doc:`eco_layout`
+   * - a1-fix-3
+     - fgu
+     - 0582893
+     - metal ECO on A1 with a 20 ps setup margin for enables over 100 ps of slew (four cells); unfinished, routing at the landing
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 1,510 after the second pass
+     - not recorded
+     - not recorded
+     - :doc:`eco_layout`
