@@ -60,9 +60,10 @@ signoff-top:
 	$(SIGNOFF) run signoff/fgu.toml -j 4 --out build/signoff/fgu.full
 
 # Rebuild both levels to GDS, sign them off and run the project's own checks
-# SIGNOFF_FLAGS=--record records both sign-off runs.
+# SIGNOFF_FLAGS=--record records every sign-off run, and RESUME=1 goes on with a stopped run.
+RESUME ?= 0
 signoff:
-	SIGNOFF=$(SIGNOFF) SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' MAKE=$(MAKE) flow/signoff.sh
+	SIGNOFF=$(SIGNOFF) SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' RESUME=$(RESUME) MAKE=$(MAKE) flow/signoff.sh
 
 clean:
 	rm -rf build/*

@@ -95,7 +95,7 @@ ECO_ONE_RESULTS = $(FLOW_WORK)/fgu/results/asap7/fgu/$(ECO_ONE_VARIANT)
 ECO_ONE_REPORTS = $(FLOW_WORK)/fgu/reports/asap7/fgu/$(ECO_ONE_VARIANT)
 ECO_ONE_FLOW = $(FLOW_TOP) FLOW_VARIANT=$(ECO_ONE_VARIANT)
 
-.PHONY: eco-two-synth eco-two-layout eco-two-views eco-one-synth eco-one-layout eco-b0-layout
+.PHONY: eco-two-synth eco-two-layout eco-two-views eco-one-synth eco-one-layout eco-one-route eco-one-stage eco-b0-layout
 
 # Routing of the patched level (eco_route.tcl): with 1, the nets whose pins the patch left
 # as they were keep their base wires, and the others are routed on guides from a global
@@ -156,10 +156,16 @@ eco-one-synth: eco-one-src $(FLOW_LANE_VIEWS)
 # 6_final then goes through the metal ECO for what no flavour reached (eco-one-fix, below).
 ECO_ONE_FINAL_VARIANT = a1_eco
 ECO_ONE_FINAL = $(FLOW_WORK)/fgu/results/asap7/fgu/$(ECO_ONE_FINAL_VARIANT)
-eco-one-layout: eco-one-synth
-	$(call eco_layout,$(ECO_ONE_FLOW),$(FLOW_TOP_ECO_RESULTS),$(FLOW_TOP_RESULTS)/1_2_yosys.v,$(FLOW_WORK)/fgu/reports/asap7/fgu/base,$(ECO_ONE_RESULTS),$(ECO_ONE_REPORTS),fgu,eco_a1,$(FLOW_LANE_VIEWS),$(ECO_ONE_ROUTE_KEEP))
-	$(MAKE) --no-print-directory flow-top-eco FLOW_TOP_RESULTS=$(ECO_ONE_RESULTS) FGU_ECO_VARIANT=$(ECO_ONE_FINAL_VARIANT) FGU_ECO_KEEP_CLOCK_TREE=1
+eco-one-layout: eco-one-route
+	$(MAKE) --no-print-directory eco-one-stage
 	$(MAKE) --no-print-directory eco-one-fix
+
+# The same in three steps, which make signoff runs one by one
+eco-one-route: eco-one-synth
+	$(call eco_layout,$(ECO_ONE_FLOW),$(FLOW_TOP_ECO_RESULTS),$(FLOW_TOP_RESULTS)/1_2_yosys.v,$(FLOW_WORK)/fgu/reports/asap7/fgu/base,$(ECO_ONE_RESULTS),$(ECO_ONE_REPORTS),fgu,eco_a1,$(FLOW_LANE_VIEWS),$(ECO_ONE_ROUTE_KEEP))
+
+eco-one-stage:
+	$(MAKE) --no-print-directory flow-top-eco FLOW_TOP_RESULTS=$(ECO_ONE_RESULTS) FGU_ECO_VARIANT=$(ECO_ONE_FINAL_VARIANT) FGU_ECO_KEEP_CLOCK_TREE=1
 
 # Metal ECO for hold, slew and setup misses that the ECO stage could not reach with a
 # flavour (eco/scripts/eco_fix.tcl), as the variant a1_fix on the A1 top after its ECO
@@ -173,9 +179,10 @@ ECO_FIX_HOLD_CELL ?= HB1xp67_ASAP7_75t_R
 ECO_FIX_SLEW_CELL ?= BUFx4f_ASAP7_75t_SL
 ECO_FIX_ROUTE ?= full
 # Setup endpoints under this slack (ps) at SS, with over this slew (ps) at the pin, get a
-# buffer too; 0 takes only setup misses, as in a1-fix-2
-ECO_FIX_SETUP_MARGIN ?= 0
-ECO_FIX_SETUP_SLEW ?= 0
+# buffer too, because the full reroute moves slack by up to 10 ps and flat timing reads a
+# clock-gate enable about 9 ps worse than sign-off (a1-fix-3); 0 takes only setup misses
+ECO_FIX_SETUP_MARGIN ?= 20
+ECO_FIX_SETUP_SLEW ?= 100
 ECO_ONE_FIX_VARIANT = a1_fix
 ECO_ONE_FIX = $(FLOW_WORK)/fgu/results/asap7/fgu/$(ECO_ONE_FIX_VARIANT)
 ECO_ONE_DONE_VARIANT = a1_final
