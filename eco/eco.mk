@@ -180,9 +180,12 @@ ECO_FIX_SLEW_CELL ?= BUFx4f_ASAP7_75t_SL
 ECO_FIX_ROUTE ?= full
 # Setup endpoints under this slack (ps) at SS, with over this slew (ps) at the pin, get a
 # buffer too, because the full reroute moves slack by up to 10 ps and flat timing reads a
-# clock-gate enable about 9 ps worse than sign-off (a1-fix-3); 0 takes only setup misses
-ECO_FIX_SETUP_MARGIN ?= 20
-ECO_FIX_SETUP_SLEW ?= 100
+# clock-gate enable about 9 ps worse than sign-off (a1-fix-2, a1-fix-3); 0 takes only
+# setup misses. Data nets driven at SL over ECO_FIX_SLEW_LIMIT (ps) at SS get one as well,
+# because the reroute raised a scan input from 307 to 320.3 ps against 320 (a1-fix-3).
+ECO_FIX_SETUP_MARGIN ?= 30
+ECO_FIX_SETUP_SLEW ?= 60
+ECO_FIX_SLEW_LIMIT ?= 290
 ECO_ONE_FIX_VARIANT = a1_fix
 ECO_ONE_FIX = $(FLOW_WORK)/fgu/results/asap7/fgu/$(ECO_ONE_FIX_VARIANT)
 ECO_ONE_DONE_VARIANT = a1_final
@@ -195,7 +198,7 @@ eco-one-fix:
 	$(FLOW_TOP) FLOW_VARIANT=$(ECO_ONE_FIX_VARIANT) KEEP_VARS=1 RUN_LOG_NAME_STEM=6_0_eco_fix CORNERS='slow fast' \
 	  ECO_FIX_SPEF=$(ECO_ONE_FINAL)/eco.spef ECO_FIX_HOLD_MARGIN=$(ECO_FIX_HOLD_MARGIN) \
 	  ECO_FIX_HOLD_CELL=$(ECO_FIX_HOLD_CELL) ECO_FIX_SLEW_CELL=$(ECO_FIX_SLEW_CELL) ECO_FIX_ROUTE=$(ECO_FIX_ROUTE) \
-	  ECO_FIX_SETUP_MARGIN=$(ECO_FIX_SETUP_MARGIN) ECO_FIX_SETUP_SLEW=$(ECO_FIX_SETUP_SLEW) \
+	  ECO_FIX_SETUP_MARGIN=$(ECO_FIX_SETUP_MARGIN) ECO_FIX_SETUP_SLEW=$(ECO_FIX_SETUP_SLEW) ECO_FIX_SLEW_LIMIT=$(ECO_FIX_SLEW_LIMIT) \
 	  run RUN_SCRIPT=$(CURDIR)/eco/scripts/eco_fix.tcl
 ifeq ($(ECO_FIX_ROUTE),full)
 	$(FLOW_TOP) FLOW_VARIANT=$(ECO_ONE_FIX_VARIANT) KEEP_VARS=1 ECO_ROUTE_KEEP=0 RUN_LOG_NAME_STEM=6_0_eco_route \

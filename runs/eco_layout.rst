@@ -833,14 +833,74 @@ the bound, as it did entry 1 (a1-fix-2). Its defaults (0) keep a1-fix-2's behavi
 next A1 run is to use about 20 ps and 100 ps, which takes every store-buffer enable whose slack
 the full route can move below the flat difference. That run has not been made.
 
-a1-fix-3 (unfinished): the fix stage with a setup margin
---------------------------------------------------------
+a1-fix-3: the fix stage with a setup margin
+-------------------------------------------
 
-a1-fix-3 (``make eco-one-fix FLOW_CORES=12 ECO_FIX_SETUP_MARGIN=20 ECO_FIX_SETUP_SLEW=100`` at
-0582893, from 01:49 UTC on 2026-12-23) runs in clean-5's build, whose ``a1_eco`` is the main
-build's byte for byte. Its fix stage took the same three cells as a1-fix-2 and a fourth,
-``eco_fix_slew2`` after ``u_store_buffer/_3218_`` on entry 4's enable (13.0 ps of slack and
-136.2 ps of slew at SS in ``a1_eco``). Entry 1's enable read -6.0 ps and 173.3 ps. No other
-endpoint under 20 ps had more than 100 ps of slew. The first two detailed passes left 11,343
-and 1,510 violations. The run was still routing at the landing and ends with the session, so
-its sign-off and flat timing have not been run.
+a1-fix-3 (``make eco-one-fix FLOW_CORES=12 ECO_FIX_SETUP_MARGIN=20 ECO_FIX_SETUP_SLEW=100``)
+was started at 0582893 in clean-5's build and ended with that session. It was run again at
+6fc78de in the main build, from 02:55 UTC on 2026-12-23, on the main build's ``a1_eco`` (the
+same database byte for byte). The fix stage took the same three cells as a1-fix-2 and a
+fourth, ``eco_fix_slew2`` after ``u_store_buffer/_3218_`` on entry 4's enable (13.0 ps of
+slack and 136.2 ps of slew at SS in ``a1_eco``). The full route passed 11,343, 1,510, 1,081,
+38 and 0 violations (54 min 45 s of detailed routing on twelve threads, 22.4 GB at its
+peak, 0 antenna violations), and the ECO stage on the new wiring left setup at +5.5 ps and
+hold at +8.8 ps. 5 instances were moved (0.02%).
+
+a1-signoff-3 (``signoff run signoff/fgu_a1.toml -j 10 --record``) gave SIGNOFF FAIL with 29
+checks passed. Setup is +5.5 ps at SS and hold +9.5 ps at FF, and equivalence and frozen
+pass, but electrical failed on one pin::
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 1 pins over; worst u_shuffle/control[26]$_DFF_P_/SI 0.3203 ns (at most 0.32)
+
+That scan input is fed by ``u_shuffle/source[88]``, a register at SL already, over a long
+scan hop. It read 307.2 ps in ``a1_eco``, under the limit, so the fix stage did not take it,
+and the new wiring raised it to 320.3 ps, which the ECO stage could not mend with a flavour.
+
+flat-a1-2 (``make eco-flat-a1`` on a1-signoff-3) passed: setup +5.5 ps at SS, the same as the
+top alone and sign-off, now on the register-to-register path into
+``u_injection.inject_mask[29]``, and hold +9.4 ps at FF. Every store-buffer and staging-queue
+clock-gate enable now has room flat.
+
+The cause of the flat difference is in the launch, not the capture. Each port budget is an
+input delay from the mean clock arrival of the level's registers (the sign-off command's
+``at_mean_arrival``). Flat, the lanes' registers count in that mean, and it moves about 5 to
+6 ps later (for the A1 top, 430.3 ps flat against 424.2 ps alone at SS), while the clock gate's
+own clock is the same in both. So every path from an input port is read that much worse
+flat, and a clock-gate enable, with a setup time of up to 91 ps at high slew, is the closest
+of them.
+
+a1-fix-4: margins for slew and for more enables
+-----------------------------------------------
+
+Routing every net again moves a pin's slew by a few percent and a path's slack by up to
+10 ps, so the fix stage now selects with room for both, from what ``a1_eco`` reads
+(``make eco-one-fix`` with the new defaults):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - a1-fix-3
+     - a1-fix-4
+   * - ``ECO_FIX_SETUP_MARGIN``
+     - 20 ps
+     - 30 ps
+   * - ``ECO_FIX_SETUP_SLEW``
+     - 100 ps
+     - 60 ps
+   * - ``ECO_FIX_SLEW_LIMIT``
+     - Liberty's limit (320 ps)
+     - 290 ps, for nets driven at SL
+
+A net over 290 ps whose driver still has a faster flavour is left to the ECO stage, which
+swaps such drivers (the ECO stage's own slew rounds). The probe that chose these figures
+listed every endpoint under 40 ps at SS in ``a1_eco``. Twelve were clock-gate enables or
+register inputs over 60 ps of slew, and 61 pins were over 290 ps, of which 18 were driven at
+SL.
+
+a1-fix-4's fix stage added 16 cells: the hold cell, three buffers after SL scan registers
+(``u_shuffle/source[245]``, ``source[88]``, ``source[163]``) and twelve after the drivers of
+ten clock-gate enables (five of the store buffer, four of the staging queue, one of an issue
+buffer) and two register inputs (``u_issue_ready/credits[3]``,
+``u_staging_queue/claim_pointer[1]``).

@@ -21,19 +21,19 @@ fgu_a1,bench_issue_rate_permille,1000
 fgu_a1,bench_latency_cycles,13
 fgu_a1,bench_window_end_ns,3740
 fgu_a1,bench_window_start_ns,1152
-fgu_a1,cell_area_um2,4068.33
+fgu_a1,cell_area_um2,4068.45
 fgu_a1,core_area_um2,43579
 fgu_a1,die_area_um2,44478.2
 fgu_a1,excepted_endpoints,0
 fgu_a1,exceptions,2
-fgu_a1,hold_slack_ns,0.008069
-fgu_a1,moved_instances_pct,0.0198287
+fgu_a1,hold_slack_ns,0.009475
+fgu_a1,moved_instances_pct,0.0198279
 fgu_a1,period_ns,1.1764
-fgu_a1,power_mw,169.94
-fgu_a1,setup_slack_ns,0.000891
+fgu_a1,power_mw,169.941
+fgu_a1,setup_slack_ns,0.005502
 fgu_a1,synth_cells,21427
 fgu_a1,timed_endpoints,21498
-fgu_a1,wire_length_um,322524
+fgu_a1,wire_length_um,322178
 fgu_b0,bench_cycles,3694
 fgu_b0,bench_issue_rate_permille,1000
 fgu_b0,bench_latency_cycles,13

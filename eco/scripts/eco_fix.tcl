@@ -8,10 +8,12 @@
 #    left (A1's scan hop u_shuffle/source[115] to result[85], both registers at R already,
 #    -0.58 ps in a1-signoff-1);
 # 2. puts a buffer (ECO_FIX_SLEW_CELL) after each driver whose net is over Liberty's slew
-#    limit at the slow corner, where the stage had no faster flavour left (A1's
-#    u_shuffle/source[245], SL, into three repair buffers, 330.2 ps against 320);
+#    limit at the slow corner, or over ECO_FIX_SLEW_LIMIT ps, where the stage had no faster
+#    flavour left (A1's u_shuffle/source[245], SL, into three repair buffers, 330.2 ps
+#    against 320);
 # 3. puts the same buffer after the driver of each register or clock gate pin that misses
-#    setup at the slow corner, where every cell on the path is SL already;
+#    setup at the slow corner, or comes within ECO_FIX_SETUP_MARGIN ps of it with over
+#    ECO_FIX_SETUP_SLEW ps of slew, where every cell on the path is SL already;
 # 4. places the new cells legally with every old cell held.
 #
 # With ECO_FIX_ROUTE = full (the default), it then writes the placed database as this
@@ -47,9 +49,17 @@ foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 20
   lappend hold_pins [get_full_name $pin]
 }
 # Slew: drivers of the data nets whose pins are over their limit at the slow corner
+# ECO_FIX_SLEW_LIMIT (ps) lowers the limit for this selection only, because routing every
+# net again raised u_shuffle/control[26]'s scan input from 307 to 320.3 ps against 320
+# (a1-fix-3, a1-signoff-3).
+set slew_limit [expr {[info exists ::env(ECO_FIX_SLEW_LIMIT)] ? $::env(ECO_FIX_SLEW_LIMIT) : 0}]
+if {$slew_limit > 0} {
+  set_max_transition $slew_limit [current_design]
+}
 set report $::env(REPORTS_DIR)/eco_fix_slew.rpt
 report_check_types -scenes slow -max_slew -violators -max_count 100000 > $report
 set slew_nets {}
+set left_nets {}
 set file [open $report]
 foreach line [split [read $file] \n] {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
@@ -58,14 +68,33 @@ foreach line [split [read $file] \n] {
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
   }
   if {![llength $pin]} {
+    if {[llength [get_ports -quiet [string map {[ \[ ] \]} $name]]]} {
+      puts "ECO fix: port $name is over the slew limit and is left as it is"
+      continue
+    }
     utl::error FLW 980 "ECO fix: slew report names $name, which is not found"
   }
   set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
   if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  # Leave a driver with a faster flavour to the ECO stage, which swaps it
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    puts "ECO fix: net [$net getName] into $name has no driving cell and is left as it is"
+    continue
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  if {![string match *_SL $master]} {
+    if {![dict exists $left_nets [$net getName]]} {
+      puts "ECO fix: driver [[$driver getInst] getName] ($master) of $name has a faster flavour, left to the ECO stage"
+      dict set left_nets [$net getName] 1
+    }
+    continue
+  }
   dict set slew_nets [$net getName] [get_nets -of_objects $pin]
 }
 close $file
+puts "ECO fix: [dict size $slew_nets] data nets over their slew limit at the slow corner"
 # Setup: nets into endpoints that miss setup at the slow corner, where every cell on the
 # path was at SL already (A1's store_ready into the clock gate of u_store_buffer entry 1,
 # -6.0 ps: its last NOR2x1 drove a 15.7 fF wire at 171 ps of slew, and the gate's setup time
