@@ -904,3 +904,55 @@ a1-fix-4's fix stage added 16 cells: the hold cell, three buffers after SL scan 
 ten clock-gate enables (five of the store buffer, four of the staging queue, one of an issue
 buffer) and two register inputs (``u_issue_ready/credits[3]``,
 ``u_staging_queue/claim_pointer[1]``).
+
+The full route (from 05:34 UTC, held stopped for its first four minutes and then beside
+clean-6's top sign-off and ECO two's layout) passed 11,506, 1,480, 1,056, 10, 4, 4 and 0
+violations in 1 h 9 min of detailed routing on twelve threads (22.6 GB at its peak, 0 antenna
+violations). Before the ECO stage the new wiring read -6.3 ps at SS, and the ECO stage left
++6.2 ps of setup and +10.8 ps of hold (``ECO after: slow setup WNS 6.18 ps``). 1,189 cells
+were added, 842 removed, 52 resized and 5 moved (0.02%).
+
+a1-signoff-4 (``signoff run signoff/fgu_a1.toml -j 10 --record`` at c69ce77) gave SIGNOFF PASS
+with 30 checks, and scan shift, targets (targets-a1-2) and flat timing (flat-a1-3) pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - a1-fix-2
+     - a1-fix-3
+     - a1-fix-4
+   * - Cells added by the fix stage
+     - 3
+     - 4
+     - 16
+   * - Setup at SS, sign-off
+     - +0.9 ps
+     - +5.5 ps
+     - +6.2 ps
+   * - Hold at FF, sign-off
+     - +8.1 ps
+     - +9.5 ps
+     - +10.8 ps
+   * - Worst slew against 320 ps at SS
+     - under the limit
+     - 320.3 ps, failed
+     - under the limit
+   * - Flat setup at SS
+     - -8.1 ps, failed
+     - +5.5 ps
+     - +6.2 ps
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF FAIL (electrical)
+     - SIGNOFF PASS
+
+Equivalence proved 4,831 of 4,831 registers and 220 of 220 outputs, with 920 of 920 macro
+inputs. Flat timing's worst setup path is now the register-to-register path that sign-off
+names too, and every input-port path has more room than the 6 ps that the flat mean adds.
+
+b0-top-3 (``make eco-b0-layout``) merged a1-fix-4's top with the B0 lanes, 0 of 29,527
+instances moved against A1. b0-top-signoff-3 gave SIGNOFF OPEN with 28 checks passed, setup
++6.2 ps and hold +10.8 ps, and the same two open items as before, because signoff 1.6d still
+refuses the start (``error run: frozen.start is the final layout itself``). Scan shift and
+targets pass.

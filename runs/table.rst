@@ -1407,13 +1407,97 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - :doc:`eco_layout`
    * - a1-fix-3
      - fgu
-     - 0582893
-     - metal ECO on A1 with a 20 ps setup margin for enables over 100 ps of slew (four cells); unfinished, routing at the landing
-     - not measured
-     - not measured
-     - not measured
+     - 6fc78de
+     - metal ECO on A1 with a 20 ps setup margin for pins over 100 ps of slew (four cells), every net routed again, then the ECO stage: 0 violations after five passes, 55 min on twelve threads
+     - +5.5
      - 0
-     - 1,510 after the second pass
+     - +8.8
+     - 0
+     - 0
+     - 25,217
+     - 4,068 (cells)
+     - :doc:`eco_layout`
+   * - a1-signoff-3
+     - fgu
+     - 6fc78de
+     - ``signoff run signoff/fgu_a1.toml --record``: SIGNOFF FAIL, 29 passed, electrical failed on one scan input at 320.3 ps against 320
+     - +5.5
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 25,217
+     - 4,068 (cells)
+     - :doc:`eco_layout`
+   * - flat-a1-2
+     - both
+     - 6fc78de
+     - flat timing of A1 (a1-signoff-3, A0 lanes): PASS
+     - +5.5
+     - 0
+     - +9.4
+     - not measured
+     - not measured
      - not recorded
      - not recorded
+     - :doc:`eco_layout`
+   * - a1-fix-4
+     - fgu
+     - c69ce77
+     - metal ECO on A1 with a 30 ps setup margin for pins over 60 ps of slew and a 290 ps bound for nets driven at SL (16 cells), every net routed again, then the ECO stage: 0 violations after seven passes, 69 min on twelve threads
+     - +6.2
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 25,229
+     - 4,070 (cells)
+     - :doc:`eco_layout`
+   * - a1-signoff-4
+     - fgu
+     - c69ce77
+     - ``signoff run signoff/fgu_a1.toml --record``: SIGNOFF PASS, 30 checks; scan shift and targets pass
+     - +6.2
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 25,229
+     - 4,070 (cells)
+     - :doc:`eco_layout`
+   * - flat-a1-3
+     - both
+     - c69ce77
+     - flat timing of A1 (a1-signoff-4, A0 lanes): PASS
+     - +6.2
+     - 0
+     - +10.8
+     - not measured
+     - not measured
+     - not recorded
+     - not recorded
+     - :doc:`eco_layout`
+   * - b0-top-3
+     - fgu
+     - c69ce77
+     - a1-fix-4's top timed and merged with the B0 lane's views; 0 of 29,527 instances moved against A1
+     - +6.2
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 25,229
+     - 4,070 (cells)
+     - :doc:`eco_layout`
+   * - b0-top-signoff-3
+     - fgu
+     - c69ce77
+     - ``signoff run signoff/fgu_b0.toml --record``: SIGNOFF OPEN, 28 passed, frozen and the moved goal open (tool); scan shift and targets pass
+     - +6.2
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 25,229
+     - 4,070 (cells)
      - :doc:`eco_layout`

@@ -95,19 +95,29 @@ The whole build, which is the project's sign-off:
 
     make signoff SIGNOFF_FLAGS=--record
 
-It places the lane, places the top on the placed lane's abstract while the lane routes, builds
-the top's clock tree on the routed lane's views, routes the top and closes it by its ECO stage,
-runs `signoff` on each level, and then the four-state simulation, the scan shift through every
-chain of both final netlists, the targets of both levels and flat timing. Each step's start and
-end go to `build/signoff/times.txt`, and it fails at the end if any step failed. In clean-4
-the lane's half took 45 min and the base 2 h 41 min, the top's detailed routing 1 h 32 min on
-twelve threads. After the base, it runs the revisions: ECO two and the lane's ECO stage on
-the routed lane (B0), ECO one, the top's ECO stage, the metal fix with every net routed again
-and the ECO stage once more on the routed top (A1), the B0 top, and each revision's sign-off
-run, four-state simulation, scan shift, targets and flat timing. In clean-5 the B0 lane's part
-ran inside it and passed; the A1 and B0 tops' steps were run one by one on clean-4's
-databases (`runs/eco_layout.rst`), and each of ECO one's two routings takes about an hour on
-twelve threads. `REVISIONS=0` leaves the revisions out.
+It places the lane, places the top on the placed lane's abstract while the lane routes,
+builds the top's clock tree on the routed lane's views, routes the top and closes it by its
+ECO stage, runs `signoff` on each level, and then the four-state simulation, the scan shift
+through every chain of both final netlists, the targets of both levels and flat timing. After
+the base it runs the revisions: ECO two and the lane's ECO stage on the routed lane (B0),
+beside the top's routing at a lower priority; ECO one, the top's ECO stage, the metal fix with
+every net routed again and the ECO stage once more on the routed top (A1), beside the base
+top's checks; then A1's checks beside the B0 top; and each revision's sign-off run, four-state
+simulation, scan shift, targets and flat timing. `REVISIONS=0` leaves the revisions out. Each
+step's start and end go to `build/signoff/times.txt`, and it fails at the end if any step
+failed. In clean-4 the base took 2 h 41 min, the top's detailed routing 1 h 32 min on twelve
+threads, and each of ECO one's two routings takes about an hour on twelve threads, so the
+whole run takes five to six hours.
+
+A stopped run goes on with
+
+    make signoff SIGNOFF_FLAGS=--record RESUME=1
+
+which skips each step that passed before on the same sources. A step's key is a hash of the
+tracked files that it can read (the base's steps leave out `eco/` and the revisions'
+configurations, and no step reads the documents) and of its command line, so a change of
+content, not of date, runs a step again. The thread counts are part of each command, and
+they are fixed, because the detailed router's result depends on them.
 
 Other targets:
 
@@ -122,7 +132,7 @@ Other targets:
 | `make targets-lane`, `make targets-top`, `make flat-timing` | the targets that `signoff` does not measure, and flat timing across the hierarchy |
 | `make eco-one-src`, `make eco-two-src`, `make eco-b0-src` | a copy of the sources with a revision's patches applied |
 | `make vectors`, `make model-check`, `make eco-two-model-check` | the model's vectors and its self-check, for the base and for B0 |
-| `make eco-two-layout`, `make eco-one-layout`, `make eco-b0-layout` | ECO two on the routed A0 lane; ECO one on the routed A0 top, its ECO stage and its metal fix (`make eco-one-fix`: hold cell and buffers, every net routed again, the ECO stage again); and the B0 top on the B0 lane's views (`runs/eco_layout.rst`) |
+| `make eco-two-layout`, `make eco-one-layout`, `make eco-b0-layout` | ECO two on the routed A0 lane; ECO one on the routed A0 top (`make eco-one-route`), its ECO stage (`make eco-one-stage`) and its metal fix (`make eco-one-fix`: hold cell and buffers, every net routed again, the ECO stage again); and the B0 top on the B0 lane's views (`runs/eco_layout.rst`) |
 | `make eco-fourstate-a1`, `make eco-fourstate-b0`, `make eco-scan-lane-b0`, `make eco-scan-a1`, `make eco-scan-b0` | the four-state simulation of each revision's RTL, and the scan shift of its final database |
 | `make handoff` | GDS, LEF, netlist, SPEF, Liberty at three corners and stand-alone SDCs of each level, for A0 and B0; `HANDOFF_REVISIONS=A0` names one (`doc/integration.rst`) |
 
