@@ -526,18 +526,18 @@ across both levels passed at SS and FF in both modes (setup +7.2 ps, hold +2.1 p
 gave SIGNOFF PASS in b0-signoff-11 (setup +5.7 ps, hold +13.6 ps). Its ECO stage may take cells
 of the SLVT flavour (one register, ``u_write_port/fill_stored[33]``, in b0-route-10), so a
 session that reads B0's lane netlist loads the SLVT Liberty as well. A1's top gave SIGNOFF PASS
-in a1-signoff-2 (setup +0.9 ps at SS, hold +8.1 ps at FF). B0's top, which is A1's top database
-with B0's lanes, gave SIGNOFF OPEN in b0-top-signoff-2: every check passed except frozen, which
-the sign-off tool refuses to run on a start equal to the final layout, and the goal on moved
-instances that comes from it; the project's own count read 0 instances moved against A1. Its
-timing, power, DRC, LVS and equivalence passed with the B0 lanes' views (setup +0.9 ps, hold
-+8.1 ps). Flat timing of both tops with their lanes misses setup at SS on one clock-gate enable
-of the store buffer, by 8.1 ps in A1 and 10.1 ps in B0, so neither top revision is signed off
-yet, and B0's top views come from a database that a further metal fix will change.
+in a1-signoff-4 (setup +6.2 ps at SS, hold +10.8 ps at FF), and flat timing of A1 across both
+levels passed with the same figures. B0's top, which is A1's top database with B0's lanes,
+gave SIGNOFF OPEN in b0-top-signoff-3: every check passed except frozen, which the sign-off
+tool refuses to run on a start equal to the final layout, and the goal on moved instances that
+comes from it. The project's own count read 0 instances moved against A1. Its timing, power,
+DRC, LVS and equivalence passed with the B0 lanes' views (setup +6.2 ps, hold +10.8 ps), and
+flat timing of B0 passed too. So B0's top is not signed off, for that reason alone.
 
 handoff-3 ran on clean-4's databases, in a build of its own: ``make handoff-A0-fgu`` wrote A0's
 lane and top (5 min 56 s on two threads), and ``make handoff-B0-fgu_lane`` B0's lane (2 min 13 s).
 handoff-4 (``make handoff HANDOFF_REVISIONS=B0``, 6 min 22 s on two threads) wrote B0's lane
-again and B0's top from the ``b0`` database of b0-top-2. Each level got every file listed above,
+again and B0's top from the ``b0`` database of b0-top-2. handoff-5 (the same command, 7 min 30 s)
+wrote both again, B0's top from b0-top-3, whose A1 top is a1-fix-4's. Each level got every file listed above,
 with Liberty written one corner a session, and the SDC check passed on both modes of each level
 (``PASS endpoints of all modes``).

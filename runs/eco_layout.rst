@@ -956,3 +956,11 @@ instances moved against A1. b0-top-signoff-3 gave SIGNOFF OPEN with 28 checks pa
 +6.2 ps and hold +10.8 ps, and the same two open items as before, because signoff 1.6d still
 refuses the start (``error run: frozen.start is the final layout itself``). Scan shift and
 targets pass.
+
+flat-b0-2 (``make eco-flat-b0 ECO_SIGNOFF_LANE_B0=build/signoff/fgu_lane_b0.rec``, on
+b0-top-signoff-3 and the B0 lane of b0-signoff-11) passed: setup +6.2 ps at SS and hold
++10.8 ps at FF, the same as the top alone and sign-off. Both flat rows have left
+``signoff/pending``, so what stays there is the B0 top's two tool rows.
+
+``doc/pictures/fgu_a1_routed.png`` is the flow's ``final_routing`` image of a1-fix-4's
+``a1_final``, scaled to half by ``convert -resize 50% -colors 32``.

@@ -1501,3 +1501,27 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - 25,229
      - 4,070 (cells)
      - :doc:`eco_layout`
+   * - flat-b0-2
+     - both
+     - c69ce77
+     - flat timing of B0 (b0-top-signoff-3, B0 lanes of b0-signoff-11): PASS
+     - +6.2
+     - 0
+     - +10.8
+     - not measured
+     - not measured
+     - not recorded
+     - not recorded
+     - :doc:`eco_layout`
+   * - handoff-5
+     - both
+     - c69ce77
+     - ``make handoff HANDOFF_REVISIONS=B0``: B0's lane and top views, the top from b0-top-3, 7 min 30 s on two threads; SDC check PASS on both modes of each level
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not recorded
+     - not recorded
+     - ``doc/integration.rst``

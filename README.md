@@ -13,39 +13,44 @@ with 18 SRAM macros in all.
 Base figures come from clean-4: `REVISIONS=0 make signoff SIGNOFF_FLAGS=--record` from a clean
 clone of 4282120 with `build/` empty, one uninterrupted run of 2 h 41 min in which every step
 passed (`runs/clean_signoff.rst`). Its base flow and sources are those of 32309e2, the
-netlist freeze for both ECOs. The revisions' figures come from the runs named in the table,
-on clean-4's databases (`runs/eco_layout.rst`). Release 1.0 is not made.
+netlist freeze for both ECOs. clean-5 and clean-6, `make signoff` with the revisions from clean
+clones of 06878c4 and 6fc78de, gave the same base databases byte for byte and the same base
+sign-off figures. The revisions' figures come from the runs named in the table, made one by
+one on the main build at c69ce77 from clean-4's databases (`runs/eco_layout.rst`). Release
+1.0 is not made.
 
 - Signed off: `fgu_lane` SIGNOFF PASS (28 checks) and `fgu` SIGNOFF PASS (29 checks) in
   clean-4, with the four-state simulation, the scan shift through every chain of both
   levels, the targets of both levels and flat timing passing. Revision B0's lane,
   `fgu_lane_b0`: SIGNOFF PASS (29 checks, b0-signoff-11), 0 old cells moved, scan shift and
   targets passing.
-- Open: revision A1's top, `fgu_a1`, gives SIGNOFF PASS (30 checks, a1-signoff-2 at 06878c4;
-  1,176 cells added, 842 removed, 5 moved, 0.02%; equivalence proved on 4,831 of 4,831
-  registers), and its scan shift and targets pass, but the project's flat timing misses
-  setup by 8.1 ps at SS (flat-a1-1) on `store_ready` into the enable of the clock gate of
-  store-buffer entry 4, which sign-off reads at +0.9 ps. So A1 is not signed off.
-- Open: B0's top, `fgu_b0`, gives SIGNOFF OPEN (b0-top-signoff-2): 28 checks pass, and its
+- Revision A1's top, `fgu_a1`: SIGNOFF PASS (30 checks, a1-signoff-4 at c69ce77; setup
+  +6.2 ps at SS, hold +10.8 ps at FF; 1,189 cells added, 842 removed, 52 resized, 5 moved,
+  0.02%; equivalence proved on 4,831 of 4,831 registers and 220 of 220 outputs). Scan shift,
+  targets and flat timing (flat-a1-3, +6.2 ps and +10.8 ps) pass. The metal fix that closes it
+  took three attempts (a1-fix-2 missed flat timing on a clock-gate enable, a1-fix-3 missed
+  sign-off on one scan input's slew by 0.3 ps).
+- Open: B0's top, `fgu_b0`, gives SIGNOFF OPEN (b0-top-signoff-3): 28 checks pass, and its
   frozen check and the moved-instance goal that comes from it stay in `signoff/pending` with
   a `tool:` reason. B0's top database is A1's byte for byte (B0 changes only the lanes), and
   `signoff` refuses a frozen start equal to the final layout; it refused again under signoff
-  1.6d. The project's own count (`eco/scripts/moved_instances.py`) stands in: 0 of 29,514
-  instances moved against A1. Its flat timing misses on the same enable by 10.1 ps
-  (flat-b0-1). So B0's top is not signed off.
-- Release bars (release-1, `signoff run --release` on every configuration at 11dc4bc,
-  `runs/release.rst`): SIGNOFF PASS for `fgu_lane` (29 checks), `fgu` (30), `fgu_a1` (31) and
-  `fgu_lane_b0` (30); SIGNOFF FAIL for `fgu_b0` on the two tool rows alone (29 checks passed),
-  since `--release` allows nothing open.
-- clean-5, the first `make signoff` with the revisions from a clean clone (06878c4), repeated
-  the base's and B0 lane's sign-off figures exactly and ECO one's routing and ECO stage, and
-  was still routing A1's metal fix when this README was written; A1's and B0's top steps did
-  not run in it (`runs/clean_signoff.rst`). So `make signoff` has not yet run end to end with
-  the revisions.
+  1.6d. The project's own count (`eco/scripts/moved_instances.py`) stands in: 0 of 29,527
+  instances moved against A1. Scan shift, targets and flat timing (flat-b0-2, +6.2 ps and
+  +10.8 ps) pass. So B0's top is not signed off, and these two rows are all that
+  `signoff/pending` holds.
+- Open: `make signoff` has not yet run end to end with the revisions. clean-6 ran the base
+  and the B0 lane and was stopped at ECO one, because the fix stage's new defaults (c69ce77)
+  change every revision step's key; it goes on with `RESUME=1`, which skips the base
+  (`runs/clean_signoff.rst`).
+- Release bars: release-1 (`signoff run --release` on every configuration at 11dc4bc,
+  `runs/release.rst`) gave SIGNOFF PASS for `fgu_lane` (29 checks), `fgu` (30) and
+  `fgu_lane_b0` (30), and SIGNOFF FAIL for `fgu_b0` on the two tool rows alone, since
+  `--release` allows nothing open. release-2 ran `--release` on the new A1 and B0 tops.
 - Aims missed: the top's detailed routing took 1 h 32 min on twelve threads in clean-4 (aim:
   about an hour on eight); the A0 top's hold room is +2.1 ps at FF (aim: 5 ps).
 
 ![Routed top of clean-4](doc/pictures/fgu_routed.png)
+![Routed A1 top of a1-fix-4](doc/pictures/fgu_a1_routed.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -64,14 +69,14 @@ on clean-4's databases (`runs/eco_layout.rst`). Release 1.0 is not made.
 | Flat timing, both levels, SS and FF | no negative slack | setup +7.2 ps at SS, hold +2.1 ps at FF, both modes | clean-4 |
 | Whole sign-off, each level | SIGNOFF PASS | lane and top SIGNOFF PASS | clean-4 |
 | Revision B0, lane | SIGNOFF PASS, at most 2% of instances moved | SIGNOFF PASS, setup +5.7 ps, hold +13.6 ps, 0 moved | b0-route-10, b0-signoff-11 |
-| Revision A1, top | SIGNOFF PASS, at most 2% of instances moved | SIGNOFF PASS, setup +0.9 ps, hold +8.1 ps, 5 moved (0.02%) | a1-fix-2, a1-signoff-2 |
-| Flat timing, A1 and B0 | no negative slack | setup -8.1 ps (A1) and -10.1 ps (B0) at SS on one clock-gate enable, missed; hold +8.1 ps at FF | flat-a1-1, flat-b0-1 |
-| Revision B0, top | SIGNOFF PASS, at most 2% of instances moved | SIGNOFF OPEN: 28 checks pass, frozen and its goal open (tool); setup +0.9 ps, hold +8.1 ps; 0 moved by the project's count | b0-top-2, b0-top-signoff-2 |
+| Revision A1, top | SIGNOFF PASS, at most 2% of instances moved | SIGNOFF PASS, setup +6.2 ps, hold +10.8 ps, 5 moved (0.02%) | a1-fix-4, a1-signoff-4 |
+| Flat timing, A1 and B0 | no negative slack | setup +6.2 ps at SS, hold +10.8 ps at FF, both revisions | flat-a1-3, flat-b0-2 |
+| Revision B0, top | SIGNOFF PASS, at most 2% of instances moved | SIGNOFF OPEN: 28 checks pass, frozen and its goal open (tool); setup +6.2 ps, hold +10.8 ps; 0 moved by the project's count | b0-top-3, b0-top-signoff-3 |
 | Top detailed routing | about an hour on eight threads (aim) | 1 h 32 min on twelve threads, missed | clean-4 |
 | Whole `make signoff` of the base | about four hours (aim) | 2 h 41 min | clean-4 |
 
 All figures are at the commit of the run (4282120 for clean-4, 5dded08 for the B0 lane,
-06878c4 for A1 and the B0 top).
+c69ce77 for A1 and the B0 top).
 Figures that rest on the banks' typical-only Liberty are estimates. Every run is listed in
 `runs/table.rst`, with a record of each that decided something.
 
