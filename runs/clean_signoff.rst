@@ -1,6 +1,90 @@
 Clean sign-off runs
 ===================
 
+Clean sign-off run clean-6
+--------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` started from a clean clone of 6fc78de, with an empty
+``build/``, at 03:00 UTC on 2026-12-23. 6fc78de is the first commit whose ``flow/signoff.sh``
+runs ECO one in three steps, the base top's checks beside ECO one, A1's checks beside the B0
+top and ECO two niced, and which keys each step to its sources so that ``RESUME=1`` can go on
+with a stopped run. Its fix stage had a1-fix-3's margins (20 ps, 100 ps).
+
+The base ran as in clean-4 and clean-5. The lane's and the top's final databases are
+clean-5's byte for byte (the lane's ``base/6_final.odb`` and the top's ``eco/6_final.odb``),
+and the top's detailed routing took the same passes (11,083, 1,267, 824, 53, 15, 13, 13 and 0
+violations, 1 h 46 min).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start (UTC)
+     - Duration
+     - Result
+   * - lane-place
+     - 03:00
+     - 3 min 26 s
+     - pass
+   * - lane-route, beside top-place (7 min 7 s)
+     - 03:04
+     - 32 min 46 s, about 8 min of it held stopped by a mistaken serializer pattern
+     - pass
+   * - lane-signoff
+     - 03:38
+     - 11 min 26 s
+     - SIGNOFF PASS, 28 checks
+   * - top-cts
+     - 03:38
+     - 3 min 28 s
+     - pass
+   * - top-route, beside a1-fix-3's routing and ECO two's layout
+     - 03:41
+     - 1 h 53 min, 5 min of it held stopped until a1-fix-3's detailed routing ended
+     - pass
+   * - top-fill and top-eco
+     - 05:34
+     - 5 min 50 s
+     - pass
+   * - top-signoff (second resumed part)
+     - 05:44
+     - 16 min 11 s
+     - SIGNOFF PASS, 29 checks
+   * - flat-timing (second resumed part)
+     - 06:00
+     - 8 min 49 s
+     - pass
+
+At 05:40, when ECO one's routing started, the run was stopped on purpose, because a1-fix-4's
+fix-stage defaults (c69ce77) change every revision step's key. It went on at c69ce77 with
+``make signoff SIGNOFF_FLAGS=--record RESUME=1``. 6fc78de and c69ce77 differ only in ``eco/``
+and documents, so every base step was skipped as passed on the same sources. The first
+resumed part (05:41) was stopped after a minute, because the first part's top sign-off was
+still running and the resumed one was refused (``SIGNOFF ERROR: another run is using
+.../fgu.full``). The second (05:43) ran the base top's sign-off and flat timing beside ECO one,
+and ECO two's layout (1 h 5 min, niced) and views passed. ECO one's routing was held stopped
+until a1-fix-4's detailed routing ended at 06:46, because two top detailed routings do not fit
+in memory together. At about 07:20 the run was stopped again, because the A1 and B0 checks on
+the main build had passed and the new ``signoff/pending`` changes the revisions' keys.
+
+It went on a third time at 5e46d95 (07:48), with every base step skipped and the revisions'
+steps started again. The landed commit differs from 5e46d95 only in documents. The session
+ends before ECO one's two routings can end, so the revisions' part of clean-6 is still to run,
+with ``RESUME=1`` at the landed commit.
+
+Clean sign-off run clean-5
+--------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of 06878c4 at 21:10 UTC on
+2026-12-22, the first with the revisions. It repeated the base and the B0 lane exactly:
+SIGNOFF PASS for ``fgu_lane``, ``fgu_lane_b0`` and ``fgu``, every figure equal to the records,
+and scan shift, targets and flat timing passing. ECO one's routing and ECO stage
+(``eco_a1``, ``a1_eco``) gave the main build's databases byte for byte. The run was stopped at
+01:46 during the fix stage's routing, because it could not end inside that session, so A1's and
+B0's top steps did not run in it. The top's routing took 2 h 18 min beside ECO two's layout
+and the B0 lane's sign-off (1 h 40 min in clean-4 without them), which is why clean-6 runs
+ECO two at a lower priority.
+
 Clean sign-off run clean-4
 --------------------------
 

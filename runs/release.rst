@@ -40,3 +40,28 @@ other check of ``fgu_b0`` passed, record included (19 of 19 figures within their
 The project's own count, ``moved_instances.py``, read 0 of 29,514 instances moved against
 A1's top. As the pending list is not empty and B0's top is not signed off, release 1.0 is
 not made.
+
+release-2: ``--release`` on the new A1 and B0 tops
+--------------------------------------------------
+
+At 1f27aa0, on a1-fix-4's A1 top and b0-top-3's B0 top in the main build, ``fgu_a1`` and
+``fgu_b0`` ran side by side with ``signoff run signoff/NAME.toml -j 6 --release --out
+build/signoff/release2/NAME``, from 07:37 to 07:56 UTC on 2026-12-23.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Duration
+     - Verdict
+   * - ``fgu_a1`` (A1 top)
+     - about 18 min
+     - SIGNOFF PASS, 31 checks passed, record 20 of 20 (antenna, rebuilt, faults not applicable)
+   * - ``fgu_b0`` (B0 top)
+     - about 19 min
+     - SIGNOFF FAIL, 29 checks passed, record 19 of 19; frozen and goals failed
+
+``fgu_b0`` failed again only on the two tool rows of ``signoff/pending``. The lanes and the
+A0 top were not run again, as their databases are those of release-1. Release 1.0 is not made,
+because ``make signoff`` has not yet run end to end with the revisions and B0's top is not
+signed off.

@@ -1525,3 +1525,39 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - not recorded
      - not recorded
      - ``doc/integration.rst``
+   * - clean-5
+     - all
+     - 06878c4
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone: base and B0 lane SIGNOFF PASS, figures equal to the records; stopped during A1's fix routing
+     - +14.4 (top)
+     - 0
+     - +2.1 (top)
+     - 0
+     - 0
+     - as clean-4
+     - as clean-4
+     - :doc:`clean_signoff`
+   * - clean-6
+     - all
+     - 6fc78de, resumed at c69ce77 and 5e46d95
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone: base SIGNOFF PASS at both levels, databases equal to clean-5's, flat timing passes; revisions' part still to run
+     - +14.4 (top)
+     - 0
+     - +2.1 (top)
+     - 0
+     - 0
+     - as clean-4
+     - as clean-4
+     - :doc:`clean_signoff`
+   * - release-2
+     - fgu
+     - 1f27aa0
+     - ``signoff run --release`` on fgu_a1 (SIGNOFF PASS, 31 checks) and fgu_b0 (SIGNOFF FAIL on frozen and its goal, tool rows)
+     - +6.2
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 25,229
+     - 4,070 (cells)
+     - :doc:`release`

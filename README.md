@@ -29,7 +29,8 @@ one on the main build at c69ce77 from clean-4's databases (`runs/eco_layout.rst`
   0.02%; equivalence proved on 4,831 of 4,831 registers and 220 of 220 outputs). Scan shift,
   targets and flat timing (flat-a1-3, +6.2 ps and +10.8 ps) pass. The metal fix that closes it
   took three attempts (a1-fix-2 missed flat timing on a clock-gate enable, a1-fix-3 missed
-  sign-off on one scan input's slew by 0.3 ps).
+  sign-off on one scan input's slew by 0.3 ps). These runs were made one by one on the main
+  build, so A1 counts as signed off only once a whole `make signoff` repeats them.
 - Open: B0's top, `fgu_b0`, gives SIGNOFF OPEN (b0-top-signoff-3): 28 checks pass, and its
   frozen check and the moved-instance goal that comes from it stay in `signoff/pending` with
   a `tool:` reason. B0's top database is A1's byte for byte (B0 changes only the lanes), and
@@ -38,14 +39,18 @@ one on the main build at c69ce77 from clean-4's databases (`runs/eco_layout.rst`
   instances moved against A1. Scan shift, targets and flat timing (flat-b0-2, +6.2 ps and
   +10.8 ps) pass. So B0's top is not signed off, and these two rows are all that
   `signoff/pending` holds.
-- Open: `make signoff` has not yet run end to end with the revisions. clean-6 ran the base
-  and the B0 lane and was stopped at ECO one, because the fix stage's new defaults (c69ce77)
-  change every revision step's key; it goes on with `RESUME=1`, which skips the base
+- Open: `make signoff` has not yet run end to end with the revisions. clean-6, from a clean
+  clone of 6fc78de, ran the base (`fgu_lane` and `fgu` SIGNOFF PASS again, flat timing
+  passing) and was stopped at ECO one, because the fix stage's new defaults (c69ce77) change
+  every revision step's key. It went on with `RESUME=1`, which skips the base, and its
+  revisions' part was still running at the landing, so it ends with the session
   (`runs/clean_signoff.rst`).
 - Release bars: release-1 (`signoff run --release` on every configuration at 11dc4bc,
   `runs/release.rst`) gave SIGNOFF PASS for `fgu_lane` (29 checks), `fgu` (30) and
   `fgu_lane_b0` (30), and SIGNOFF FAIL for `fgu_b0` on the two tool rows alone, since
-  `--release` allows nothing open. release-2 ran `--release` on the new A1 and B0 tops.
+  `--release` allows nothing open. release-2 ran `--release` on the new A1 and B0 tops at
+  1f27aa0: SIGNOFF PASS for `fgu_a1` (31 checks), and SIGNOFF FAIL for `fgu_b0` on the two
+  tool rows alone (29 checks passed).
 - Aims missed: the top's detailed routing took 1 h 32 min on twelve threads in clean-4 (aim:
   about an hour on eight); the A0 top's hold room is +2.1 ps at FF (aim: 5 ps).
 
@@ -88,7 +93,7 @@ Figures that rest on the banks' typical-only Liberty are estimates. Every run is
 
 ## Building
 
-The test command, which CI runs (10 min 52 s on a clean clone of 0582893, beside a routing run):
+The test command, which CI runs (10 min 44 s on a clean clone of 5e46d95, beside a routing run):
 
     make ci
 
@@ -122,7 +127,11 @@ which skips each step that passed before on the same sources. A step's key is a 
 tracked files that it can read (the base's steps leave out `eco/` and the revisions'
 configurations, and no step reads the documents) and of its command line, so a change of
 content, not of date, runs a step again. The thread counts are part of each command, and
-they are fixed, because the detailed router's result depends on them.
+they are fixed, because the detailed router's result depends on them. Two weaknesses are known.
+The base's checks are meant to read `signoff/pending` as well, but the key leaves it out,
+because git's exclusion of that path wins over naming it again, so a change of the pending list
+alone does not run the base's sign-off again (the list holds no row of the base today).
+`flow/signoff.sh` is itself part of every key, so any change to it runs every step again.
 
 Other targets:
 
