@@ -86,16 +86,16 @@
   "plusargs": [
    "+test=workload",
    "+test=conflicts",
-   "+test=divide",
+   "+test=divide,divide_order",
    "+test=store,store_stream",
    "+test=queue",
    "+test=ecc",
-   "+test=reset_clk,reset_axi,reset_toggle",
+   "+test=reset_clk,reset_axi,reset_toggle,reset_status",
    "+test=mix +seed=1 +vec=random_mix,pixel_shuffle,random_mix,divide_sqrt",
    "+test=fp +vec=fp_rne,fp_rtz,fp_rdn,fp_rup",
    "+test=axi",
-   "+test=review_hazard",
-   "+test=review_throttle"
+   "+test=review_hazard,pick_hazard",
+   "+test=review_throttle,tie_order"
   ]
  },
  "spec": "doc/plan.rst",

@@ -79,6 +79,7 @@ module fgu #(
   logic [7:0]             head_valid;
   logic [7:0][ENTRY_WIDTH-1:0] head_entry;
   logic [7:0][2:0]        head_age;
+  logic [7:0]             head_before_queue;
   logic [7:0]             room_kept;
   logic [7:0]             room_popped;
   logic [7:0]             long_kept;
@@ -123,7 +124,9 @@ module fgu #(
   logic [3:0] queue_bank_select;
   logic [3:0] free_near;
   logic [3:0] free_far;
+  logic       queue_open;
   logic       queue_claim;
+  logic       give_way;
   logic [7:0] releasable;
   logic [7:0] release_choice;
   logic [7:0] released;
@@ -180,6 +183,8 @@ module fgu #(
   // Staging queue
   logic         queue_head_valid;
   logic [1:0]   queue_head_bank;
+  logic [6:0]   queue_unclaimed;
+  logic         queue_claimed;
   logic         fill_valid;
   logic [2:0]   fill_thread;
   logic [4:0]   fill_dst;
@@ -188,6 +193,7 @@ module fgu #(
   logic         late_next;
   logic [2:0]   late_next_thread;
   logic [4:0]   late_next_flags;
+  logic         late_next_divide;
   logic [6:0]   occupancy;
 
   // Registers
@@ -251,20 +257,23 @@ module fgu #(
       .DEPTH (ISSUE_DEPTH),
       .WIDTH (ENTRY_WIDTH)
     ) u_issue_buffer (
-      .clk          (clk),
-      .reset        (reset),
-      .scan_en      (scan_en),
-      .push         (accept && issue_thread == 3'(t)),
-      .push_payload (new_entry),
-      .push_long    (new_store || new_divide),
-      .pop          (pop[t]),
-      .head_valid   (head_valid[t]),
-      .head_payload (head_entry[t]),
-      .head_age     (head_age[t]),
-      .room_kept    (room_kept[t]),
-      .room_popped  (room_popped[t]),
-      .long_kept    (long_kept[t]),
-      .long_popped  (long_popped[t])
+      .clk               (clk),
+      .reset             (reset),
+      .scan_en           (scan_en),
+      .push              (accept && issue_thread == 3'(t)),
+      .push_payload      (new_entry),
+      .push_long         (new_store || new_divide),
+      .pop               (pop[t]),
+      .queue_unclaimed   (queue_unclaimed),
+      .queue_claimed     (queue_claimed),
+      .head_valid        (head_valid[t]),
+      .head_payload      (head_entry[t]),
+      .head_age          (head_age[t]),
+      .head_before_queue (head_before_queue[t]),
+      .room_kept         (room_kept[t]),
+      .room_popped       (room_popped[t]),
+      .long_kept         (long_kept[t]),
+      .long_popped       (long_popped[t])
     );
 
     assign head_extra[t] = head_entry[t][1:0];
@@ -305,6 +314,8 @@ module fgu #(
     .credit_return  (credit_return),
     .divide_idle    (divide_idle),
     .divide_taken   (divide_taken),
+    .late_divide    (late_next_divide),
+    .late_thread    (late_next_thread),
     .releasable     (releasable),
     .released       (released),
     .store_open     (store_open),
@@ -312,7 +323,7 @@ module fgu #(
     .issue_ready    (issue_ready)
   );
 
-  // Reserve write slots, the queue first
+  // Reserve write slots and claim one for the queue head
   fgu_write_slots u_write_slots (
     .clk               (clk),
     .reset             (reset),
@@ -321,6 +332,8 @@ module fgu #(
     .reserve           (picked && picked_writes),
     .reserve_bank      (picked_bank),
     .reserve_extra     (picked_extra),
+    .give_way          (give_way),
+    .queue_open        (queue_open),
     .queue_claim       (queue_claim),
     .queue_bank_select (queue_bank_select),
     .free_near         (free_near),
@@ -348,13 +361,15 @@ module fgu #(
     .modes             (modes),
     .free_near         (free_near),
     .free_far          (free_far),
-    .queue_claim       (queue_claim),
+    .queue_open        (queue_open),
     .queue_bank_select (queue_bank_select),
+    .head_before_queue (head_before_queue),
     .store_open        (store_open),
     .divide_open       (divide_open),
     .released          (released),
     .releasable        (releasable),
     .inject_lanes      (inject_pick_lanes),
+    .give_way          (give_way),
     .picked            (picked),
     .pop               (pop),
     .held_write        (held_write),
@@ -660,6 +675,8 @@ module fgu #(
     .divide_taken         (divide_taken),
     .head_valid           (queue_head_valid),
     .head_bank            (queue_head_bank),
+    .unclaimed            (queue_unclaimed),
+    .claimed              (queue_claimed),
     .claim                (queue_claim),
     .claim_inject         (inject_claim_lanes),
     .fill_valid           (fill_valid),
@@ -670,6 +687,7 @@ module fgu #(
     .late_next            (late_next),
     .late_next_thread     (late_next_thread),
     .late_next_flags      (late_next_flags),
+    .late_next_divide     (late_next_divide),
     .complete_late_valid  (complete_late_valid),
     .complete_late_thread (complete_late_thread),
     .complete_late_tag    (complete_late_tag),
@@ -707,6 +725,7 @@ module fgu #(
     .status_thread      (status_thread),
     .status_tag         (status_tag),
     .complete           (complete_next),
+    .divide_status      (divide_status),
     .late               (late_next),
     .picked             (picked),
     .picked_extra       (picked_extra),

@@ -8,6 +8,7 @@ module fgu_counters (
   input  logic [2:0]  status_thread,
   input  logic [5:0]  status_tag,
   input  logic        complete,
+  input  logic        divide_status,
   input  logic        late,
   input  logic        picked,
   input  logic [1:0]  picked_extra,
@@ -18,6 +19,9 @@ module fgu_counters (
   output logic [31:0] conflicts
 );
 
+  logic       status_valid;
+  logic [3:0] corrected_valid;
+  logic [3:0] uncorrected_valid;
   logic [2:0] corrected_lanes;
   logic [2:0] uncorrected_lanes;
   logic [2:0] corrected_step;
@@ -25,12 +29,19 @@ module fgu_counters (
   logic [1:0] operations_step;
   logic [1:0] conflicts_step;
 
+  // Take the lane status beside a valid operation alone
+  // The lanes leave reset a cycle after the top, so in that cycle they still report the
+  // operation that the reset discarded.
+  assign status_valid = complete || divide_status;
+  assign corrected_valid = status_corrected & {4{status_valid}};
+  assign uncorrected_valid = status_uncorrected & {4{status_valid}};
+
   always_comb begin
     corrected_lanes = 3'd0;
     uncorrected_lanes = 3'd0;
     for (int k = 0; k < 4; k++) begin
-      corrected_lanes = corrected_lanes + {2'd0, status_corrected[k]};
-      uncorrected_lanes = uncorrected_lanes + {2'd0, status_uncorrected[k]};
+      corrected_lanes = corrected_lanes + {2'd0, corrected_valid[k]};
+      uncorrected_lanes = uncorrected_lanes + {2'd0, uncorrected_valid[k]};
     end
   end
 
@@ -70,8 +81,8 @@ module fgu_counters (
   always_ff @(posedge clk) begin
     if (reset) begin
       error_log <= 32'd0;
-    end else if (|status_uncorrected) begin
-      error_log <= {1'b1, 11'd0, status_uncorrected, 6'd0, status_tag, 1'b0, status_thread};
+    end else if (|uncorrected_valid) begin
+      error_log <= {1'b1, 11'd0, uncorrected_valid, 6'd0, status_tag, 1'b0, status_thread};
     end
   end
 

@@ -11,9 +11,12 @@ module fgu_issue_buffer #(
   input  logic [WIDTH-1:0] push_payload,
   input  logic             push_long,
   input  logic             pop,
+  input  logic [6:0]       queue_unclaimed,
+  input  logic             queue_claimed,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_payload,
   output logic [2:0]       head_age,
+  output logic             head_before_queue,
   output logic             room_kept,
   output logic             room_popped,
   output logic             long_kept,
@@ -32,6 +35,9 @@ module fgu_issue_buffer #(
   logic [WIDTH:0]   entry_next [DEPTH];
   logic [2:0]       age [DEPTH];
   logic [2:0]       shifted_age [DEPTH];
+  logic [6:0]       ahead [DEPTH];
+  logic [6:0]       ahead_left [DEPTH];
+  logic [6:0]       shifted_ahead [DEPTH];
   logic [2:0]       count;
   logic             long_behind;
 
@@ -40,11 +46,13 @@ module fgu_issue_buffer #(
     if (i == DEPTH - 1) begin : g_last
       assign shifted_valid[i] = valid[i] && !pop;
       assign shifted_age[i] = age[i];
+      assign shifted_ahead[i] = ahead_left[i];
       assign load[i] = push_here[i];
       assign entry_next[i] = {push_long, push_payload};
     end else begin : g_inner
       assign shifted_valid[i] = pop ? valid[i + 1] : valid[i];
       assign shifted_age[i] = pop ? age[i + 1] : age[i];
+      assign shifted_ahead[i] = pop ? ahead_left[i + 1] : ahead_left[i];
       assign load[i] = push_here[i] || (pop && valid[i + 1]);
       assign entry_next[i] = push_here[i] ? {push_long, push_payload} : entry[i + 1];
     end
@@ -84,6 +92,22 @@ module fgu_issue_buffer #(
         age[i] <= AGE_LIMIT;
       end
     end
+
+    // Count the staging queue entries written no later than this entry and not yet claimed
+    // The count takes each claim one edge late, from the queue's registered claim, so that
+    // the late claim drives no counter. The count loaded at the push still includes the
+    // claim of that edge.
+    assign ahead_left[i] = ahead[i] - {6'd0, queue_claimed && ahead[i] != 7'd0};
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        ahead[i] <= 7'd0;
+      end else if (push_here[i]) begin
+        ahead[i] <= queue_unclaimed;
+      end else begin
+        ahead[i] <= shifted_ahead[i];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -97,6 +121,7 @@ module fgu_issue_buffer #(
   assign head_valid = valid[0];
   assign head_payload = entry[0][WIDTH-1:0];
   assign head_age = age[0];
+  assign head_before_queue = ahead[0] == 7'd0 || (ahead[0] == 7'd1 && queue_claimed);
 
   // Report the state after this edge to the ready rule, for a pop and for none, so that the
   // late pop only selects between them

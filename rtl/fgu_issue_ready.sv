@@ -24,6 +24,8 @@ module fgu_issue_ready (
   input  logic            credit_return,
   input  logic            divide_idle,
   input  logic            divide_taken,
+  input  logic            late_divide,
+  input  logic [2:0]      late_thread,
   output logic [7:0]      releasable,
   output logic [7:0]      released,
   output logic            store_open,
@@ -80,6 +82,10 @@ module fgu_issue_ready (
   logic                store_waiting;
   logic                divide_waiting;
   logic                waiting;
+
+  // Divides and square roots picked and not yet completed, one a thread
+  logic [7:0]          dividing;
+  logic [7:0]          dividing_kept;
 
   logic                ready_all;
   logic [7:0]          ready_next;
@@ -178,10 +184,19 @@ module fgu_issue_ready (
 
   assign ready_all = init_done && work_ok && !waiting;
 
+  // Follow each thread's divide or square root from its pick to its late completion
+  for (genvar t = 0; t < 8; t++) begin : g_dividing
+    assign dividing_kept[t] = dividing[t] && !(late_divide && late_thread == 3'(t));
+  end
+
+  // Keep a thread's bit low until its divide or square root has completed
+  // The result is written through the staging queue, which could otherwise put it after the
+  // write and the completion of a later operation of the thread.
   always_comb begin
     for (int t = 0; t < 8; t++) begin
-      ready_next[t] = ready_all && !held_write[t]
-                      && (pop[t] ? room_popped[t] && !long_popped[t] : room_kept[t] && !long_kept[t]);
+      ready_next[t] = ready_all && !held_write[t] && !dividing_kept[t]
+                      && (pop[t] ? room_popped[t] && !long_popped[t] && !head_divide[t]
+                                 : room_kept[t] && !long_kept[t]);
     end
   end
 
@@ -197,6 +212,7 @@ module fgu_issue_ready (
       credits <= CREDITS;
       store_open <= 1'b1;
       divide_parked <= 1'b0;
+      dividing <= 8'd0;
     end else begin
       work <= work_next;
       parked <= (parked | park) & ~release_select;
@@ -204,6 +220,7 @@ module fgu_issue_ready (
       credits <= credits_next;
       store_open <= credit_next_free && !store_parked_after;
       divide_parked <= divide_parked_after;
+      dividing <= dividing_kept | (pop & head_divide);
     end
   end
 

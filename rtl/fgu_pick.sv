@@ -21,13 +21,15 @@ module fgu_pick (
   input  logic [7:0][1:0] modes,
   input  logic [3:0]      free_near,
   input  logic [3:0]      free_far,
-  input  logic            queue_claim,
+  input  logic            queue_open,
   input  logic [3:0]      queue_bank_select,
+  input  logic [7:0]      head_before_queue,
   input  logic            store_open,
   input  logic            divide_open,
   input  logic [7:0]      released,
   input  logic [7:0]      releasable,
   input  logic [3:0]      inject_lanes,
+  output logic            give_way,
   output logic            picked,
   output logic [7:0]      pop,
   output logic [7:0]      held_write,
@@ -55,9 +57,12 @@ module fgu_pick (
   output logic [7:0]      release_choice
 );
 
+  logic [7:0]      claim_hit;
+  logic [7:0]      saturated;
   logic [7:0]      eligible;
   logic [7:0][7:0] beaten;
   logic [7:0]      win;
+  logic            picked_saturated;
   logic [7:0][7:0] release_beaten;
   logic [2:0]      pointer;
   logic [1:0]      hold;
@@ -78,13 +83,13 @@ module fgu_pick (
   for (genvar t = 0; t < 8; t++) begin : g_head
     logic [1:0] bank;
     logic       table_free;
-    logic       claim_hit;
+    logic       blocked;
     logic       early;
 
     // Check the head against its write slot, the credits and the divider
-    // Everything but the queue claim comes from registers, and the claim, itself a few gates
-    // from registers, enters last since the whole pick hangs on it. A released store or
-    // divide has its credit or the divider kept for it.
+    // Every term comes from registers. The queue head keeps a contending head out only when
+    // it was written before that head was accepted. A released store or divide has its
+    // credit or the divider kept for it.
     assign bank = head_dst[t][1:0];
 
     always_comb begin
@@ -95,13 +100,15 @@ module fgu_pick (
       endcase
     end
 
-    assign claim_hit = head_writes[t] && head_extra[t] == 2'd0 && queue_bank_select[bank];
+    assign claim_hit[t] = head_writes[t] && head_extra[t] == 2'd0 && queue_bank_select[bank];
+    assign blocked = queue_open && claim_hit[t] && !head_before_queue[t];
     assign early = enable && !hold_active && head_valid[t]
                    && (!head_writes[t] || table_free)
                    && (!head_store[t] || store_open || released[t])
                    && (!head_divide[t] || divide_open || released[t]);
-    assign eligible[t] = early && !(queue_claim && claim_hit);
-    assign held_write[t] = head_valid[t] && head_writes[t] && !(table_free && !(queue_claim && claim_hit));
+    assign eligible[t] = early && !blocked;
+    assign held_write[t] = head_valid[t] && head_writes[t] && !(table_free && !blocked);
+    assign saturated[t] = head_age[t] == 3'd7;
 
     // Take the oldest eligible head, round-robin from the pointer among equal ages
     // The same order chooses the parked head to release.
@@ -128,9 +135,14 @@ module fgu_pick (
     assign mode_value[t] = head_src_a[t][1:0];
   end
 
+  // Hold the queue's claim back while a head accepted before the queue head waits for the slot
+  // Its sources are read only after its pick, so a later load must not be written first.
+  assign give_way = !hold_active && |(head_valid & head_before_queue & claim_hit);
+
   // Some head is picked whenever one is eligible
   assign picked = |eligible;
   assign pop = win;
+  assign picked_saturated = |(win & saturated);
 
   // Select the winner's fields
   always_comb begin
@@ -190,7 +202,9 @@ module fgu_pick (
     pick_tag <= picked_tag;
   end
 
-  // Hold the pick for the extra read cycles and move the pointer past the winner
+  // Hold the pick for the extra read cycles
+  // The pointer moves past a winner of saturated age alone, because only saturated heads
+  // can tie, and a younger winner would otherwise put it back before every tie.
   always_ff @(posedge clk) begin
     if (reset) begin
       pick_valid <= 1'b0;
@@ -201,9 +215,11 @@ module fgu_pick (
       pick_valid <= picked;
       if (picked) begin
         hold <= picked_extra;
-        pointer <= picked_thread + 3'd1;
       end else if (hold_active) begin
         hold <= hold - 2'd1;
+      end
+      if (picked_saturated) begin
+        pointer <= picked_thread + 3'd1;
       end
       pending <= picked || (pending && hold_active);
     end

@@ -23,6 +23,8 @@ module fgu_staging_queue (
   output logic         divide_taken,
   output logic         head_valid,
   output logic [1:0]   head_bank,
+  output logic [6:0]   unclaimed,
+  output logic         claimed,
   input  logic         claim,
   input  logic [3:0]   claim_inject,
   output logic         fill_valid,
@@ -33,6 +35,7 @@ module fgu_staging_queue (
   output logic         late_next,
   output logic [2:0]   late_next_thread,
   output logic [4:0]   late_next_flags,
+  output logic         late_next_divide,
   output logic         complete_late_valid,
   output logic [2:0]   complete_late_thread,
   output logic [5:0]   complete_late_tag,
@@ -59,11 +62,11 @@ module fgu_staging_queue (
   logic                     write;
   logic                     read;
   logic [127:0]             write_data;
-  logic [19:0]              write_tags;
-  logic [19:0]              tags [ENTRIES];
+  logic [20:0]              write_tags;
+  logic [20:0]              tags [ENTRIES];
   logic [ENTRIES-1:0]       tag_clk;
   logic [ENTRIES-1:0]       claim_select;
-  logic [19:0]              head_tags;
+  logic [20:0]              head_tags;
   logic [1:0]               second_bank;
   logic [127:0]             read_data;
 
@@ -75,6 +78,7 @@ module fgu_staging_queue (
   logic [LAST_STAGE:0][5:0] line_tag;
   logic [LAST_STAGE:0][4:0] line_flags;
   logic [LAST_STAGE:0]      line_error;
+  logic [LAST_STAGE:0]      line_divide;
   logic [FILL_STAGE:0][3:0] line_inject;
 
   // Accept one entry a cycle, a divide result only while load_ready is low
@@ -85,11 +89,12 @@ module fgu_staging_queue (
   assign read = line_valid[READ_STAGE];
 
   assign write_data = divide_write ? divide_result : load_data;
-  assign write_tags = divide_write ? {divide_thread, divide_dst, divide_tag, divide_flags, divide_error}
-                                   : {load_thread, load_dst, load_tag, 5'd0, 1'b0};
+  assign write_tags = divide_write ? {1'b1, divide_thread, divide_dst, divide_tag, divide_flags, divide_error}
+                                   : {1'b0, load_thread, load_dst, load_tag, 5'd0, 1'b0};
 
   assign occupancy_next = occupancy + {6'd0, write} - {6'd0, read};
-  assign pending_next = pending + {6'd0, write} - {6'd0, claim};
+  assign unclaimed = pending + {6'd0, write};
+  assign pending_next = unclaimed - {6'd0, claim};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -125,7 +130,7 @@ module fgu_staging_queue (
       .gated_clk   (tag_clk[i])
     );
 
-    logic [19:0] stored;
+    logic [20:0] stored;
 
     always_ff @(posedge tag_clk[i]) begin
       stored <= write_tags;
@@ -159,10 +164,10 @@ module fgu_staging_queue (
   assign claim_select = 64'd1 << claim_pointer;
 
   always_comb begin
-    head_tags = 20'd0;
+    head_tags = 21'd0;
     second_bank = 2'd0;
     for (int i = 0; i < ENTRIES; i++) begin
-      head_tags = head_tags | ({20{claim_select[i]}} & tags[i]);
+      head_tags = head_tags | ({21{claim_select[i]}} & tags[i]);
       second_bank = second_bank | ({2{claim_select[(i + ENTRIES - 1) % ENTRIES]}} & tags[i][13:12]);
     end
   end
@@ -186,6 +191,9 @@ module fgu_staging_queue (
     end
   end
 
+  // Give the issue buffers each claim an edge late, for their order counts
+  assign claimed = line_valid[0];
+
   always_ff @(posedge clk) begin
     line_pointer <= {line_pointer[READ_STAGE-1:0], claim_pointer};
     line_thread <= {line_thread[LAST_STAGE-1:0], head_tags[19:17]};
@@ -193,6 +201,7 @@ module fgu_staging_queue (
     line_tag <= {line_tag[LAST_STAGE-1:0], head_tags[11:6]};
     line_flags <= {line_flags[LAST_STAGE-1:0], head_tags[5:1]};
     line_error <= {line_error[LAST_STAGE-1:0], head_tags[0]};
+    line_divide <= {line_divide[LAST_STAGE-1:0], head_tags[20]};
     line_inject <= {line_inject[FILL_STAGE-1:0], claim_inject};
   end
 
@@ -216,6 +225,7 @@ module fgu_staging_queue (
   assign late_next = line_valid[LAST_STAGE];
   assign late_next_thread = line_thread[LAST_STAGE];
   assign late_next_flags = line_flags[LAST_STAGE];
+  assign late_next_divide = line_valid[LAST_STAGE] && line_divide[LAST_STAGE];
 
   always_ff @(posedge clk) begin
     if (port_reset) begin

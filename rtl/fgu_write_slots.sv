@@ -8,6 +8,8 @@ module fgu_write_slots (
   input  logic       reserve,
   input  logic [1:0] reserve_bank,
   input  logic [1:0] reserve_extra,
+  input  logic       give_way,
+  output logic       queue_open,
   output logic       queue_claim,
   output logic [3:0] queue_bank_select,
   output logic [3:0] free_near,
@@ -24,8 +26,9 @@ module fgu_write_slots (
   assign queue_bank_select = 4'b0001 << queue_bank;
   assign reserve_bank_select = 4'b0001 << reserve_bank;
 
-  // Claim the nearest slot for the queue head, ahead of the pick
-  assign queue_claim = queue_valid && !slot_near[queue_bank];
+  // Claim the nearest slot for the queue head unless an older head waits for it
+  assign queue_open = queue_valid && !slot_near[queue_bank];
+  assign queue_claim = queue_open && !give_way;
 
   // Offer the pick the slots that earlier picks left free; a slot two ahead is always free
   assign free_near = ~slot_near;

@@ -215,6 +215,8 @@ module fgu_tb;
   int         store_percent = 100;
   int         store_grants = 0;
   bit         ignore_load_rule = 1'b0;
+  bit         early_loads = 1'b0;
+  bit         divide_overwrite = 1'b0;
 
   // Engine state
   bit         rst_next = 1'b0;
@@ -466,17 +468,27 @@ module fgu_tb;
   // A load also waits until every store or divide that reads its destination
   // has shown its tag on the store or late completion port, because those read
   // at their pick. +ignore_load_rule drops that wait, so that the check in
-  // load_transfer can be seen to fire.
+  // load_transfer can be seen to fire. Two directed tests go further than the
+  // core must: early_loads sends a load while an older operation that reads its
+  // register after its pick is in flight, and divide_overwrite sends an
+  // operation that writes a register an older divide or square root still writes.
+  function automatic int divides_writing(int t, bit [4:0] r);
+    int count = 0;
+    if (!divide_overwrite) return 0;
+    foreach (late_queue[t][i]) if (late_queue[t][i].kind == KIND_DIVIDE && late_queue[t][i].item.dst == r) count++;
+    return count;
+  endfunction
+
   function automatic bit head_clear(int t, item_t it);
     bit [31:0] reads;
     if (it.not_before > cycle + 1) return 1'b0;
     if (tag_busy[t][it.tag]) return 1'b0;
     if (it.is_load)
-      return !op_write[t][it.dst] && pending_reads[t][it.dst] == 0
+      return !op_write[t][it.dst] && (early_loads || pending_reads[t][it.dst] == 0)
              && (ignore_load_rule || pick_reads[t][it.dst] == 0);
     reads = read_set(it.opcode, it.src_a, it.src_b, it.src_c);
     for (int r = 0; r < 32; r++) if (reads[r] && write_count[t][r] != 0) return 1'b0;
-    if (op_writes(it.opcode) && write_count[t][it.dst] != 0) return 1'b0;
+    if (op_writes(it.opcode) && write_count[t][it.dst] > divides_writing(t, it.dst)) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -2049,6 +2061,415 @@ module fgu_tb;
     check_registers();
   endtask
 
+  // Pick order and hazards at the pick
+
+  localparam int TIE_WAIT = 9;
+  localparam int CLIMB_ENTRIES = 56;
+
+  // Background FADDs: thread t keeps one to bank filler_bank[t] offered, with one
+  // extra read when filler_extra[t] is set, and none while the bank is -1
+  int         filler_bank [8] = '{default: -1};
+  bit         filler_extra [8] = '{default: 1'b0};
+  int         filler_count [8] = '{default: 0};
+
+  always begin : filler
+    @(negedge clk);
+    for (int t = 0; t < 8; t++) begin
+      while (filler_bank[t] >= 0 && program_queue[t].size() < 2 && tag_reserved[t] != '1) begin
+        push_op(t, OP_FADD, filler_bank[t] + 4 * (1 + filler_count[t] % 7), 1, filler_extra[t] ? 5 : 2, 0);
+        filler_count[t]++;
+      end
+    end
+  end
+
+  // Paced loads: one an edge from paced_start, from the threads of paced_list in
+  // turn, to bank 0 except every paced_gap-th, which goes to bank 2
+  bit         paced_on = 1'b0;
+  int         paced_list [$];
+  int         paced_gap = 0;
+  int         paced_next = 0;
+  longint     paced_start = 0;
+  int         paced_thread = 0;
+  int         paced_dst = 0;
+
+  always begin : paced_feeder
+    @(negedge clk);
+    while (paced_on) begin
+      paced_thread = paced_list[paced_next % paced_list.size()];
+      if (paced_gap != 0 && paced_next % paced_gap == paced_gap - 1) paced_dst = 14;
+      else paced_dst = 12 + 4 * ((paced_next / paced_list.size()) % 4);
+      if (program_queue[paced_thread].size() >= 2 || tag_reserved[paced_thread] == '1) break;
+      push_load(paced_thread, paced_dst, random_vector(paced_dst, 3), paced_start + paced_next);
+      paced_next++;
+    end
+  end
+
+  task automatic paced_begin(bit [7:0] threads, int gap);
+    paced_list.delete();
+    for (int t = 0; t < 8; t++) if (threads[t]) paced_list.push_back(t);
+    paced_gap = gap;
+    paced_next = 0;
+    paced_start = cycle + 2;
+    paced_on = 1'b1;
+  endtask
+
+  // Fill the queue past 48 entries under the paced loads. FADDs with one extra
+  // read from threads 2 and 3 reserve their bank 0 slot before the queue can
+  // claim it, in every revision, so the queue drains at half the load rate.
+  task automatic queue_climb(string label);
+    longint start = cycle;
+    for (int t = 2; t < 4; t++) begin
+      filler_bank[t] = 0;
+      filler_extra[t] = 1'b1;
+    end
+    while (queue_entries < CLIMB_ENTRIES && cycle - start < 800) @(negedge clk);
+    for (int t = 2; t < 4; t++) filler_bank[t] = -1;
+    while ((program_queue[2].size() != 0 || program_queue[3].size() != 0) && cycle - start < 1000) @(negedge clk);
+    $display("[%0d] progress: %s: %0d loads wait for their fill after %0d cycles", cycle, label, queue_entries,
+             cycle - start);
+    if (queue_entries < DEEP_QUEUE + 5)
+      bench_fail($sformatf("%s: the queue never held %0d loads", label, DEEP_QUEUE + 5));
+  endtask
+
+  // Heads that contend in one case
+  int         tie_thread [$];
+  int         tie_tag [$];
+  int         divide_span = 0;
+
+  function automatic void tie_note(int t);
+    tie_thread.push_back(t);
+    tie_tag.push_back(last_tag(t));
+  endfunction
+
+  function automatic bit ties_done();
+    foreach (tie_thread[i]) if (done_edge[tie_thread[i]][tie_tag[i]] < 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // A head is passed over when a head of another contending thread is picked
+  // while both have waited TIE_WAIT edges, which leaves no doubt that both have
+  // the saturated age. Round-robin lets each other thread pass it once at most.
+  function automatic void judge_ties(string label, int latency);
+    int       count = tie_thread.size();
+    int       order [$];
+    longint   accepted [$];
+    longint   picked [$];
+    bit [7:0] threads = '0;
+    string    picks = "";
+    int       most = 0;
+    int       failed = 0;
+    foreach (tie_thread[i]) begin
+      if (done_edge[tie_thread[i]][tie_tag[i]] < 0) begin
+        bench_fail($sformatf("%s: thread %0d tag %02h never completed", label, tie_thread[i], tie_tag[i]));
+        return;
+      end
+      accepted.push_back(accepted_edge[tie_thread[i]][tie_tag[i]]);
+      picked.push_back(done_edge[tie_thread[i]][tie_tag[i]] - latency);
+      threads[tie_thread[i]] = 1'b1;
+    end
+
+    // Order the heads by pick
+    for (int i = 0; i < count; i++) begin
+      int place = order.size();
+      while (place > 0 && picked[order[place - 1]] > picked[i]) place--;
+      order.insert(place, i);
+    end
+    foreach (order[k]) picks = {picks, $sformatf(" %0d", tie_thread[order[k]])};
+    $display("[%0d] progress: %s: picks in thread order%s", cycle, label, picks);
+
+    // Count the heads of equal age that passed each one
+    for (int i = 0; i < count; i++) begin
+      int passed = 0;
+      for (int j = 0; j < count; j++) begin
+        if (tie_thread[j] != tie_thread[i] && picked[j] < picked[i] && picked[j] - accepted[i] >= TIE_WAIT
+            && picked[j] - accepted[j] >= TIE_WAIT)
+          passed++;
+      end
+      if (passed > most) most = passed;
+      if (passed > $countones(threads) - 1 && failed < 4) begin
+        failed++;
+        bench_fail($sformatf("%s: thread %0d's head accepted at edge %0d and picked at %0d was passed over by %0d heads of equal age, with %0d other threads contending",
+                             label, tie_thread[i], accepted[i], picked[i], passed, $countones(threads) - 1));
+      end
+    end
+    $display("[%0d] progress: %s: a head was passed over by at most %0d heads of equal age", cycle, label, most);
+  endfunction
+
+  // Divides of the chosen threads, each sent as soon as its thread is ready,
+  // while thread 0 adds every other cycle
+  task automatic tie_divides(bit [7:0] threads, int each, string label);
+    longint start;
+    wait_idle();
+    $display("[%0d] progress: %s, %0d each, thread 0 adding beside them", cycle, label, each);
+    tie_thread.delete();
+    tie_tag.delete();
+    filler_bank[0] = 0;
+    filler_extra[0] = 1'b0;
+    start = cycle + 4;
+    for (int t = 1; t < 8; t++) begin
+      if (!threads[t]) continue;
+      for (int k = 0; k < each; k++) begin
+        // Stagger the first divides, so that the lowest thread finds the divider idle
+        push_op(t, OP_FDIV, 3 + 4 * (k % 8), 1, 2, 0, (k == 0) ? start + t : 0);
+        tie_note(t);
+      end
+    end
+    while (!ties_done() && cycle - start < 200 * each * $countones(threads)) @(negedge clk);
+    filler_bank[0] = -1;
+    wait_idle();
+    judge_ties(label, divide_span);
+  endtask
+
+  // Stores of threads 1 and 6 with store_ready high one cycle in twelve
+  task automatic tie_stores(string label);
+    longint start;
+    wait_idle();
+    $display("[%0d] progress: %s, 40 each, store_ready high one cycle in twelve", cycle, label);
+    tie_thread.delete();
+    tie_tag.delete();
+    filler_bank[0] = 0;
+    filler_extra[0] = 1'b0;
+    store_mode = 4;
+    store_grants = 0;
+    for (int k = 0; k < 40; k++) begin
+      push_op(1, OP_STORE, 0, k % 32, 0, 0);
+      tie_note(1);
+      push_op(6, OP_STORE, 0, (k + 7) % 32, 0, 0);
+      tie_note(6);
+    end
+    start = cycle;
+    while (!ties_done() && cycle - start < 3000) begin
+      store_grants = 1;
+      wait_cycles(12);
+    end
+    filler_bank[0] = -1;
+    store_mode = 0;
+    wait_idle();
+    judge_ties(label, PICK_TO_COMPLETE);
+  endtask
+
+  // FADDs of threads 1 and 6 to bank 0 wait while fills take its slots, from
+  // 48 entries on as A1 needs. Every twelfth load goes to bank 2, so its fill
+  // leaves one bank 0 slot free, and thread 0 writes bank 1 every other cycle.
+  task automatic tie_pick(string label);
+    longint start;
+    int     lowest;
+    wait_idle();
+    $display("[%0d] progress: %s, 12 each, every twelfth fill to bank 2", cycle, label);
+    paced_begin(8'hB0, 12);
+    queue_climb(label);
+    tie_thread.delete();
+    tie_tag.delete();
+    filler_bank[0] = 1;
+    filler_extra[0] = 1'b0;
+    for (int k = 0; k < 12; k++) begin
+      push_op(1, OP_FADD, 4 * (1 + k % 7), 1, 2, 0);
+      tie_note(1);
+      push_op(6, OP_FADD, 4 * (1 + k % 7), 1, 2, 0);
+      tie_note(6);
+    end
+    start = cycle;
+    lowest = queue_entries;
+    while (!ties_done() && cycle - start < 1500) begin
+      @(negedge clk);
+      if (queue_entries < lowest) lowest = queue_entries;
+    end
+    filler_bank[0] = -1;
+    paced_on = 1'b0;
+    wait_idle();
+    $display("[%0d] progress: %s: at least %0d loads waited for their fill while the heads contended", cycle, label,
+             lowest);
+    if (lowest < DEEP_QUEUE + 5)
+      bench_fail($sformatf("%s: the queue fell to %0d loads while the heads contended", label, lowest));
+    judge_ties(label, PICK_TO_COMPLETE);
+  endtask
+
+  task automatic test_tie_order();
+    int tag;
+    reset_all();
+    preload(8'hFF, 3);
+    wait_idle();
+    for (int t = 0; t < 8; t++) begin
+      push_load(t, 1, splat(32'h4040_0000));
+      push_load(t, 2, splat(32'h3FC0_0000));
+    end
+    wait_idle();
+    push_op(1, OP_FDIV, 3, 1, 2, 0);
+    tag = last_tag(1);
+    wait_idle();
+    divide_span = int'(done_edge[1][tag] - accepted_edge[1][tag] - 1);
+    $display("[%0d] progress: a divide alone completes %0d edges after its pick", cycle, divide_span);
+    tie_divides(8'h42, 12, "divides of threads 1 and 6");
+    tie_divides(8'h4A, 8, "divides of threads 1, 3 and 6");
+    tie_stores("stores of threads 1 and 6");
+    tie_pick("bank 0 FADDs of threads 1 and 6");
+    sweep(8'hFF);
+    check_registers();
+  endtask
+
+  // Thread 0's FADD r0 = r4 + r1 waits at the pick while fills take its bank 0
+  // slot, and a load of 100.0 to r4 is sent after it. The FADD must add the r4
+  // that it was sent with.
+  task automatic hazard_case(bit deep);
+    string  label = deep ? "FADD behind 48 queued fills" : "FADD behind one fill a cycle";
+    longint start;
+    int     add;
+    int     load;
+    int     copy;
+    wait_idle();
+    push_load(0, 1, splat(32'h3F80_0000));
+    push_load(0, 4, splat(32'h4000_0000));
+    wait_idle();
+    $display("[%0d] progress: %s, then a load of r4", cycle, label);
+    if (deep) begin
+      paced_begin(8'hB0, 0);
+      queue_climb(label);
+    end else begin
+      paced_begin(8'hFE, 0);
+      wait_cycles(13);
+    end
+    early_loads = 1'b1;
+    push_op(0, OP_FADD, 0, 4, 1, 0);
+    add = last_tag(0);
+    push_load(0, 4, splat(32'h42C8_0000), cycle + 4);
+    load = last_tag(0);
+    push_op(0, OP_STORE, 0, 0, 0, 0);
+    copy = last_tag(0);
+    start = cycle;
+    while (accepted_edge[0][load] < 0 && cycle - start < 200) @(negedge clk);
+    wait_cycles(90);
+    paced_on = 1'b0;
+    wait_idle();
+    early_loads = 1'b0;
+    $display("[%0d] progress: %s: FADD accepted at edge %0d and done at %0d, load of r4 accepted at %0d and done at %0d",
+             cycle, label, accepted_edge[0][add], done_edge[0][add], accepted_edge[0][load], done_edge[0][load]);
+    $display("[%0d] progress: %s: STORE r0 sent %032h", cycle, label, left_data[0][copy]);
+    if (accepted_edge[0][load] <= accepted_edge[0][add])
+      bench_fail($sformatf("%s: the load of r4 was not accepted after the FADD", label));
+    if (left_edge[0][copy] < 0 || left_data[0][copy] != splat(32'h4040_0000))
+      bench_fail($sformatf("%s: STORE r0 sent %032h, expected 40400000 in every lane from the r4 that the FADD was sent with",
+                           label, left_data[0][copy]));
+  endtask
+
+  task automatic test_pick_hazard();
+    reset_all();
+    preload(8'hFF, 3);
+    wait_idle();
+    hazard_case(1'b0);
+    hazard_case(1'b1);
+    sweep(8'hFF);
+    check_registers();
+  endtask
+
+  // Thread 0 divides or takes a root into r(dst) and sends an FADD to r(other)
+  // as soon as it is ready. The STOREs behind them read both.
+  task automatic order_case(bit [5:0] opcode, int dst, int other, string label);
+    int tags [$];
+    int copy;
+    wait_idle();
+    $display("[%0d] progress: %s", cycle, label);
+    divide_overwrite = 1'b1;
+    push_op(0, opcode, dst, (opcode == OP_FSQRT) ? 2 : 1, 2, 0);
+    tags.push_back(last_tag(0));
+    push_op(0, OP_FADD, other, 1, 1, 0);
+    tags.push_back(last_tag(0));
+    push_op(0, OP_STORE, 0, dst, 0, 0);
+    copy = last_tag(0);
+    tags.push_back(copy);
+    if (other != dst) begin
+      push_op(0, OP_STORE, 0, other, 0, 0);
+      tags.push_back(last_tag(0));
+    end
+    wait_idle();
+    divide_overwrite = 1'b0;
+    $display("[%0d] progress: %s: accepted at edges %0d and %0d, done at %0d (late) and %0d; STORE r%0d sent %032h",
+             cycle, label, accepted_edge[0][tags[0]], accepted_edge[0][tags[1]], done_edge[0][tags[0]],
+             done_edge[0][tags[1]], dst, left_data[0][copy]);
+
+    // Check the order of completions across the two ports
+    for (int i = 1; i < tags.size(); i++) begin
+      if (done_edge[0][tags[i]] < done_edge[0][tags[i - 1]])
+        bench_fail($sformatf("%s: tag %02h accepted at edge %0d completed at edge %0d, before tag %02h accepted at edge %0d completed at edge %0d",
+                             label, tags[i], accepted_edge[0][tags[i]], done_edge[0][tags[i]], tags[i - 1],
+                             accepted_edge[0][tags[i - 1]], done_edge[0][tags[i - 1]]));
+    end
+    if (other == dst && (left_edge[0][copy] < 0 || left_data[0][copy] != splat(32'h4000_0000)))
+      bench_fail($sformatf("%s: STORE r%0d sent %032h, expected the FADD's 40000000 in every lane", label, dst,
+                           left_data[0][copy]));
+  endtask
+
+  task automatic test_divide_order();
+    reset_all();
+    preload(8'hFF, 3);
+    wait_idle();
+    push_load(0, 1, splat(32'h3F80_0000));
+    push_load(0, 2, splat(32'h4040_0000));
+    wait_idle();
+    order_case(OP_FDIV, 5, 5, "FDIV r5 then FADD r5");
+    order_case(OP_FSQRT, 6, 6, "FSQRT r6 then FADD r6");
+    order_case(OP_FDIV, 7, 9, "FDIV r7 then FADD r9");
+    sweep(8'hFF);
+    check_registers();
+  endtask
+
+  // Thread 3's FMADD r12 = r1 * r5 + r9 reads bank 1 three times, r1 with an
+  // uncorrectable error in lane 2 and r5 with a corrected one in lane 1
+  task automatic status_operands();
+    wait_idle();
+    arm_injection(2, 1, 32'h0000_0003, 7'h00);
+    push_load(3, 1, splat(32'h4000_0000));
+    wait_idle();
+    arm_injection(1, 1, 32'h0000_0010, 7'h00);
+    push_load(3, 5, splat(32'h3FC0_0000));
+    push_load(3, 9, splat(32'h7F7F_FFFF));
+    wait_idle();
+  endtask
+
+  // rst_n low for one cycle, first sampled low 1 to 16 edges after the FMADD's transfer
+  task automatic test_reset_status();
+    bit [11:0] addresses [6] = '{ADDR_CORRECTED, ADDR_UNCORRECTED, ADDR_ERROR_LOG, ADDR_OPERATIONS, ADDR_CONFLICTS,
+                                 ADDR_FLAGS + 12'h00C};
+    string     names [6] = '{"CORRECTED", "UNCORRECTED", "ERROR_LOG", "OPERATIONS", "CONFLICTS", "FLAGS[3]"};
+    bit [31:0] data;
+    bit [1:0]  response;
+    longint    transfer;
+    longint    start;
+    int        tag;
+    reset_all();
+    $display("[%0d] progress: the FMADD with an uncorrectable and a corrected read, no reset", cycle);
+    status_operands();
+    push_op(3, OP_FMADD, 12, 1, 5, 9);
+    wait_idle();
+    if (model_corrected != 1 || model_uncorrected != 1)
+      bench_fail($sformatf("reset status: the FMADD had %0d corrected and %0d uncorrectable lane reads, expected 1 and 1",
+                           model_corrected, model_uncorrected));
+    check_registers();
+    for (int offset = 1; offset <= 16; offset++) begin
+      status_operands();
+      push_op(3, OP_FMADD, 12, 1, 5, 9);
+      tag = last_tag(3);
+      start = cycle;
+      while (accepted_edge[3][tag] < 0 && cycle - start < 100) @(negedge clk);
+      transfer = accepted_edge[3][tag];
+      while (cycle < transfer + offset - 1) @(negedge clk);
+      rst_n = 1'b0;
+      @(negedge clk);
+      rst_n = 1'b1;
+      wait_ready();
+      for (int i = 0; i < 6; i++) begin
+        axi_read(addresses[i], data, response);
+        if (response != RESP_OKAY || data != 0)
+          bench_fail($sformatf("rst_n first sampled low %0d edges after the FMADD's transfer at edge %0d: %s reads %08h, response %0d, expected 0",
+                               offset, transfer, names[i], data, response));
+      end
+      $display("[%0d] progress: rst_n first sampled low %0d edges after the FMADD's transfer, registers read after the initialisation",
+               cycle, offset);
+    end
+    check_registers();
+    sweep(8'hFF);
+    check_registers();
+  endtask
+
   // Staging queue
 
   bit [6:0] occupancy_max = 0;
@@ -2804,6 +3225,10 @@ module fgu_tb;
         "reset_toggle":    test_reset_toggle();
         "review_hazard":   test_review_hazard();
         "review_throttle": test_review_throttle();
+        "tie_order":       test_tie_order();
+        "pick_hazard":     test_pick_hazard();
+        "divide_order":    test_divide_order();
+        "reset_status":    test_reset_status();
         "axi":             test_axi();
         "mix": begin
           watchdog_limit = 1000000;

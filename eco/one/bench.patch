@@ -1,6 +1,6 @@
 --- a/tb/fgu_tb.sv
 +++ b/tb/fgu_tb.sv
-@@ -308,6 +308,60 @@
+@@ -310,6 +310,60 @@
    int         probe_lost_most [3];
    int         probe_recovery_most = 0;
  
@@ -61,7 +61,7 @@
    // Reset the reference state to what initialisation leaves
    function automatic void model_clear();
      for (int t = 0; t < 8; t++) begin
-@@ -350,6 +404,7 @@
+@@ -352,6 +406,7 @@
      store_done_order.delete();
      stores_in_flight = 0;
      queue_entries = 0;
@@ -69,16 +69,18 @@
      model_clear();
    endfunction
  
-@@ -476,7 +531,7 @@
+@@ -488,7 +543,9 @@
               && (ignore_load_rule || pick_reads[t][it.dst] == 0);
      reads = read_set(it.opcode, it.src_a, it.src_b, it.src_c);
      for (int r = 0; r < 32; r++) if (reads[r] && write_count[t][r] != 0) return 1'b0;
--    if (op_writes(it.opcode) && write_count[t][it.dst] != 0) return 1'b0;
-+    if (op_writes(it.opcode) && (ignore_write_rule ? op_write[t][it.dst] : write_count[t][it.dst] != 0)) return 1'b0;
+-    if (op_writes(it.opcode) && write_count[t][it.dst] > divides_writing(t, it.dst)) return 1'b0;
++    if (op_writes(it.opcode)
++        && (ignore_write_rule ? op_write[t][it.dst] : write_count[t][it.dst] > divides_writing(t, it.dst)))
++      return 1'b0;
      return 1'b1;
    endfunction
  
-@@ -532,6 +587,7 @@
+@@ -544,6 +601,7 @@
        return;
      end
      f = normal_queue[t].pop_front();
@@ -86,7 +88,7 @@
      latency = int'(cycle + 1 - f.issue_edge);
      last_complete_edge[t] = cycle;
      if (complete_tag != f.item.tag)
-@@ -612,7 +668,10 @@
+@@ -624,7 +682,10 @@
        return;
      end
      f = late_queue[t][found];
@@ -98,7 +100,7 @@
      for (int i = 0; i < found; i++) begin
        if (late_queue[t][i].kind == f.kind)
          bench_fail($sformatf("late completion out of order: %s before %s", describe(f), describe(late_queue[t][i])));
-@@ -670,6 +729,7 @@
+@@ -682,6 +743,7 @@
      // A fill seen at this edge counts for an operation completing at it
      if (complete_late_valid) late_completion();
      if (complete_valid) normal_completion();
@@ -106,7 +108,7 @@
      if (cycle % 64 == 0) check_timeouts();
    endfunction
  
-@@ -842,6 +902,7 @@
+@@ -854,6 +916,7 @@
        if (store_mode == 4) store_grants--;
      end
      if (work_watch) count_work(issue_valid && issue_ready[issue_thread]);
@@ -114,7 +116,7 @@
      if (probe_edge >= 0 && cycle + 1 > probe_edge) probe_step(issue_valid && issue_ready[issue_thread]);
      if (window_active) begin
        window_cycles++;
-@@ -869,7 +930,11 @@
+@@ -881,7 +944,11 @@
        int depth = (late_dependent_ahead[t] >= DEEP_QUEUE) ? 1 : 0;
        if (late_dependent_ahead[t] == 0 || depth == 1) dependent_first[late_dependent_kind[t]][depth]++;
      end
@@ -126,7 +128,7 @@
      f.in_window = window_active;
      if (it.probe) start_probe(f.extra);
      tag_busy[t][it.tag] = 1'b1;
-@@ -919,6 +984,7 @@
+@@ -931,6 +998,7 @@
      load_rule: assert (reader_at_pick(t, it.dst) < 0)
        else bench_fail($sformatf("load rule broken by the bench: load of thread %0d r%0d sent while tag %02h, which reads it, has not left",
                                  t, it.dst, reader_at_pick(t, it.dst)));
@@ -134,7 +136,7 @@
      queue_entries++;
      accepted_edge[t][it.tag] = cycle + 1;
      write_register(t, it.dst, it.data);
-@@ -1117,6 +1183,7 @@
+@@ -1129,6 +1197,7 @@
        feed_probe = 0;
        return it;
      end
@@ -142,7 +144,7 @@
      if (feed_stores) return make_op(OP_STORE, 0, pick_reg(t, CLASS_ANY, -1), 0, 0);
      if (chance(feed_conflict_percent)) return conflict_op(t, chance(50) ? 1 : 2);
      it = free_op(t);
-@@ -2119,6 +2186,933 @@
+@@ -2540,6 +2609,933 @@
      check_registers();
    endtask
  
@@ -1076,7 +1078,7 @@
    // Error injection
  
    localparam int WRITER_LOAD = 0;
-@@ -2786,8 +3780,10 @@
+@@ -3207,8 +4203,10 @@
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      void'($urandom(seed));
      ignore_load_rule = $test$plusargs("ignore_load_rule");
@@ -1087,7 +1089,7 @@
      split_list(list, names);
      foreach (names[n]) begin
        if (names.size() > 1) $display("[%0d] progress: starting test %s", cycle, names[n]);
-@@ -2798,6 +3794,10 @@
+@@ -3219,6 +4217,10 @@
          "store":           test_store();
          "store_stream":    test_store_stream();
          "queue":           test_queue();
@@ -1102,10 +1104,10 @@
 +++ b/design.json
 @@ -88,7 +88,7 @@
     "+test=conflicts",
-    "+test=divide",
+    "+test=divide,divide_order",
     "+test=store,store_stream",
 -   "+test=queue",
 +   "+test=queue,queue_give_way,queue_starve,queue_threshold,queue_full",
     "+test=ecc",
-    "+test=reset_clk,reset_axi,reset_toggle",
+    "+test=reset_clk,reset_axi,reset_toggle,reset_status",
     "+test=mix +seed=1 +vec=random_mix,pixel_shuffle,random_mix,divide_sqrt",

@@ -1,66 +1,62 @@
 diff --git a/rtl/fgu.sv b/rtl/fgu.sv
-index 7015439..94cb513 100644
+index e701228..26a7879 100644
 --- a/rtl/fgu.sv
 +++ b/rtl/fgu.sv
-@@ -123,7 +123,10 @@ module fgu #(
-   logic [3:0] queue_bank_select;
-   logic [3:0] free_near;
+@@ -126,7 +126,8 @@ module fgu #(
    logic [3:0] free_far;
-+  logic       queue_open;
+   logic       queue_open;
    logic       queue_claim;
+-  logic       give_way;
 +  logic       picked_contends;
 +  logic       give_way_limit;
    logic [7:0] releasable;
    logic [7:0] release_choice;
    logic [7:0] released;
-@@ -189,6 +192,7 @@ module fgu #(
-   logic [2:0]   late_next_thread;
+@@ -195,6 +196,7 @@ module fgu #(
    logic [4:0]   late_next_flags;
+   logic         late_next_divide;
    logic [6:0]   occupancy;
 +  logic         queue_urgent;
  
    // Registers
    logic         axi_reset_active;
-@@ -305,6 +309,7 @@ module fgu #(
-     .credit_return  (credit_return),
-     .divide_idle    (divide_idle),
+@@ -316,6 +318,7 @@ module fgu #(
      .divide_taken   (divide_taken),
+     .late_divide    (late_next_divide),
+     .late_thread    (late_next_thread),
 +    .give_way_limit (give_way_limit),
      .releasable     (releasable),
      .released       (released),
      .store_open     (store_open),
-@@ -312,7 +317,7 @@ module fgu #(
-     .issue_ready    (issue_ready)
-   );
- 
--  // Reserve write slots, the queue first
-+  // Reserve write slots and claim one for the queue head
-   fgu_write_slots u_write_slots (
-     .clk               (clk),
-     .reset             (reset),
-@@ -321,7 +326,11 @@ module fgu #(
+@@ -332,9 +335,10 @@ module fgu #(
      .reserve           (picked && picked_writes),
      .reserve_bank      (picked_bank),
      .reserve_extra     (picked_extra),
-+    .urgent            (queue_urgent),
+-    .give_way          (give_way),
 +    .picked_contends   (picked_contends),
-+    .queue_open        (queue_open),
+     .queue_open        (queue_open),
      .queue_claim       (queue_claim),
 +    .give_way_limit    (give_way_limit),
      .queue_bank_select (queue_bank_select),
      .free_near         (free_near),
      .free_far          (free_far)
-@@ -348,7 +357,8 @@ module fgu #(
-     .modes             (modes),
+@@ -362,6 +366,7 @@ module fgu #(
      .free_near         (free_near),
      .free_far          (free_far),
--    .queue_claim       (queue_claim),
-+    .queue_open        (queue_open),
+     .queue_open        (queue_open),
 +    .urgent            (queue_urgent),
      .queue_bank_select (queue_bank_select),
+     .head_before_queue (head_before_queue),
      .store_open        (store_open),
-     .divide_open       (divide_open),
-@@ -362,6 +372,7 @@ module fgu #(
+@@ -369,7 +374,6 @@ module fgu #(
+     .released          (released),
+     .releasable        (releasable),
+     .inject_lanes      (inject_pick_lanes),
+-    .give_way          (give_way),
+     .picked            (picked),
+     .pop               (pop),
+     .held_write        (held_write),
+@@ -377,6 +381,7 @@ module fgu #(
      .picked_writes     (picked_writes),
      .picked_store      (picked_store),
      .picked_divide     (picked_divide),
@@ -68,7 +64,7 @@ index 7015439..94cb513 100644
      .mode_write        (mode_write),
      .mode_value        (mode_value),
      .picked_bank       (picked_bank),
-@@ -675,7 +686,8 @@ module fgu #(
+@@ -693,7 +698,8 @@ module fgu #(
      .complete_late_tag    (complete_late_tag),
      .complete_late_flags  (complete_late_flags),
      .complete_late_error  (complete_late_error),
@@ -78,7 +74,7 @@ index 7015439..94cb513 100644
    );
  
    fgu_injection u_injection (
-@@ -687,6 +699,7 @@ module fgu #(
+@@ -705,6 +711,7 @@ module fgu #(
      .write_lane    (write_data[9:8]),
      .write_bank    (write_data[13:12]),
      .write_mask    (write_inject_mask),
@@ -144,18 +140,18 @@ index a2557ab..85e081e 100644
        inject_mask <= {check_mask, data_mask};
      end else if (hold != 4'd0) begin
 diff --git a/rtl/fgu_issue_ready.sv b/rtl/fgu_issue_ready.sv
-index a779981..aa7cf34 100644
+index 2abc235..c547093 100644
 --- a/rtl/fgu_issue_ready.sv
 +++ b/rtl/fgu_issue_ready.sv
-@@ -24,6 +24,7 @@ module fgu_issue_ready (
-   input  logic            credit_return,
-   input  logic            divide_idle,
+@@ -26,6 +26,7 @@ module fgu_issue_ready (
    input  logic            divide_taken,
+   input  logic            late_divide,
+   input  logic [2:0]      late_thread,
 +  input  logic            give_way_limit,
    output logic [7:0]      releasable,
    output logic [7:0]      released,
    output logic            store_open,
-@@ -176,7 +177,9 @@ module fgu_issue_ready (
+@@ -182,7 +183,9 @@ module fgu_issue_ready (
    assign divide_waiting = divide_parked_after && !release_divide && divide_left;
    assign waiting = store_waiting || divide_waiting;
  
@@ -164,23 +160,29 @@ index a779981..aa7cf34 100644
 +  // operations already accepted drain and the fill finds its slot free
 +  assign ready_all = init_done && work_ok && !waiting && !give_way_limit;
  
-   always_comb begin
-     for (int t = 0; t < 8; t++) begin
+   // Follow each thread's divide or square root from its pick to its late completion
+   for (genvar t = 0; t < 8; t++) begin : g_dividing
 diff --git a/rtl/fgu_pick.sv b/rtl/fgu_pick.sv
-index 49abaea..94887c9 100644
+index c6afa92..69a69cc 100644
 --- a/rtl/fgu_pick.sv
 +++ b/rtl/fgu_pick.sv
-@@ -21,7 +21,8 @@ module fgu_pick (
-   input  logic [7:0][1:0] modes,
+@@ -22,6 +22,7 @@ module fgu_pick (
    input  logic [3:0]      free_near,
    input  logic [3:0]      free_far,
--  input  logic            queue_claim,
-+  input  logic            queue_open,
+   input  logic            queue_open,
 +  input  logic            urgent,
    input  logic [3:0]      queue_bank_select,
+   input  logic [7:0]      head_before_queue,
    input  logic            store_open,
-   input  logic            divide_open,
-@@ -35,6 +36,7 @@ module fgu_pick (
+@@ -29,7 +30,6 @@ module fgu_pick (
+   input  logic [7:0]      released,
+   input  logic [7:0]      releasable,
+   input  logic [3:0]      inject_lanes,
+-  output logic            give_way,
+   output logic            picked,
+   output logic [7:0]      pop,
+   output logic [7:0]      held_write,
+@@ -37,6 +37,7 @@ module fgu_pick (
    output logic            picked_writes,
    output logic            picked_store,
    output logic            picked_divide,
@@ -188,16 +190,15 @@ index 49abaea..94887c9 100644
    output logic [7:0]      mode_write,
    output logic [7:0][1:0] mode_value,
    output logic [1:0]      picked_bank,
-@@ -55,6 +57,8 @@ module fgu_pick (
+@@ -57,6 +58,7 @@ module fgu_pick (
    output logic [7:0]      release_choice
  );
  
 +  logic            queue_first;
-+  logic [7:0]      claim_hit;
+   logic [7:0]      claim_hit;
+   logic [7:0]      saturated;
    logic [7:0]      eligible;
-   logic [7:0][7:0] beaten;
-   logic [7:0]      win;
-@@ -74,17 +78,18 @@ module fgu_pick (
+@@ -79,6 +81,7 @@ module fgu_pick (
    logic [1:0]      picked_rm;
  
    assign hold_active = hold != 2'd0;
@@ -205,39 +206,41 @@ index 49abaea..94887c9 100644
  
    for (genvar t = 0; t < 8; t++) begin : g_head
      logic [1:0] bank;
-     logic       table_free;
--    logic       claim_hit;
+@@ -87,9 +90,10 @@ module fgu_pick (
      logic       early;
  
      // Check the head against its write slot, the credits and the divider
--    // Everything but the queue claim comes from registers, and the claim, itself a few gates
--    // from registers, enters last since the whole pick hangs on it. A released store or
--    // divide has its credit or the divider kept for it.
-+    // Everything comes from registers. A head that wants the queue head's slot is kept out
-+    // only from 48 entries on, and below that the claim gives way to the pick instead, so
-+    // the pick never waits for the claim. A released store or divide has its credit or the
-+    // divider kept for it.
+-    // Every term comes from registers. The queue head keeps a contending head out only when
+-    // it was written before that head was accepted. A released store or divide has its
+-    // credit or the divider kept for it.
++    // Every term comes from registers. The queue head keeps a contending head out only from
++    // 48 entries on and only when it was written before that head was accepted. Otherwise
++    // the claim gives way to the pick, so the pick never waits for the claim. A released
++    // store or divide has its credit or the divider kept for it.
      assign bank = head_dst[t][1:0];
  
      always_comb begin
-@@ -95,13 +100,13 @@ module fgu_pick (
-       endcase
+@@ -101,7 +105,7 @@ module fgu_pick (
      end
  
--    assign claim_hit = head_writes[t] && head_extra[t] == 2'd0 && queue_bank_select[bank];
-+    assign claim_hit[t] = head_writes[t] && head_extra[t] == 2'd0 && queue_bank_select[bank];
+     assign claim_hit[t] = head_writes[t] && head_extra[t] == 2'd0 && queue_bank_select[bank];
+-    assign blocked = queue_open && claim_hit[t] && !head_before_queue[t];
++    assign blocked = queue_first && claim_hit[t] && !head_before_queue[t];
      assign early = enable && !hold_active && head_valid[t]
                     && (!head_writes[t] || table_free)
                     && (!head_store[t] || store_open || released[t])
-                    && (!head_divide[t] || divide_open || released[t]);
--    assign eligible[t] = early && !(queue_claim && claim_hit);
--    assign held_write[t] = head_valid[t] && head_writes[t] && !(table_free && !(queue_claim && claim_hit));
-+    assign eligible[t] = early && !(queue_first && claim_hit[t]);
-+    assign held_write[t] = head_valid[t] && head_writes[t] && !(table_free && !(queue_first && claim_hit[t]));
+@@ -135,10 +139,6 @@ module fgu_pick (
+     assign mode_value[t] = head_src_a[t][1:0];
+   end
  
-     // Take the oldest eligible head, round-robin from the pointer among equal ages
-     // The same order chooses the parked head to release.
-@@ -138,6 +143,7 @@ module fgu_pick (
+-  // Hold the queue's claim back while a head accepted before the queue head waits for the slot
+-  // Its sources are read only after its pick, so a later load must not be written first.
+-  assign give_way = !hold_active && |(head_valid & head_before_queue & claim_hit);
+-
+   // Some head is picked whenever one is eligible
+   assign picked = |eligible;
+   assign pop = win;
+@@ -150,6 +150,7 @@ module fgu_pick (
      picked_writes = 1'b0;
      picked_store = 1'b0;
      picked_divide = 1'b0;
@@ -245,7 +248,7 @@ index 49abaea..94887c9 100644
      picked_extra = 2'd0;
      picked_opcode = 6'd0;
      picked_dst = 5'd0;
-@@ -153,6 +159,7 @@ module fgu_pick (
+@@ -165,6 +166,7 @@ module fgu_pick (
          picked_writes = picked_writes | head_writes[t];
          picked_store = picked_store | head_store[t];
          picked_divide = picked_divide | head_divide[t];
@@ -254,10 +257,10 @@ index 49abaea..94887c9 100644
          picked_opcode = picked_opcode | head_opcode[t];
          picked_dst = picked_dst | head_dst[t];
 diff --git a/rtl/fgu_staging_queue.sv b/rtl/fgu_staging_queue.sv
-index e3b3517..e0d617a 100644
+index 77e4978..6bc5a74 100644
 --- a/rtl/fgu_staging_queue.sv
 +++ b/rtl/fgu_staging_queue.sv
-@@ -38,7 +38,8 @@ module fgu_staging_queue (
+@@ -41,7 +41,8 @@ module fgu_staging_queue (
    output logic [5:0]   complete_late_tag,
    output logic [4:0]   complete_late_flags,
    output logic         complete_late_error,
@@ -267,7 +270,7 @@ index e3b3517..e0d617a 100644
  );
  
    localparam int ENTRIES = 64;
-@@ -46,12 +47,14 @@ module fgu_staging_queue (
+@@ -49,6 +50,7 @@ module fgu_staging_queue (
    localparam int FILL_STAGE = 6;
    localparam int LAST_STAGE = 9;
    localparam logic [6:0] FULL = 7'd64;
@@ -275,28 +278,21 @@ index e3b3517..e0d617a 100644
  
    // An entry's word stays in use from its write until the macro read four cycles before its
    // fill's bank write, so occupancy counts claimed entries until they are read.
-   logic [5:0]               write_pointer;
-   logic [5:0]               claim_pointer;
-   logic [6:0]               pending;
-+  logic [6:0]               pending_kept;
-   logic [6:0]               occupancy_next;
-   logic [6:0]               pending_next;
-   logic                     load_transfer;
-@@ -89,8 +92,12 @@ module fgu_staging_queue (
-                                    : {load_thread, load_dst, load_tag, 5'd0, 1'b0};
+@@ -93,9 +95,12 @@ module fgu_staging_queue (
+                                    : {1'b0, load_thread, load_dst, load_tag, 5'd0, 1'b0};
  
    assign occupancy_next = occupancy + {6'd0, write} - {6'd0, read};
--  assign pending_next = pending + {6'd0, write} - {6'd0, claim};
- 
-+  // Prepare both outcomes of the claim, which arrives last from the pick
-+  assign pending_kept = pending + {6'd0, write};
-+  assign pending_next = claim ? pending_kept - 7'd1 : pending_kept;
 +
++  // Prepare both outcomes of the claim, which arrives last from the pick
+   assign unclaimed = pending + {6'd0, write};
+-  assign pending_next = unclaimed - {6'd0, claim};
++  assign pending_next = claim ? unclaimed - 7'd1 : unclaimed;
+ 
 +  // Count the entries, and compare the count with 48 a cycle ahead of the pick that reads it
    always_ff @(posedge clk) begin
      if (reset) begin
        write_pointer <= 6'd0;
-@@ -98,12 +105,14 @@ module fgu_staging_queue (
+@@ -103,12 +108,14 @@ module fgu_staging_queue (
        pending <= 7'd0;
        head_valid <= 1'b0;
        occupancy <= 7'd0;
@@ -307,13 +303,13 @@ index e3b3517..e0d617a 100644
 +      claim_pointer <= claim ? claim_pointer + 6'd1 : claim_pointer;
        pending <= pending_next;
 -      head_valid <= pending_next != 7'd0;
-+      head_valid <= claim ? pending_kept != 7'd1 : pending_kept != 7'd0;
++      head_valid <= claim ? unclaimed != 7'd1 : unclaimed != 7'd0;
        occupancy <= occupancy_next;
 +      urgent <= occupancy_next >= URGENT;
      end
    end
  
-@@ -167,12 +176,12 @@ module fgu_staging_queue (
+@@ -172,12 +179,12 @@ module fgu_staging_queue (
      end
    end
  
@@ -331,22 +327,22 @@ index e3b3517..e0d617a 100644
    end
  
 diff --git a/rtl/fgu_write_slots.sv b/rtl/fgu_write_slots.sv
-index 1516e53..082992a 100644
+index dbafbf2..c7d7597 100644
 --- a/rtl/fgu_write_slots.sv
 +++ b/rtl/fgu_write_slots.sv
-@@ -8,7 +8,11 @@ module fgu_write_slots (
+@@ -8,9 +8,10 @@ module fgu_write_slots (
    input  logic       reserve,
    input  logic [1:0] reserve_bank,
    input  logic [1:0] reserve_extra,
-+  input  logic       urgent,
+-  input  logic       give_way,
 +  input  logic       picked_contends,
-+  output logic       queue_open,
+   output logic       queue_open,
    output logic       queue_claim,
 +  output logic       give_way_limit,
    output logic [3:0] queue_bank_select,
    output logic [3:0] free_near,
    output logic [3:0] free_far
-@@ -20,12 +24,28 @@ module fgu_write_slots (
+@@ -22,13 +23,29 @@ module fgu_write_slots (
    logic [3:0] slot_near;
    logic [3:0] slot_far;
    logic [3:0] reserve_bank_select;
@@ -355,12 +351,13 @@ index 1516e53..082992a 100644
    assign queue_bank_select = 4'b0001 << queue_bank;
    assign reserve_bank_select = 4'b0001 << reserve_bank;
  
--  // Claim the nearest slot for the queue head, ahead of the pick
--  assign queue_claim = queue_valid && !slot_near[queue_bank];
+-  // Claim the nearest slot for the queue head unless an older head waits for it
 +  // Claim the nearest slot for the queue head unless the picked operation takes it
-+  // From 48 entries on the pick keeps contending heads out, so the claim always goes ahead.
-+  assign queue_open = queue_valid && !slot_near[queue_bank];
-+  assign queue_claim = queue_open && (urgent || !picked_contends);
++  // From 48 entries on the pick keeps out every contending head accepted after the queue
++  // head was written, so only an older one can take the slot.
+   assign queue_open = queue_valid && !slot_near[queue_bank];
+-  assign queue_claim = queue_open && !give_way;
++  assign queue_claim = queue_open && !picked_contends;
 +
 +  // Count the give-ways since the last claim, up to 32
 +  assign give_way_limit = give_ways[5];
