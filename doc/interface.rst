@@ -133,9 +133,12 @@ the load's data. The unit does not check this rule.
 Completion port
 ---------------
 
-Every operation completes once, in issue order within its thread. Loads, divides and square
-roots complete on the late port, every other operation on the normal port. All outputs are
-registered.
+Every operation completes once. Loads, divides and square roots complete on the late port,
+every other operation on the normal port. The operations of a thread complete in the order of
+their issue transfers, counting both ports, because ``issue_ready`` of a thread stays low from
+the pick of its ``FDIV`` or ``FSQRT`` until that operation's late completion is registered.
+Loads complete in the order of their transfers, and in no fixed order against the issue port's
+operations. All outputs are registered.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +266,8 @@ Registers
      - RW
      - Bits 6 to 0 check bits to invert, bits 9 and 8 lane, bits 13 and 12 bank. Writing bit 31
        as 1 arms one injection with these fields and the current ``INJECT_MASK``. Bit 31 reads
-       1 while armed.
+       1 while armed. A write with bit 31 clear leaves an armed injection armed, and it then
+       uses the new fields and the ``INJECT_MASK`` value at that write.
    * - 0x020
      - ``CORRECTED``
      - RO
@@ -275,12 +279,13 @@ Registers
    * - 0x028
      - ``ERROR_LOG``
      - RO
-     - Last operation with an uncorrectable read: bits 2 to 0 thread, bits 9 to 4 tag, bits 19
-       to 16 one bit for each lane that saw the error, bit 31 valid.
+     - Last operation with an uncorrectable read, in the order of the reads, so a divide or
+       square root is logged before its late completion. Bits 2 to 0 thread, bits 9 to 4 tag,
+       bits 19 to 16 one bit for each lane that saw the error, bit 31 valid.
    * - 0x030
      - ``OPERATIONS``
      - RO
-     - Completed operations, normal and late. Wraps.
+     - Completions on either port, loads included. Wraps.
    * - 0x034
      - ``CONFLICTS``
      - RO
@@ -294,11 +299,12 @@ Registers
 is passed to ``clk`` by a toggle, and the write response waits until the ``clk`` side has
 answered: ``axi_bvalid`` rises two ``aclk`` cycles after the last of the write address and
 write data handshakes. Every other register read samples ``clk``-domain values directly, which is
-safe because the two clocks are related. A read takes one cycle, and ``axi_arready`` is low while
-``axi_rvalid`` is high.
+safe because the two clocks are related. A read takes one cycle. ``axi_rdata`` is registered at
+the ``aclk`` edge of the read address handshake, from the register values before that edge, and
+``axi_rvalid`` is high from the next cycle. ``axi_arready`` is low while ``axi_rvalid`` is high.
 
 Addresses are decoded by word. An address with bits 1 and 0, or bits 11 to 7, nonzero is
-unmapped.
+unmapped, and so is an address that the table does not list.
 
 Responses
 ^^^^^^^^^
@@ -338,12 +344,17 @@ each lane.
 is low. A transfer offered at that edge is ignored. Operations and loads in flight are lost, and
 so are the stores in the store buffer. After ``rst_n`` rises, the unit writes zero to every
 register of every thread, which takes 64 cycles, and ``issue_ready`` and ``load_ready`` stay low
-until it has finished. The rounding modes, accrued flags, counters and any armed injection
-return to 0. An AXI4-Lite write to a ``clk``-domain register during ``rst_n`` answers SLVERR and
+until it has finished. They rise at the 73rd edge after the first edge that samples ``rst_n``
+high, so the first transfer can be made at the 74th. The rounding modes, accrued flags,
+counters, ``ERROR_LOG``, the fields of ``INJECT_CTRL`` and any armed injection return to 0 at
+the edge after the first edge that samples ``rst_n`` low. A register read made at or before
+that edge returns the old value. ``INJECT_MASK`` is in the ``aclk`` domain and keeps its value.
+An AXI4-Lite write to a ``clk``-domain register during ``rst_n`` answers SLVERR and
 has no effect, and a write accepted just before ``rst_n`` falls is never applied after it.
 
-While ``axi_rst_n`` is low, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
-``axi_rvalid`` are 0, the write or read in progress is dropped and ``INJECT_MASK`` returns to 0.
+From the first ``aclk`` edge that samples ``axi_rst_n`` low, ``axi_awready``, ``axi_wready``,
+``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are 0, and a transfer at that edge is dropped.
+The write or read in progress is dropped and ``INJECT_MASK`` returns to 0.
 A control write whose handshake was complete before the reset may still take effect in the
 ``clk`` domain, but its response is lost.
 The ``clk`` domain runs on unchanged, and no control write is made by the reset. The slave
@@ -360,7 +371,9 @@ When requests meet
    * - Two operations write one bank in one cycle
      - Never happens. The write-slot table gives each bank one writer a cycle.
    * - An operation and a staging-queue fill want one bank's write in one cycle
-     - The fill takes the slot and the operation waits at the pick.
+     - The fill takes the slot when its entry was written at or before the edge that accepted
+       the operation, and the operation waits at the pick. A fill written later gives way, so
+       the operation reads its sources before the fill writes.
    * - A load and a divide result enter the staging queue in one cycle
      - The divide result enters. ``load_ready`` is low in that cycle.
    * - A ``MODE`` operation and an AXI4-Lite write of ``ROUND`` change one thread's mode in
@@ -379,15 +392,19 @@ When requests meet
    * - An injection and the next write to its lane and bank
      - The first write to that bank scheduled after the arming, by an operation or a fill, is
        injected, and the injection is disarmed. When an operation and a fill to that bank are
-       scheduled in one cycle, the fill is injected, because its slot comes first. A write of
-       ``INJECT_CTRL`` with bit 31 clear changes the fields and leaves an armed injection armed.
+       scheduled in one cycle, the fill is injected, because its slot comes first. A write is
+       marked 13 or more edges after the previous mark, because the lanes hold one mask until
+       the marked write is made. An injection armed sooner marks the first write to its bank
+       scheduled from the 13th edge after the previous mark. Bit 1 of ``STATUS`` and bit 31 of
+       ``INJECT_CTRL`` read 1 until then.
    * - An operation reads a register in the cycle that the same register is written
      - Never happens while the core keeps to its scoreboard, since completion comes after
        the write. The read would return the old value.
    * - A store and a full store buffer
      - Never happens. A store takes one of eight credits at pick and is held while none is free.
    * - Two divides or square roots
-     - The second is held at the pick until the first result has entered the staging queue.
+     - Of one thread, the second is not accepted until the first has completed. Of two threads,
+       the second is held at the pick until the first result has entered the staging queue.
    * - A load to a register that a waiting ``STORE``, ``FDIV`` or ``FSQRT`` reads
      - Must not be sent until that operation's tag has left, as the load port says. Sent
        earlier, the load can be written first and the older operation reads its data.

@@ -276,8 +276,8 @@ which is the number of distinct source registers of the operation in that bank, 
 named twice is read once. The largest count gives the read cycles (one to three), and e is one
 less. A head is eligible when
 
-* it writes no register, or its destination bank is free in its write slot, 10 + e cycles after
-  the pick edge,
+* it writes no register in a slot of its own (``FDIV`` and ``FSQRT`` write through the staging
+  queue), or its destination bank is free in its write slot, 10 + e cycles after the pick edge,
 * it is a ``STORE`` and a store credit is free,
 * it is an ``FDIV`` or ``FSQRT`` and the divider is idle.
 
@@ -292,8 +292,12 @@ Write slots
 A table in the pick stage has one row a bank and one bit for each future write slot. A picked
 operation reserves its destination bank's slot at 11 + e. The staging queue reserves, in every
 cycle, the slot 10 cycles ahead for its head entry if that slot of the head's bank is free. When
-the queue head and the operation being picked want the same bank in the same slot, the queue
-wins and the operation waits. No bank is written twice in a cycle.
+a head and the queue head want the same bank in the same slot, the queue head's entry wins if
+it was written before the head was accepted, and the head waits. Otherwise the queue gives way
+and claims no slot in that cycle, because the head reads its sources only after its pick and a
+later load must not be written first. Each issue-buffer entry counts, from its acceptance, the
+queue entries written before it that are not yet claimed, and an entry written at the edge that
+accepts the operation counts as earlier. No bank is written twice in a cycle.
 
 Issue ready
 ^^^^^^^^^^^
@@ -305,7 +309,9 @@ held edge of an earlier pick's extra reads, and rises by 1 + e for the operation
 edge. W never exceeds five.
 
 A ``STORE`` at the head of its thread when no store credit is free, or an ``FDIV`` or ``FSQRT``
-at the head when the divider is busy, is parked at that edge. W falls by 1 + e for a parked
+at the head when the divider is busy, is parked at that edge, judged on the credits and the
+divider as they stand before the edge, so a credit that returns or is taken at that edge does
+not count. W falls by 1 + e for a parked
 head, and a parked head is not eligible. While a store is parked no credit counts as free for
 another store head, and while a divide or square root is parked the divider counts as busy for
 another, so a later head cannot take what a parked one waits for.
@@ -331,6 +337,9 @@ each cycle in which a fill holds an operation that W counts.
   picked at it,
 * thread t's buffer, after the edge's pick, holds no ``STORE``, ``FDIV`` or ``FSQRT``, so nothing
   is accepted behind an operation that can wait for a credit or the divider,
+* no ``FDIV`` or ``FSQRT`` of thread t picked at the edge or earlier has a late completion still
+  to be registered after the edge, so the divide's fill cannot overwrite a later operation's
+  result,
 * thread t's head was not held for its write slot in the cycle that the edge ends.
 
 An operation accepted at edge a is therefore picked by edge a + 3, plus one edge for each cycle
@@ -346,7 +355,9 @@ and a divide or square root, which write no register within the bound. You can s
 slot at the ports, because its late completion is registered at its bank write.
 
 The pick counts age in cycles up to seven. Heads that have waited seven cycles or more count as
-equally old and are taken round-robin.
+equally old and are taken round-robin. The round-robin pointer moves past the picked thread only
+when the picked head has the saturated age, so a younger head that wins on age does not move it,
+and two saturated heads alternate.
 
 Staging queue
 ^^^^^^^^^^^^^
@@ -384,8 +395,7 @@ Completion
 ^^^^^^^^^^
 
 The completion register captures the four lanes' status at edge 11 + e: flags ORed over the
-lanes, and an error when any lane had an uncorrectable read. Completions of a thread come in
-issue order. Each completion's flags, normal or late, are ORed into the thread's accrued flags
+lanes, and an error when any lane had an uncorrectable read. Each completion's flags, normal or late, are ORed into the thread's accrued flags
 at the edge that registers it.
 
 Resets and modes
@@ -401,8 +411,8 @@ and nothing completes or stores. While
 A control write from ``aclk`` is a toggle, which the ``clk`` side turns into one pulse and answers
 with a toggle of its own. The ``clk`` copies of the request toggle are not reset. While either
 reset is asserted they follow the toggle, so no pulse is made during or after a reset. The write
-response waits for the answer, and is SLVERR when ``rst_n`` was asserted at any time between the
-request and the answer.
+response waits for the answer, and is SLVERR exactly when the write was not applied, as the
+interface gives.
 
 Two modes are signed off. ``func`` times ``clk`` at 1.1764 ns and ``aclk`` at 2.3529 ns with
 ``scan_en`` at 0. ``shift`` times both at 10 ns with ``scan_en`` at 1. Every flip-flop is scanned.

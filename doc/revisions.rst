@@ -60,10 +60,11 @@ Revision A1
 -----------
 
 In every cycle the staging queue can claim the write slot ten cycles ahead for its head entry,
-when that slot of the head's bank is free. The queue has 64 entries. In A0 the claim always
-comes first, and a head that wants the same bank in the same slot waits at the pick. In A1 the
-queue gives way to the operation that the pick takes for that slot while its count is below 48,
-and comes first again from 48 on. A fill that has given way 32 times is let through by holding
+when that slot of the head's bank is free. The queue has 64 entries. In A0 the claim comes
+first over every head accepted after the queue head's entry was written, and such a head waits
+at the pick, while a head accepted earlier keeps its slot. In A1 the queue gives way to the
+operation that the pick takes for that slot while its count is below 48, and from 48 on only to
+one accepted before the queue head's entry was written, as in A0. A fill that has given way 32 times is let through by holding
 the issue port, not by taking the slot from an operation. ECO one changes
 ``fgu_staging_queue`` (the threshold register), ``fgu_write_slots`` (the claim and the
 give-way count), ``fgu_pick`` (the eligibility and the contention term), ``fgu_issue_ready``
@@ -147,19 +148,28 @@ set.
      - no
    * - Valid, slot free
      - 48 or more
-     - any that is eligible
+     - none, or one without ``claim_hit``
      - yes
-     - yes. They wait, and their threads' ``issue_ready`` bits are low in the next cycle.
+     - those accepted after the queue head's entry was written. They wait, and their threads'
+       ``issue_ready`` bits are low in the next cycle.
+   * - Valid, slot free
+     - 48 or more
+     - one with ``claim_hit``, which was accepted before the queue head's entry was written
+     - no. The queue gives way.
+     - the same
 
-A head is kept from the pick when ``urgent``, ``queue_open`` and its ``claim_hit`` are all high,
-and ``queue_claim`` is ``queue_open`` and (``urgent`` or not ``picked_contends``). Below 48 no
-head is kept from the pick, so the pick's choice never depends on the claim, and from 48 on the
-claim does not depend on the choice. When the pick takes a head of another bank, or one with
+A head is kept from the pick when ``urgent``, ``queue_open`` and its ``claim_hit`` are all high
+and it was accepted after the queue head's entry was written (``head_before_queue`` low, from
+the issue buffer's count of the queue entries ahead of it). ``queue_claim`` is ``queue_open``
+and not ``picked_contends``. The claim therefore follows the pick's choice, and the choice never
+depends on the claim. When the pick takes a head of another bank, or one with
 extra read cycles, the queue claims in the same cycle, even while other contending heads wait.
 As in A0, a slot can be reserved ahead of the queue only in a cycle in which a pick with extra
 read cycles holds the pick, by that pick's own write.
 
-With ``urgent`` high, A1 makes exactly the claims and picks of A0.
+With ``urgent`` high, A1 keeps the same heads from the pick as A0. A0's queue also gives way
+while a head accepted before its entry waits unpicked, and A1's gives way only to the head that
+the pick takes.
 
 An armed injection marks the first write to its bank scheduled after the arming, as in A0. A
 claim that gives way always gives way to a picked write of its own bank, which is then the write
@@ -172,9 +182,10 @@ operation's mark waits for the claim.
 Where the new logic sits
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-In A0 the claim is formed from registers alone (the queue head and the write-slot table), and
-the pick's eligibility reads it. In A1 the order is reversed below 48. The eligibility reads
-``urgent`` and ``queue_open``, both from registers, so its queue term gains one input.
+In A0 the claim is formed from registers alone (the queue head, the write-slot table and the
+heads), and the pick's eligibility reads ``queue_open`` and ``head_before_queue``, also from
+registers. In A1 the claim follows the choice. The eligibility reads ``urgent``, ``queue_open``
+and ``head_before_queue``, all from registers, so its queue term gains one input.
 ``picked_contends`` is the OR over the eight heads of ``win`` and ``claim_hit``, formed beside
 the select of the winner's fields, and the claim is one gate after it. The claim then loads the
 queue's claim pointer, its count of unclaimed entries, ``head_valid``, ``head_bank``, the first
@@ -206,7 +217,9 @@ the 32nd give-way at edge g, one more operation can be accepted at edge g + 1, s
 gives way at most three more times and claims by edge g + 4. One edge at the start can find the
 head's slot reserved by a held pick. An entry is therefore claimed at most 37 edges after it
 becomes the head, which is the edge that writes it into a queue with no unclaimed entry, or the
-edge of the claim before it. From 48 on the queue does not give way, and the bound still holds.
+edge of the claim before it. From 48 on the queue gives way only to a head accepted before its
+entry was written, and ``give_ways`` counts those give-ways like the others, so the bound still
+holds.
 
 At the load port this gives a bound on every load. Take a load accepted at edge A, and let k be
 the number of earlier loads, divides and square roots whose late completion has not been
@@ -225,7 +238,9 @@ Runs of claims from 48
 
 Entries leave the queue only by claims, so while the head gives way the count rises by one for
 each load or divide result that enters. When the count after edge n reaches 48, the queue wins
-the contest at edge n + 1 and at every open edge after it whose previous count is 48 or more. It
+the contest at edge n + 1 and at every open edge after it whose previous count is 48 or more,
+against every head accepted after the queue head's entry was written. The contending heads below
+are taken to be such heads, as in a steady stream. It
 claims at edge n + 2 instead of n + 1 when its bank's slot is reserved for edge n + 1, by a pick
 at edge n with one extra read cycle or at edge n - 1 with two.
 
@@ -263,7 +278,8 @@ while the count stays below 48.
 Full queue
 ^^^^^^^^^^
 
-At 64 entries the queue behaves as in A0, since it wins every contest from 48 on. ``load_ready``
+At 64 entries the queue behaves as in A0, since from 48 on it wins every contest against a head
+accepted after its head entry, as A0 does. ``load_ready``
 is low in the cycle after every edge whose count is 64, and while a divide result waits to
 enter. A load offered meanwhile waits at the load port with ``load_valid`` high, and no load is
 lost. The next entry to leave the count is that of the earliest claim whose macro read has not
