@@ -125,7 +125,11 @@ FLOW_TOP_ECO_RESULTS = $(FLOW_WORK)/fgu/results/asap7/fgu/$(FGU_ECO_VARIANT)
 # top alone had +2.2 ps (top-signoff-1). Clock slew is held to 48 ps on this stage's
 # extraction, which read 50.9 ps on the pin that sign-off measured at 57.9 ps
 # (top-signoff-7), so that sign-off keeps about 5 ps below its 60.
-FGU_ECO_SETUP_MARGIN ?= 5
+# Setup keeps 20 ps: in clean-7 the flat timing of both levels read an input-port path
+# (load_valid to a staging-queue tag gate's enable) 13.7 ps worse than the top alone did,
+# because the port budgets count from the registers' mean clock arrival, which the lanes'
+# registers move when timed flat.
+FGU_ECO_SETUP_MARGIN ?= 20
 FGU_ECO_HOLD_MARGIN ?= 8
 FGU_ECO_CLOCK_SLEW ?= 48
 # 1 at a revision, whose sign-off keeps the start's clock tree: no clock driver or clock

@@ -57,6 +57,11 @@ export POST_FLOORPLAN_TCL = $(FGU_SCRIPTS)/fgu_floorplan.tcl
 # queue's tags meet the load pins, overflowed in global routing (run top-grt-1).
 export FGU_WEST_UTILIZATION = 0.35
 export FGU_EAST_UTILIZATION = 0.25
+# The outline (170.532 by 260.82 um) is held by the limits since the RTL freeze, which
+# derived the west band at 31 um for 1,810 um2 of cells. The repaired pick and order counts
+# bring 1,881 um2, which would round the band up to 32 um and widen the die past its limit
+# (44,732 um2 against 44,478 in clean-7), so the band stays at 31 um, about 36% utilized.
+export FGU_WEST_WIDTH = 31
 export MACRO_PLACE_HALO = 1.0 1.0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0

@@ -38,6 +38,15 @@ foreach inst [$block getInsts] {
 # margins are whole sites and rows, so that snapping to rows never cuts a lane.
 set column_height [expr {(ceil((4 * $lane_height + 3 * $channel) / $row_height) + 1) * $row_height}]
 set west_width [expr {ceil($west_area / $west_utilization / $column_height + $macro_width + 2.0)}]
+
+# Keep the frozen outline
+# The die is fixed once the limits hold it, so a west band set in the configuration
+# takes the place of the derived one, and its utilization is reported instead.
+if {[info exists ::env(FGU_WEST_WIDTH)] && $::env(FGU_WEST_WIDTH) ne ""} {
+  set west_width $::env(FGU_WEST_WIDTH)
+  puts [format "Top west band fixed at %.1f um, %.1f%% utilized by its synthesized cells" $west_width \
+    [expr {100.0 * $west_area / (($west_width - $macro_width - 2.0) * $column_height)}]]
+}
 set east_width [expr {ceil($east_area / $east_utilization / $column_height)}]
 set core_width [expr {ceil(($west_width + $lane_width + $east_width) / $site_width) * $site_width}]
 set margin_x [expr {19 * $site_width}]
