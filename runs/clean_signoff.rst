@@ -1,6 +1,101 @@
 Clean sign-off runs
 ===================
 
+Clean sign-off run clean-7
+--------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of 704d867, the repaired top RTL
+(:doc:`rtl_repair`), with an empty ``build/`` on a newly laid machine, started at 17:55 UTC on
+2026-12-23.
+
+First part, at 704d867
+^^^^^^^^^^^^^^^^^^^^^^
+
+The lane's RTL did not change, and its layout and sign-off figures equal clean-4's (setup
++76.8 ps, hold +16.3 ps, 16,238 synthesized cells). The top's detailed routing took 58 min 47 s
+on twelve threads (10,104, 1,276, 858, 38, 1, 1 and 0 violations), against 1 h 32 min in clean-4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start (UTC)
+     - Duration
+     - Result
+   * - lane-place, lane-route (beside top-place, 8 min 44 s)
+     - 17:55
+     - 4 min 44 s, 26 min 55 s
+     - pass
+   * - lane-signoff
+     - 18:28
+     - 9 min 58 s
+     - SIGNOFF PASS, 28 checks
+   * - top-cts, top-route
+     - 18:28
+     - 11 min 56 s, 1 h 4 min 6 s
+     - pass
+   * - eco-two-layout, lane-b0-signoff (beside the top's routing)
+     - 18:38
+     - 46 min 6 s, 14 min 44 s
+     - pass, SIGNOFF PASS 29 checks (setup +5.7 ps, hold +13.6 ps, 0 moved)
+   * - top-fill, top-eco
+     - 19:44
+     - 6 min 24 s
+     - pass
+   * - top-signoff, beside eco-one-route
+     - 19:51
+     - 23 min 36 s
+     - SIGNOFF FAIL, 27 passed, clocks and goals failed
+   * - flat-timing
+     - 20:15
+     - 9 min 41 s
+     - FAIL, setup -8.2 ps at SS
+
+The top's sign-off failed on three items:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk  0.059244 ns (at most 0.05882), u_divide/root[6]$_SDFFCE_PN0P_/CLK
+        at 0.4203, mean 0.3611; 1 of 1643 port registers over
+   fail slew/func/TT  62.208 ps (at most 60), u_store_buffer/g_entry[2].stored[72]$_DFF_P_/CLK;
+        10 of 4962 pins over
+   fail die_area_um2  44732 (at most 44478)
+
+and flat timing on one path:
+
+.. code-block:: text
+
+   Timing func-slow-flat
+     setup  WNS      -8.2 ps  TNS       -33.9 ps  failing endpoints     6  MISS
+            worst setup path top -> top (load_valid to u_staging_queue/g_tags[27].u_gate.u_cell/ENA)
+   Timing func-slow-top
+     setup  WNS       5.5 ps  TNS         0.0 ps  failing endpoints     0  ok
+
+Setup was +8.5 ps at SS and hold +8.2 ps at FF (clean-4: +14.4 ps and +2.1 ps), with 24,605
+placed cells.
+
+The die had grown. The outline script sizes the west band from its synthesized cells at 35%,
+and the repaired pick and order counts bring them from 1,810 to 1,881 um2, which rounds the band
+up from 31 to 32 um (``Top die 171.504 x 260.820 um``). The outline has been a limit since the
+RTL freeze, so e7f46bf fixes the west band at its frozen 31 um (``FGU_WEST_WIDTH``), 35.2%
+utilized by the outline script's count (the configuration's comment, written before the run, says
+about 36%). The flat miss is on an input-port path, whose budget counts from the registers' mean
+clock arrival. Timed flat the lanes' registers move that mean, and the path read 13.7 ps worse
+than the top alone, so e7f46bf also raises the top ECO stage's setup margin from 5 to 20 ps. The
+clock slew and port skew misses were left to the layout of the restored outline, which puts the
+east band and the store buffer back where clean-4 had them. The revisions' steps that had
+started (ECO one's routing, A1's sign-off, B0's top) were stopped at 20:31.
+
+Second part, at e7f46bf
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The checkout moved to e7f46bf, the top's flow folder was removed and ``make signoff
+SIGNOFF_FLAGS=--record`` started again at 20:37 in the same build. make found the lane's
+databases up to date, since no input of the lane changed, so its placement and routing steps
+passed in seconds, and its views and sign-off ran again.
+
+SECOND_PART_RESULTS
+
 Clean sign-off run clean-6
 --------------------------
 

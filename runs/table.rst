@@ -1561,3 +1561,27 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - 25,229
      - 4,070 (cells)
      - :doc:`release`
+   * - rtl-repair-1
+     - fgu
+     - 704d867
+     - bench with the four new tests: FAIL on the RTL of cfbb620 (four runs, in A0, A1 and B0), PASS 16 of 16 on 704d867 in A0, A1 and B0
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`rtl_repair`
+   * - clean-7 (first part)
+     - all
+     - 704d867
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone: lane SIGNOFF PASS (28 checks, as clean-4); top SIGNOFF FAIL on die area (44,732 um2), clock slew at TT (62.2 ps) and port skew (59.2 ps), flat setup -8.2 ps; B0 lane SIGNOFF PASS; revisions stopped
+     - +8.5 (top)
+     - 0
+     - +8.2 (top)
+     - 0
+     - 0
+     - 24,605 (top)
+     - 4,054.8 (top cells)
+     - :doc:`clean_signoff`

@@ -10,80 +10,62 @@ with 18 SRAM macros in all.
 
 ## Status
 
-Base figures come from clean-4: `REVISIONS=0 make signoff SIGNOFF_FLAGS=--record` from a clean
-clone of 4282120 with `build/` empty, one uninterrupted run of 2 h 41 min in which every step
-passed (`runs/clean_signoff.rst`). Its base flow and sources are those of 32309e2, the
-netlist freeze for both ECOs. clean-5 and clean-6, `make signoff` with the revisions from clean
-clones of 06878c4 and 6fc78de, gave the same base databases byte for byte and the same base
-sign-off figures. The revisions' figures come from the runs named in the table, made one by
-one on the main build at c69ce77 from clean-4's databases (`runs/eco_layout.rst`). Release
-1.0 is not made.
+The RTL of 704d867 repairs four faults of the top, in the base and in ECO one's patch, so in
+every revision: ties among saturated heads now alternate, a head held at the pick keeps its
+write slot from fills of later loads, a thread takes nothing new while its divide or square
+root is in flight, and the error counters ignore the status of an operation that `rst_n`
+discarded (`runs/rtl_repair.rst`). Every layout made before it (clean-4's base, A1's
+a1-signoff-4, B0's b0-top-signoff-3, release-1 and release-2) is of the earlier RTL and no
+longer signs off the design. Those runs stay in `runs/` as records. Release 1.0 is not made.
 
-- Signed off: `fgu_lane` SIGNOFF PASS (28 checks) and `fgu` SIGNOFF PASS (29 checks) in
-  clean-4, with the four-state simulation, the scan shift through every chain of both
-  levels, the targets of both levels and flat timing passing. Revision B0's lane,
-  `fgu_lane_b0`: SIGNOFF PASS (29 checks, b0-signoff-11), 0 old cells moved, scan shift and
-  targets passing.
-- Revision A1's top, `fgu_a1`: SIGNOFF PASS (30 checks, a1-signoff-4 at c69ce77; setup
-  +6.2 ps at SS, hold +10.8 ps at FF; 1,189 cells added, 842 removed, 52 resized, 5 moved,
-  0.02%; equivalence proved on 4,831 of 4,831 registers and 220 of 220 outputs). Scan shift,
-  targets and flat timing (flat-a1-3, +6.2 ps and +10.8 ps) pass. The metal fix that closes it
-  took three attempts (a1-fix-2 missed flat timing on a clock-gate enable, a1-fix-3 missed
-  sign-off on one scan input's slew by 0.3 ps). These runs were made one by one on the main
-  build, so A1 counts as signed off only once a whole `make signoff` repeats them.
-- Open: B0's top, `fgu_b0`, gives SIGNOFF OPEN (b0-top-signoff-3): 28 checks pass, and its
-  frozen check and the moved-instance goal that comes from it stay in `signoff/pending` with
-  a `tool:` reason. B0's top database is A1's byte for byte (B0 changes only the lanes), and
-  `signoff` refuses a frozen start equal to the final layout; it refused again under signoff
-  1.6d. The project's own count (`eco/scripts/moved_instances.py`) stands in: 0 of 29,527
-  instances moved against A1. Scan shift, targets and flat timing (flat-b0-2, +6.2 ps and
-  +10.8 ps) pass. So B0's top is not signed off, and these two rows are all that
-  `signoff/pending` holds.
-- Open: `make signoff` has not yet run end to end with the revisions. clean-6, from a clean
-  clone of 6fc78de, ran the base (`fgu_lane` and `fgu` SIGNOFF PASS again, flat timing
-  passing) and was stopped at ECO one, because the fix stage's new defaults (c69ce77) change
-  every revision step's key. It went on with `RESUME=1`, which skips the base, and its
-  revisions' part was still running at the landing, so it ends with the session
-  (`runs/clean_signoff.rst`).
-- Release bars: release-1 (`signoff run --release` on every configuration at 11dc4bc,
-  `runs/release.rst`) gave SIGNOFF PASS for `fgu_lane` (29 checks), `fgu` (30) and
-  `fgu_lane_b0` (30), and SIGNOFF FAIL for `fgu_b0` on the two tool rows alone, since
-  `--release` allows nothing open. release-2 ran `--release` on the new A1 and B0 tops at
-  1f27aa0: SIGNOFF PASS for `fgu_a1` (31 checks), and SIGNOFF FAIL for `fgu_b0` on the two
-  tool rows alone (29 checks passed).
-- Aims missed: the top's detailed routing took 1 h 32 min on twelve threads in clean-4 (aim:
-  about an hour on eight); the A0 top's hold room is +2.1 ps at FF (aim: 5 ps).
-
-![Routed top of clean-4](doc/pictures/fgu_routed.png)
-![Routed A1 top of a1-fix-4](doc/pictures/fgu_a1_routed.png)
+- RTL checks at 704d867 (CI): the bench passes 16 of 16 items in A0, A1 and B0, with 1000
+  issues per 1000 cycles and 13 cycles to completion. Mutants 30 of 30 caught, 17 of 20 in
+  control, and coverage 100% of lines and branches. Each of the four new tests failed on the
+  RTL before 704d867. The four-state simulation passes for A0, A1 and B0.
+- clean-7 is `make signoff SIGNOFF_FLAGS=--record` from a clean clone
+  (`runs/clean_signoff.rst`). Its first part, at 704d867, gave `fgu_lane` SIGNOFF PASS (28
+  checks, figures equal to clean-4's) and `fgu` SIGNOFF FAIL. The die had grown past its limit
+  (44,732 against 44,478 um2), because the outline script sized the west band from the larger
+  top. Ten clock pins read 62.2 ps of slew at TT (limit 60), one port register sat 59.2 ps from
+  the mean (limit 58.8), and flat timing missed setup by 8.2 ps on an input-port path.
+  e7f46bf holds the west band at its frozen 31 um and gives the top's ECO stage 20 ps of setup
+  margin. The second part, at e7f46bf, started at 20:37 UTC in the same build.
+- The second part was still running at the landing: `fgu_lane` SIGNOFF PASS again (28
+  checks), the die back at 170.532 by 260.82 um, and the top routing. Its top sign-off and
+  flat timing are not in this commit.
+- Revisions: ECO one and ECO two run after the base in the same `make signoff`.
+  B0's lane (ECO two and the lane's ECO stage on the routed lane) gave SIGNOFF PASS in
+  clean-7's first part (29 checks, setup +5.7 ps, hold +13.6 ps, 0 cells moved). A1's and
+  B0's tops are not yet laid out on the repaired RTL, so neither is signed off.
+- `signoff/pending` still holds `fgu_b0`'s frozen check and its moved-instance goal with a
+  `tool:` reason, from b0-top-signoff-3 on the earlier RTL. `signoff` 1.6d refused a frozen
+  start equal to the final layout there, and B0's top database is A1's byte for byte. These
+  rows are not yet tried on the new layout.
+- Aims: the top's detailed routing took 58 min 47 s on twelve threads in clean-7's first part
+  (aim: about an hour on eight threads). The top's hold room was +8.2 ps there (aim: 5 ps).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Issue rate, conflict-free | 1000 per 1000 cycles | 1000 | bench `test=workload` in clean-4 |
-| Issue to completion, no bank conflict | at most 14 cycles | 13 | bench `test=workload` in clean-4 |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 28 of 30, 17 of 20; top 30 of 30, 17 of 20 | clean-4 |
-| Coverage, lines and branches | 90% | 100%, 100% | clean-4 |
-| Setup and hold, SS and FF, both modes, lane | no negative slack | +76.8 ps, +16.3 ps | clean-4 |
-| Setup and hold, SS and FF, both modes, top | no negative slack | +14.4 ps, +2.1 ps | clean-4 |
-| Static IR drop, lane and top | 1% and 2% shares of 3% | lane 0.66%, top 1.31% | clean-4 |
-| Clock slew at register pins, TT | at most 60 ps | lane 27.1 ps, top 49.1 ps | clean-4 |
-| Port register skew, `clk` | at most 58.8 ps from the mean | lane 12.3 ps, top 51.3 ps | clean-4 |
-| Outline | lane 117.428 by 58.56 um, top 170.532 by 260.82 um | the same | clean-4 |
-| Power, workload, TT | | lane 36.6 mW, top 169.9 mW with the lanes | clean-4 |
-| Cells placed | about 97,000 estimated, with 18 macros | 4 x 18,664 + 24,882 = 99,538 | clean-4 |
-| Flat timing, both levels, SS and FF | no negative slack | setup +7.2 ps at SS, hold +2.1 ps at FF, both modes | clean-4 |
-| Whole sign-off, each level | SIGNOFF PASS | lane and top SIGNOFF PASS | clean-4 |
-| Revision B0, lane | SIGNOFF PASS, at most 2% of instances moved | SIGNOFF PASS, setup +5.7 ps, hold +13.6 ps, 0 moved | b0-route-10, b0-signoff-11 |
-| Revision A1, top | SIGNOFF PASS, at most 2% of instances moved | SIGNOFF PASS, setup +6.2 ps, hold +10.8 ps, 5 moved (0.02%) | a1-fix-4, a1-signoff-4 |
-| Flat timing, A1 and B0 | no negative slack | setup +6.2 ps at SS, hold +10.8 ps at FF, both revisions | flat-a1-3, flat-b0-2 |
-| Revision B0, top | SIGNOFF PASS, at most 2% of instances moved | SIGNOFF OPEN: 28 checks pass, frozen and its goal open (tool); setup +6.2 ps, hold +10.8 ps; 0 moved by the project's count | b0-top-3, b0-top-signoff-3 |
-| Top detailed routing | about an hour on eight threads (aim) | 1 h 32 min on twelve threads, missed | clean-4 |
-| Whole `make signoff` of the base | about four hours (aim) | 2 h 41 min | clean-4 |
+| Issue rate, conflict-free | 1000 per 1000 cycles | 1000 | bench `test=workload`, CI on 704d867 |
+| Issue to completion, no bank conflict | at most 14 cycles | 13 | bench `test=workload`, CI on 704d867 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 17 of 20 | CI on 704d867 |
+| Coverage, lines and branches | 90% | 100%, 100% | CI on 704d867 |
+| Setup and hold, SS and FF, both modes, lane | no negative slack | +76.8 ps, +16.3 ps | clean-7 |
+| Setup and hold, SS and FF, both modes, top | no negative slack | +8.5 ps, +8.2 ps, on a die over its limit | clean-7, first part |
+| Static IR drop, lane and top | 1% and 2% shares of 3% | top 1.31% | clean-7, first part |
+| Clock slew at register pins, TT | at most 60 ps | top 62.2 ps, missed | clean-7, first part |
+| Port register skew, `clk` | at most 58.8 ps from the mean | top 59.2 ps, missed | clean-7, first part |
+| Outline | lane 117.428 by 58.56 um, top 170.532 by 260.82 um | top 171.504 by 260.82 um in the first part, 170.532 by 260.82 um in the second | clean-7 |
+| Power, workload, TT | | lane 36.5 mW, top 169.8 mW with the lanes | clean-7, first part |
+| Flat timing, both levels, SS and FF | no negative slack | setup -8.2 ps at SS, missed | clean-7, first part |
+| Whole sign-off, each level | SIGNOFF PASS | lane SIGNOFF PASS, top SIGNOFF FAIL | clean-7, first part |
+| Revision B0, lane | SIGNOFF PASS, at most 2% of instances moved | SIGNOFF PASS, setup +5.7 ps, hold +13.6 ps, 0 moved | clean-7, first part |
+| Revisions A1 and B0, top | SIGNOFF PASS, at most 2% of instances moved | not laid out on 704d867 | |
+| Top detailed routing | about an hour on eight threads (aim) | 58 min 47 s on twelve threads | clean-7, first part |
 
-All figures are at the commit of the run (4282120 for clean-4, 5dded08 for the B0 lane,
-c69ce77 for A1 and the B0 top).
-Figures that rest on the banks' typical-only Liberty are estimates. Every run is listed in
-`runs/table.rst`, with a record of each that decided something.
+All figures are at the commit of the run (704d867 for clean-7's first part). Figures that rest
+on the banks' typical-only Liberty are estimates. Every run is listed in `runs/table.rst`, with
+a record of each that decided something.
 
 ## What you need
 
@@ -93,7 +75,7 @@ Figures that rest on the banks' typical-only Liberty are estimates. Every run is
 
 ## Building
 
-The test command, which CI runs (10 min 44 s on a clean clone of 5e46d95, beside a routing run):
+The test command, which CI runs (12 min 33 s on a clean clone of 704d867, beside a routing run):
 
     make ci
 
