@@ -331,7 +331,31 @@ Clocks
 ``aclk`` must be ``clk`` divided by two, with each rising edge on a rising edge of ``clk`` at
 the block's pins. No path between the two clocks has a synchronizer. Every one is timed as a
 single-cycle path of ``clk``, so any skew between the two pins comes straight off the slack of
-those paths, which sign-off judged with both pins at the same ideal edge. The constraints give
+those paths, which sign-off judged with both pins at the same ideal edge. In ``func`` the worst
+of them have these slacks in clean-7's first part (704d867), timed with
+``runs/scripts/clock_pairs.tcl`` on that sign-off run's own database and extracted parasitics.
+That top failed sign-off on other checks, so the figures must be taken again from the layout
+that is handed off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup slack at SS
+     - Hold slack at FF
+   * - From ``clk`` to ``aclk``
+     - +290.7 ps
+     - +38.2 ps
+   * - From ``aclk`` to ``clk``
+     - +243.1 ps
+     - +22.8 ps
+
+An ``aclk`` that reaches its pin late adds to the setup slack of the paths from ``clk`` and
+takes from their hold slack, and does the opposite to the paths from ``aclk``. ``aclk`` may
+therefore reach its pin at most 38.2 ps after ``clk`` and at most 22.8 ps before it, and the
+chip must hold the skew between the two pins within these figures at every corner. The slacks
+are after the constraints' clock uncertainty (35 ps for setup, 8 ps for hold), so these figures
+come on top of it. The constraints give
 ``aclk`` exactly twice ``clk``'s period (the specification's 425 MHz is 2,352.9 ps), because
 OpenSTA finds no common period otherwise. In ``shift`` both clocks run at 10 ns with their
 rising edges together.
@@ -519,25 +543,17 @@ timing. Power and static drop count each macro at 3 mW, not from its view. The b
 layout either (the flow allows ``fake.*`` to be empty in the GDS merge), so the GDS holds an
 empty cell for each, and DRC and LVS treat them as black boxes.
 
-Both levels of A0 gave SIGNOFF PASS in clean-4, one uninterrupted ``make signoff`` from a clean
-clone of 4282120 whose base flow and sources are those of the netlist freeze, 32309e2: the lane
-with setup +76.8 ps at SS and hold +16.3 ps at FF, the top with +14.4 ps and +2.1 ps. Flat timing
-across both levels passed at SS and FF in both modes (setup +7.2 ps, hold +2.1 ps). B0's lane
-gave SIGNOFF PASS in b0-signoff-11 (setup +5.7 ps, hold +13.6 ps). Its ECO stage may take cells
-of the SLVT flavour (one register, ``u_write_port/fill_stored[33]``, in b0-route-10), so a
-session that reads B0's lane netlist loads the SLVT Liberty as well. A1's top gave SIGNOFF PASS
-in a1-signoff-4 (setup +6.2 ps at SS, hold +10.8 ps at FF), and flat timing of A1 across both
-levels passed with the same figures. B0's top, which is A1's top database with B0's lanes,
-gave SIGNOFF OPEN in b0-top-signoff-3: every check passed except frozen, which the sign-off
-tool refuses to run on a start equal to the final layout, and the goal on moved instances that
-comes from it. The project's own count read 0 instances moved against A1. Its timing, power,
-DRC, LVS and equivalence passed with the B0 lanes' views (setup +6.2 ps, hold +10.8 ps), and
-flat timing of B0 passed too. So B0's top is not signed off, for that reason alone.
+The RTL of 704d867 changes the top in every revision, so the layouts signed off before it
+(clean-4's A0, a1-signoff-4's A1, b0-top-signoff-3's B0 top) and the views written from them
+(handoff-3 to handoff-5) are of the earlier RTL, and you should not integrate them. The new
+layout comes from clean-7, one ``make signoff`` from a clean clone (``runs/clean_signoff.rst``).
+Its lane gave SIGNOFF PASS (setup +76.8 ps at SS, hold +16.3 ps at FF), and so did B0's lane
+(setup +5.7 ps, hold +13.6 ps, no cell moved). Its first top, at 704d867, failed sign-off on
+its die area, ten clock pins over the slew limit and one port register's skew, and missed flat
+timing by 8.2 ps. Its second top, at e7f46bf with the frozen outline, was still in its layout at the last update of this page. No hand-off view has yet been written from clean-7, and A1's and
+B0's tops are not yet laid out on the repaired RTL.
 
-handoff-3 ran on clean-4's databases, in a build of its own: ``make handoff-A0-fgu`` wrote A0's
-lane and top (5 min 56 s on two threads), and ``make handoff-B0-fgu_lane`` B0's lane (2 min 13 s).
-handoff-4 (``make handoff HANDOFF_REVISIONS=B0``, 6 min 22 s on two threads) wrote B0's lane
-again and B0's top from the ``b0`` database of b0-top-2. handoff-5 (the same command, 7 min 30 s)
-wrote both again, B0's top from b0-top-3, whose A1 top is a1-fix-4's. Each level got every file listed above,
-with Liberty written one corner a session, and the SDC check passed on both modes of each level
-(``PASS endpoints of all modes``).
+B0's lane may take cells of the SLVT flavour from its ECO stage, so a session that reads B0's
+lane netlist loads the SLVT Liberty as well. The frozen check of B0's top stays open with a
+fault of the sign-off tool, which refused a start equal to the final layout on the earlier
+RTL, where B0's top database was A1's byte for byte.

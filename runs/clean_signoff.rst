@@ -94,7 +94,39 @@ SIGNOFF_FLAGS=--record`` started again at 20:37 in the same build. make found th
 databases up to date, since no input of the lane changed, so its placement and routing steps
 passed in seconds, and its views and sign-off ran again.
 
-SECOND_PART_RESULTS
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start (UTC)
+     - Duration
+     - Result
+   * - lane-place, lane-route (make found them up to date), top-place
+     - 20:37
+     - seconds, seconds, 6 min 47 s
+     - pass. ``Top west band fixed at 31.0 um, 35.2% utilized``, ``Top die 170.532 x 260.820 um``
+   * - lane-signoff
+     - 20:46
+     - 11 min 13 s
+     - SIGNOFF PASS, 28 checks
+   * - top-cts, then top-route
+     - 20:47
+     - 4 min 13 s, then over 1 h 20 min at the landing
+     - global route: setup +0.88 ps, hold +15.01 ps. Detailed routing: 10,417, 1,259, 932, 36,
+       9, 6 and 6 violations after passes 1 to 7
+   * - eco-two-layout, eco-two-views, lane-b0-signoff, scan-lane-b0 (beside the top's routing)
+     - 20:58
+     - 47 min 56 s, 1 min 33 s, 13 min, 8 s
+     - pass, SIGNOFF PASS 29 checks (setup +20.8 ps with the ECO stage's 20 ps margin, hold
+       +13.6 ps, 0 moved), scan shift passes
+
+The top's eighth detailed-routing pass was running at the landing, so the second part's top
+sign-off, flat timing and the revisions' top steps are not recorded here.
+
+The slack between ``clk`` and ``aclk`` (``runs/scripts/clock_pairs.tcl``) was taken on the first
+part's top sign-off run: setup +290.7 ps (``clk`` to ``aclk``) and +243.1 ps (``aclk`` to
+``clk``) at SS, hold +38.2 ps and +22.8 ps at FF. Run on the lane's sign-off run, which has no
+``aclk``, the script stopped with ``STA-0511`` and exit code 1.
 
 Clean sign-off run clean-6
 --------------------------

@@ -30,13 +30,13 @@ longer signs off the design. Those runs stay in `runs/` as records. Release 1.0 
   the mean (limit 58.8), and flat timing missed setup by 8.2 ps on an input-port path.
   e7f46bf holds the west band at its frozen 31 um and gives the top's ECO stage 20 ps of setup
   margin. The second part, at e7f46bf, started at 20:37 UTC in the same build.
-- The second part was still running at the landing: `fgu_lane` SIGNOFF PASS again (28
-  checks), the die back at 170.532 by 260.82 um, and the top routing. Its top sign-off and
-  flat timing are not in this commit.
+- The second part was still running at the landing, in the top's eighth detailed-routing pass.
+  It gave `fgu_lane` SIGNOFF PASS again (28 checks) and the die back at 170.532 by 260.82 um,
+  and B0's lane SIGNOFF PASS (29 checks, setup +20.8 ps, hold +13.6 ps, 0 cells moved). Its
+  top sign-off and flat timing are not in this commit, so the repaired design is not signed off
+  at any top level.
 - Revisions: ECO one and ECO two run after the base in the same `make signoff`.
-  B0's lane (ECO two and the lane's ECO stage on the routed lane) gave SIGNOFF PASS in
-  clean-7's first part (29 checks, setup +5.7 ps, hold +13.6 ps, 0 cells moved). A1's and
-  B0's tops are not yet laid out on the repaired RTL, so neither is signed off.
+  A1's and B0's tops are not yet laid out on the repaired RTL, so neither is signed off.
 - `signoff/pending` still holds `fgu_b0`'s frozen check and its moved-instance goal with a
   `tool:` reason, from b0-top-signoff-3 on the earlier RTL. `signoff` 1.6d refused a frozen
   start equal to the final layout there, and B0's top database is A1's byte for byte. These
@@ -59,11 +59,12 @@ longer signs off the design. Those runs stay in `runs/` as records. Release 1.0 
 | Power, workload, TT | | lane 36.5 mW, top 169.8 mW with the lanes | clean-7, first part |
 | Flat timing, both levels, SS and FF | no negative slack | setup -8.2 ps at SS, missed | clean-7, first part |
 | Whole sign-off, each level | SIGNOFF PASS | lane SIGNOFF PASS, top SIGNOFF FAIL | clean-7, first part |
-| Revision B0, lane | SIGNOFF PASS, at most 2% of instances moved | SIGNOFF PASS, setup +5.7 ps, hold +13.6 ps, 0 moved | clean-7, first part |
+| Revision B0, lane | SIGNOFF PASS, at most 2% of instances moved | SIGNOFF PASS, setup +20.8 ps, hold +13.6 ps, 0 moved | clean-7, second part |
 | Revisions A1 and B0, top | SIGNOFF PASS, at most 2% of instances moved | not laid out on 704d867 | |
 | Top detailed routing | about an hour on eight threads (aim) | 58 min 47 s on twelve threads | clean-7, first part |
 
-All figures are at the commit of the run (704d867 for clean-7's first part). Figures that rest
+All figures are at the commit of the run (704d867 for clean-7's first part, e7f46bf for its
+second part). Figures that rest
 on the banks' typical-only Liberty are estimates. Every run is listed in `runs/table.rst`, with
 a record of each that decided something.
 
