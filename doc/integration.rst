@@ -332,7 +332,7 @@ Clocks
 the block's pins. No path between the two clocks has a synchronizer. Every one is timed as a
 single-cycle path of ``clk``, so any skew between the two pins comes straight off the slack of
 those paths, which sign-off judged with both pins at the same ideal edge. In ``func`` the worst
-of them have these slacks in clean-7's first part (704d867), timed with
+of them have these slacks in clean-7's second part (e7f46bf), timed with
 ``runs/scripts/clock_pairs.tcl`` on that sign-off run's own database and extracted parasitics.
 That top failed sign-off on other checks, so the figures must be taken again from the layout
 that is handed off:
@@ -344,15 +344,15 @@ that is handed off:
      - Setup slack at SS
      - Hold slack at FF
    * - From ``clk`` to ``aclk``
-     - +290.7 ps
-     - +38.2 ps
+     - +320.2 ps
+     - +17.3 ps
    * - From ``aclk`` to ``clk``
-     - +243.1 ps
-     - +22.8 ps
+     - +275.2 ps
+     - +26.1 ps
 
 An ``aclk`` that reaches its pin late adds to the setup slack of the paths from ``clk`` and
 takes from their hold slack, and does the opposite to the paths from ``aclk``. ``aclk`` may
-therefore reach its pin at most 38.2 ps after ``clk`` and at most 22.8 ps before it, and the
+therefore reach its pin at most 17.3 ps after ``clk`` and at most 26.1 ps before it, and the
 chip must hold the skew between the two pins within these figures at every corner. The slacks
 are after the constraints' clock uncertainty (35 ps for setup, 8 ps for hold), so these figures
 come on top of it. The constraints give
@@ -550,7 +550,7 @@ layout comes from clean-7, one ``make signoff`` from a clean clone (``runs/clean
 Its lane gave SIGNOFF PASS (setup +76.8 ps at SS, hold +16.3 ps at FF), and so did B0's lane
 (setup +5.7 ps, hold +13.6 ps, no cell moved). Its first top, at 704d867, failed sign-off on
 its die area, ten clock pins over the slew limit and one port register's skew, and missed flat
-timing by 8.2 ps. Its second top, at e7f46bf with the frozen outline, was still in its layout at the last update of this page. No hand-off view has yet been written from clean-7, and A1's and
+timing by 8.2 ps. Its second top, at e7f46bf with the frozen outline, failed sign-off on six port registers 1.1 ps over the skew limit (59.96 ps against 58.82), with setup +20.4 ps and hold +10.0 ps. The rest of its checks had not ended at the last update of this page. No hand-off view has yet been written from clean-7, and A1's and
 B0's tops are not yet laid out on the repaired RTL.
 
 B0's lane may take cells of the SLVT flavour from its ECO stage, so a session that reads B0's

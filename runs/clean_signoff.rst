@@ -120,12 +120,26 @@ passed in seconds, and its views and sign-off ran again.
      - pass, SIGNOFF PASS 29 checks (setup +20.8 ps with the ECO stage's 20 ps margin, hold
        +13.6 ps, 0 moved), scan shift passes
 
-The top's eighth detailed-routing pass was running at the landing, so the second part's top
-sign-off, flat timing and the revisions' top steps are not recorded here.
+The top's detailed routing ended with 0 violations after the eighth pass (1 h 14 min 48 s for
+the whole routing step on twelve threads). The ECO stage reached setup +20.2 ps at SS and hold
++10.0 ps at FF. The top's sign-off started at 22:20. At the landing 26 checks had passed, among
+them slack (setup +20.4 ps at SS, hold +10.0 ps at FF), electrical, equiv, lvs and ir, and the
+clock slew and die area passed, but clocks failed on the port skew, so the top is SIGNOFF FAIL:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk: 0.059955 ns (at most 0.05882),
+        u_staging_queue/g_tags[39].stored[7]$_DFF_P_/CLK at 0.4143, mean 0.3543; 6 of 1644
+        port registers over
+
+Its mutants and DRC, flat timing and the revisions' top steps had not ended at the landing.
+The staging queue's tag registers are clocked about 60 ps after the registers' mean, which the
+clean-4 layout kept to 51.3 ps. The cause in the tree was not traced.
 
 The slack between ``clk`` and ``aclk`` (``runs/scripts/clock_pairs.tcl``) was taken on the first
 part's top sign-off run: setup +290.7 ps (``clk`` to ``aclk``) and +243.1 ps (``aclk`` to
-``clk``) at SS, hold +38.2 ps and +22.8 ps at FF. Run on the lane's sign-off run, which has no
+``clk``) at SS, hold +38.2 ps and +22.8 ps at FF. On the second part's it read +320.2 ps and
++275.2 ps at SS, +17.3 ps and +26.1 ps at FF. Run on the lane's sign-off run, which has no
 ``aclk``, the script stopped with ``STA-0511`` and exit code 1.
 
 Clean sign-off run clean-6

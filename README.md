@@ -30,11 +30,12 @@ longer signs off the design. Those runs stay in `runs/` as records. Release 1.0 
   the mean (limit 58.8), and flat timing missed setup by 8.2 ps on an input-port path.
   e7f46bf holds the west band at its frozen 31 um and gives the top's ECO stage 20 ps of setup
   margin. The second part, at e7f46bf, started at 20:37 UTC in the same build.
-- The second part was still running at the landing, in the top's eighth detailed-routing pass.
-  It gave `fgu_lane` SIGNOFF PASS again (28 checks) and the die back at 170.532 by 260.82 um,
-  and B0's lane SIGNOFF PASS (29 checks, setup +20.8 ps, hold +13.6 ps, 0 cells moved). Its
-  top sign-off and flat timing are not in this commit, so the repaired design is not signed off
-  at any top level.
+- The second part gave `fgu_lane` SIGNOFF PASS again (28 checks), the die back at 170.532 by
+  260.82 um, and B0's lane SIGNOFF PASS (29 checks, setup +20.8 ps, hold +13.6 ps, 0 cells
+  moved). Its top failed sign-off on port skew alone among the checks that had ended at the
+  landing: six staging-queue tag registers 59.96 ps from the mean (limit 58.82), with setup
+  +20.4 ps at SS, hold +10.0 ps at FF and the clock slew passing. Its mutants, DRC and flat
+  timing had not ended, so the repaired design is not signed off at any top level.
 - Revisions: ECO one and ECO two run after the base in the same `make signoff`.
   A1's and B0's tops are not yet laid out on the repaired RTL, so neither is signed off.
 - `signoff/pending` still holds `fgu_b0`'s frozen check and its moved-instance goal with a
@@ -42,7 +43,8 @@ longer signs off the design. Those runs stay in `runs/` as records. Release 1.0 
   start equal to the final layout there, and B0's top database is A1's byte for byte. These
   rows are not yet tried on the new layout.
 - Aims: the top's detailed routing took 58 min 47 s on twelve threads in clean-7's first part
-  (aim: about an hour on eight threads). The top's hold room was +8.2 ps there (aim: 5 ps).
+  (aim: about an hour on eight threads). The top's hold room was +8.2 ps there and +10.0 ps in
+  the second part (aim: 5 ps).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -51,10 +53,10 @@ longer signs off the design. Those runs stay in `runs/` as records. Release 1.0 
 | Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 17 of 20 | CI on 704d867 |
 | Coverage, lines and branches | 90% | 100%, 100% | CI on 704d867 |
 | Setup and hold, SS and FF, both modes, lane | no negative slack | +76.8 ps, +16.3 ps | clean-7 |
-| Setup and hold, SS and FF, both modes, top | no negative slack | +8.5 ps, +8.2 ps, on a die over its limit | clean-7, first part |
+| Setup and hold, SS and FF, both modes, top | no negative slack | +20.4 ps, +10.0 ps | clean-7, second part |
 | Static IR drop, lane and top | 1% and 2% shares of 3% | top 1.31% | clean-7, first part |
-| Clock slew at register pins, TT | at most 60 ps | top 62.2 ps, missed | clean-7, first part |
-| Port register skew, `clk` | at most 58.8 ps from the mean | top 59.2 ps, missed | clean-7, first part |
+| Clock slew at register pins, TT | at most 60 ps | top 62.2 ps, missed, then passing | clean-7, both parts |
+| Port register skew, `clk` | at most 58.8 ps from the mean | top 59.2 ps, then 60.0 ps, missed | clean-7, both parts |
 | Outline | lane 117.428 by 58.56 um, top 170.532 by 260.82 um | top 171.504 by 260.82 um in the first part, 170.532 by 260.82 um in the second | clean-7 |
 | Power, workload, TT | | lane 36.5 mW, top 169.8 mW with the lanes | clean-7, first part |
 | Flat timing, both levels, SS and FF | no negative slack | setup -8.2 ps at SS, missed | clean-7, first part |
