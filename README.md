@@ -32,8 +32,8 @@ longer signs off the design. Those runs stay in `runs/` as records. Release 1.0 
   margin. The second part, at e7f46bf, started at 20:37 UTC in the same build.
 - The second part gave `fgu_lane` SIGNOFF PASS again (28 checks), the die back at 170.532 by
   260.82 um, and B0's lane SIGNOFF PASS (29 checks, setup +20.8 ps, hold +13.6 ps, 0 cells
-  moved). Its top failed sign-off on port skew alone among the checks that had ended at the
-  landing: six staging-queue tag registers 59.96 ps from the mean (limit 58.82), with setup
+  moved). Its top failed sign-off on port skew alone among the checks that had ended when
+  this page was written: six staging-queue tag registers 59.96 ps from the mean (limit 58.82), with setup
   +20.4 ps at SS, hold +10.0 ps at FF and the clock slew passing. Its mutants, DRC and flat
   timing had not ended, so the repaired design is not signed off at any top level.
 - Revisions: ECO one and ECO two run after the base in the same `make signoff`.
