@@ -317,15 +317,15 @@ another store head, and while a divide or square root is parked the divider coun
 another, so a later head cannot take what a parked one waits for.
 
 At each edge at most one head parked at an earlier edge is released. It is the oldest, taken
-round-robin among equal ages as in the pick, of those whose credit or divider is free after the
-edge's pick, and it is released only when W after the edge is zero before counting it. W then
-rises by 1 + e. The released head is the only operation that the next edge can pick, so it
-takes its credit or the divider there and overtakes no operation accepted before it. While a
-parked head is free to go but W is above zero, every bit of ``issue_ready`` is low, so that W
-falls to zero and the head can be released. The credit or divider kept for the head released
-at an edge does not make another head free to go. A held store or divide therefore costs the
-other threads nothing while it waits, and at most two issue slots when it goes, plus one for
-each cycle in which a fill holds an operation that W counts.
+round-robin among equal ages, of those whose credit or divider is free after the edge's pick,
+and it is released only when W after the edge is zero before counting it. W then rises by 1 + e.
+The released head is the only operation that the next edge can pick, so it takes its credit or
+the divider there and overtakes no operation accepted before it. While a parked head is free to
+go but W is above zero, every bit of ``issue_ready`` is low, so that W falls to zero and the
+head can be released. The credit or divider kept for the head released at an edge does not make
+another head free to go. A held store or divide therefore costs the other threads nothing while
+it waits, and at most two issue slots when it goes, plus one for each cycle in which a fill
+holds an operation that W counts.
 
 ``issue_ready[t]`` is high in the cycle after an edge exactly when, at that edge:
 
@@ -355,9 +355,11 @@ and a divide or square root, which write no register within the bound. You can s
 slot at the ports, because its late completion is registered at its bank write.
 
 The pick counts age in cycles up to seven. Heads that have waited seven cycles or more count as
-equally old and are taken round-robin. The round-robin pointer moves past the picked thread only
+equally old and are taken round-robin. The pick's pointer moves past the picked thread only
 when the picked head has the saturated age, so a younger head that wins on age does not move it,
-and two saturated heads alternate.
+and two saturated heads alternate. The release has a pointer of its own, which moves past the
+thread of a released head when that head is picked, so parked heads of equal age are released
+in turn, whatever is picked between the releases.
 
 Staging queue
 ^^^^^^^^^^^^^

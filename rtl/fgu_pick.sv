@@ -65,6 +65,8 @@ module fgu_pick (
   logic            picked_saturated;
   logic [7:0][7:0] release_beaten;
   logic [2:0]      pointer;
+  logic [2:0]      release_pointer;
+  logic            picked_release;
   logic [1:0]      hold;
   logic            pending;
   logic            gated_clk;
@@ -110,8 +112,8 @@ module fgu_pick (
     assign held_write[t] = head_valid[t] && head_writes[t] && !(table_free && !blocked);
     assign saturated[t] = head_age[t] == 3'd7;
 
-    // Take the oldest eligible head, round-robin from the pointer among equal ages
-    // The same order chooses the parked head to release.
+    // Take the oldest eligible head, round-robin among equal ages: from the pointer for the
+    // pick, and from the release pointer for the parked head to release
     for (genvar j = 0; j < 8; j++) begin : g_other
       if (j == t) begin : g_self
         assign beaten[t][j] = 1'b0;
@@ -119,11 +121,16 @@ module fgu_pick (
       end else begin : g_pair
         logic ahead;
         logic first;
+        logic release_ahead;
+        logic release_first;
 
         assign ahead = (3'(t) - pointer) < (3'(j) - pointer);
         assign first = head_age[t] > head_age[j] || (head_age[t] == head_age[j] && ahead);
+        assign release_ahead = (3'(t) - release_pointer) < (3'(j) - release_pointer);
+        assign release_first = head_age[t] > head_age[j]
+                               || (head_age[t] == head_age[j] && release_ahead);
         assign beaten[t][j] = eligible[j] && !first;
-        assign release_beaten[t][j] = releasable[j] && !first;
+        assign release_beaten[t][j] = releasable[j] && !release_first;
       end
     end
 
@@ -143,6 +150,7 @@ module fgu_pick (
   assign picked = |eligible;
   assign pop = win;
   assign picked_saturated = |(win & saturated);
+  assign picked_release = |(win & released);
 
   // Select the winner's fields
   always_comb begin
@@ -204,13 +212,16 @@ module fgu_pick (
 
   // Hold the pick for the extra read cycles
   // The pointer moves past a winner of saturated age alone, because only saturated heads
-  // can tie, and a younger winner would otherwise put it back before every tie.
+  // can tie, and a younger winner would otherwise put it back before every tie. The release
+  // pointer moves past a released head when it is picked, so that other picks between
+  // releases do not set where the release starts.
   always_ff @(posedge clk) begin
     if (reset) begin
       pick_valid <= 1'b0;
       hold <= 2'd0;
       pending <= 1'b0;
       pointer <= 3'd0;
+      release_pointer <= 3'd0;
     end else begin
       pick_valid <= picked;
       if (picked) begin
@@ -220,6 +231,9 @@ module fgu_pick (
       end
       if (picked_saturated) begin
         pointer <= picked_thread + 3'd1;
+      end
+      if (picked_release) begin
+        release_pointer <= picked_thread + 3'd1;
       end
       pending <= picked || (pending && hold_active);
     end

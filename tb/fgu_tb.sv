@@ -2307,6 +2307,119 @@ module fgu_tb;
     check_registers();
   endtask
 
+  // Divides of threads 1, 2 and 6 wait for the divider while thread 3's FADDs
+  // to bank 0 wait behind fills from a load every edge, so that those FADDs are
+  // picked at the saturated age between the releases of the divides
+  localparam int RELEASE_EACH = 12;
+
+  int         release_threads [3] = '{1, 2, 6};
+
+  // A parked divide is passed over when another thread completes two divides
+  // while it waits, and round-robin lets that happen once at most. It waits at
+  // the saturated age from TIE_WAIT edges after its acceptance, and a divide of
+  // the other thread can be released only after its own acceptance.
+  function automatic void judge_release(string label);
+    int     count = tie_thread.size();
+    int     order [$];
+    longint accepted [$];
+    longint done [$];
+    string  completions = "";
+    int     judged = 0;
+    int     failed = 0;
+    foreach (tie_thread[i]) begin
+      if (done_edge[tie_thread[i]][tie_tag[i]] < 0) begin
+        bench_fail($sformatf("%s: thread %0d tag %02h never completed", label, tie_thread[i], tie_tag[i]));
+        return;
+      end
+      accepted.push_back(accepted_edge[tie_thread[i]][tie_tag[i]]);
+      done.push_back(done_edge[tie_thread[i]][tie_tag[i]]);
+    end
+
+    // Order the divides by late completion
+    for (int i = 0; i < count; i++) begin
+      int place = order.size();
+      while (place > 0 && done[order[place - 1]] > done[i]) place--;
+      order.insert(place, i);
+    end
+    foreach (order[k]) completions = {completions, $sformatf(" %0d", tie_thread[order[k]])};
+    $display("[%0d] progress: %s: late completions in thread order%s", cycle, label, completions);
+
+    // Check every two successive divides of one thread against the other threads' parked divides
+    for (int k = 0; k < count; k++) begin
+      int first = order[k];
+      int second = -1;
+      for (int n = k + 1; n < count && second < 0; n++) if (tie_thread[order[n]] == tie_thread[first]) second = order[n];
+      if (second < 0) continue;
+      for (int j = 0; j < count; j++) begin
+        if (tie_thread[j] == tie_thread[first] || accepted[j] + TIE_WAIT > accepted[first]) continue;
+        judged++;
+        if (done[j] > done[second] && failed < 4) begin
+          failed++;
+          bench_fail($sformatf("%s: thread %0d completed divides at edges %0d and %0d while thread %0d's divide, accepted at edge %0d, waited at the saturated age from before the first of them was accepted at edge %0d",
+                               label, tie_thread[first], done[first], done[second], tie_thread[j], accepted[j],
+                               accepted[first]));
+        end
+      end
+    end
+    $display("[%0d] progress: %s: %0d parked divides checked against two divides of another thread", cycle, label,
+             judged);
+  endfunction
+
+  task automatic test_release_order();
+    longint start;
+    int     saturated_adds = 0;
+    reset_all();
+    preload(8'hFF, 3);
+    wait_idle();
+
+    // Load 3.0 and 1.5 into r1 and r2 of the dividing and adding threads
+    foreach (release_threads[i]) begin
+      push_load(release_threads[i], 1, splat(32'h4040_0000));
+      push_load(release_threads[i], 2, splat(32'h3FC0_0000));
+    end
+    push_load(3, 1, splat(32'h4040_0000));
+    push_load(3, 2, splat(32'h3FC0_0000));
+    wait_idle();
+    $display("[%0d] progress: divides of threads 1, 2 and 6, %0d each, beside bank 0 FADDs of thread 3 behind a load every edge",
+             cycle, RELEASE_EACH);
+
+    // Start the loads, the FADDs and the divides together
+    tie_thread.delete();
+    tie_tag.delete();
+    paced_begin(8'hB0, 0);
+    filler_bank[3] = 0;
+    filler_extra[3] = 1'b0;
+    start = paced_start;
+    for (int k = 0; k < RELEASE_EACH; k++) begin
+      foreach (release_threads[i]) begin
+        // Stagger the first divides, so that thread 1 finds the divider idle
+        push_op(release_threads[i], OP_FDIV, 9, 1, 2, 0, (k == 0) ? start + release_threads[i] : 0);
+        tie_note(release_threads[i]);
+      end
+    end
+
+    // Count the FADDs picked at the saturated age while the divides go
+    while (!ties_done() && cycle - start < 600 * RELEASE_EACH) begin
+      @(negedge clk);
+      if (complete_valid && complete_thread == 3
+          && cycle + 1 - accepted_edge[3][complete_tag] - PICK_TO_COMPLETE >= TIE_WAIT)
+        saturated_adds++;
+    end
+    filler_bank[3] = -1;
+    paced_on = 1'b0;
+    wait_idle();
+
+    // Judge the order of the late completions
+    $display("[%0d] progress: %0d loads sent, %0d of thread 3's FADDs picked at the saturated age", cycle,
+             paced_next, saturated_adds);
+    if (saturated_adds < RELEASE_EACH)
+      bench_fail($sformatf("release order: only %0d FADDs were picked at the saturated age beside the divides",
+                           saturated_adds));
+    judge_release("release order");
+    sweep(8'hFF);
+    check_registers();
+  endtask
+
   // Thread 0's FADD r0 = r4 + r1 waits at the pick while fills take its bank 0
   // slot, and a load of 100.0 to r4 is sent after it. The FADD must add the r4
   // that it was sent with.
@@ -3226,6 +3339,7 @@ module fgu_tb;
         "review_hazard":   test_review_hazard();
         "review_throttle": test_review_throttle();
         "tie_order":       test_tie_order();
+        "release_order":   test_release_order();
         "pick_hazard":     test_pick_hazard();
         "divide_order":    test_divide_order();
         "reset_status":    test_reset_status();
