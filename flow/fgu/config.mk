@@ -60,7 +60,7 @@ export FGU_EAST_UTILIZATION = 0.25
 # The outline (170.532 by 260.82 um) is held by the limits since the RTL freeze, which
 # derived the west band at 31 um for 1,810 um2 of cells. The repaired pick and order counts
 # bring 1,881 um2, which would round the band up to 32 um and widen the die past its limit
-# (44,732 um2 against 44,478 in clean-7), so the band stays at 31 um, about 36% utilized.
+# (44,732 um2 against 44,478 in clean-7), so the band stays at 31 um, 35.2% utilized.
 export FGU_WEST_WIDTH = 31
 export MACRO_PLACE_HALO = 1.0 1.0
 export MACRO_ROWS_HALO_X = 1.0
@@ -143,6 +143,12 @@ export FGU_PORT_SKEW_MAX_SLEW = 45
 # 75%, the tag clock slew read 46.3 ps at SS and global route had no overflow
 # (top-tagspread-1, runs/top_tag_tree.rst).
 export FGU_SPREAD_GATES = u_staging_queue/g_tags*u_gate.u_cell
+# The spread roots stand up to 40 um from their gates, which the tree builder sized as
+# ICGx1 before the spread. On clean-8's tree, five ICGx1 gates read took 52 to 73 ps to
+# their roots at SS, and the tag registers lay from 20.1 ps before to 50.3 ps after the
+# registers' mean on the placement estimate (60.0 ps after it at sign-off in clean-7, limit
+# 58.8). As ICGx2 they lay from 26.8 ps before to 26.6 ps after (top-taggate-1).
+export FGU_SPREAD_GATE_CELL = ICGx2_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FGU_SCRIPTS)/post_cts.tcl
 # Hold is repaired 15 ps over: at 10, top-signoff-5 kept +0.07 ps of hold after

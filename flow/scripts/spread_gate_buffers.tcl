@@ -50,11 +50,13 @@ proc spread_grid {insts box} {
 }
 
 # Find each gate's root and branch buffers and the registers below them
+set gates {}
 set roots {}
 set branches {}
 set registers {}
 foreach gate [[ord::get_db_block] getInsts] {
   if {![string match $::env(FGU_SPREAD_GATES) [$gate getName]]} continue
+  lappend gates $gate
   foreach root [spread_loads $gate] {
     if {![string match "clkbuf*" [$root getName]]} continue
     lappend roots $root
@@ -84,6 +86,18 @@ if {[llength $roots]} {
   spread_grid $roots [list $x0 $y0 $x1 $y1]
   spread_grid $lower [list $x0 $y0 $x1 $middle]
   spread_grid $upper [list $x0 $middle $x1 $y1]
+
+  # Give the gates a stronger cell for the longer wires to their roots
+  if {[info exists ::env(FGU_SPREAD_GATE_CELL)] && $::env(FGU_SPREAD_GATE_CELL) ne ""} {
+    set cell [[ord::get_db] findMaster $::env(FGU_SPREAD_GATE_CELL)]
+    if {$cell eq "NULL"} {
+      utl::error FLW 963 "No cell $::env(FGU_SPREAD_GATE_CELL) for the spread gates"
+    }
+    foreach gate $gates {
+      $gate swapMaster $cell
+    }
+    puts "Clock tree: [llength $gates] gates of $::env(FGU_SPREAD_GATES) take $::env(FGU_SPREAD_GATE_CELL)"
+  }
   detailed_placement
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   puts "Clock tree: [llength $roots] roots and [llength $branches] branch buffers of\
