@@ -82,3 +82,30 @@ Notes
   is judged by the clean run that follows (:doc:`clean_signoff`).
 - The lane's own bench list (``designs/fgu_lane.json``) keeps the runs it had, so the lane's
   sign-off does not run the four new tests, which judge top logic.
+
+Release order of parked heads, 605d137
+--------------------------------------
+
+After 704d867 the release of parked heads still took its order from the pick's pointer, which
+every pick of a saturated head moves. In the directed input (``ISSUE_DEPTH`` 1, 12 ``FDIV`` each
+from threads 1, 2 and 6, thread 3's bank-0 ``FADD`` picked at the saturated age between the
+releases behind a load every edge), the release started from thread 4 every time, so thread 2's
+parked divide waited until threads 1 and 6 had sent all theirs. 605d137 gives the release a
+pointer of its own in ``fgu_pick``, which moves past the thread of a released head when that
+head is picked. ECO one's patch does not touch the pointers and is only regenerated.
+
+The test ``release_order`` joins the ``tie_order`` run. It lists the threads of the 36 late
+completions and fails when a thread completes two divides while another thread's divide waits
+parked at the saturated age. With the new testbench on the RTL and patches of ae6568c it failed
+in every revision (bench 15 of 16 items, the ``tie_order`` run failing):
+
+.. code-block:: text
+
+   A0      late completions in thread order 1 6 1 6 1 6 1 6 1 6 1 6 1 6 1 6 1 6 1 6 1 6 1 6 2 2 2 2 2 2 2 2 2 2 2 2
+           release order: thread 1 completed divides at edges 9981 and 10160 while thread 2's
+           divide, accepted at edge 9697, waited at the saturated age from before the first of
+           them was accepted at edge 9800
+   A1, B0  late completions in thread order 1 2 6 1 6 1 6 1 6 1 6 1 6 1 6 1 6 1 6 1 6 1 6 1 6 2 2 2 2 2 2 2 2 2 2 2
+
+On 605d137 the order is 1 2 6 1 2 6 ... in A0, A1 and B0 (360 pairs judged), and the bench passes
+16 of 16 items in each, with 1000 issues per 1000 cycles and 13 cycles to completion, as before.
