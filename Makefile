@@ -57,6 +57,7 @@ signoff-lane:
 signoff-top:
 	$(MAKE) --no-print-directory flow-top-finish
 	$(MAKE) --no-print-directory flow-top-eco
+	$(MAKE) --no-print-directory flow-top-fix
 	$(SIGNOFF) run signoff/fgu.toml -j 4 --out build/signoff/fgu.full
 
 # Rebuild both levels to GDS, sign them off and run the project's own checks

@@ -119,6 +119,11 @@ endef
 # reads this variant's 6_final.
 FGU_ECO_VARIANT ?= eco
 FLOW_TOP_ECO_RESULTS = $(FLOW_WORK)/fgu/results/asap7/fgu/$(FGU_ECO_VARIANT)
+# The base top's final database comes from the metal fix after this stage (make
+# flow-top-fix, eco/eco.mk), and sign-off, the scan shift, the targets and the hand-off
+# read it
+FGU_FINAL_VARIANT = final
+FLOW_TOP_FINAL_RESULTS = $(FLOW_WORK)/fgu/results/asap7/fgu/$(FGU_FINAL_VARIANT)
 # Margins in ps: setup at the slow corner, hold at the fast corner, and the clock slew
 # that the typical corner may reach (60 ps allowed). Hold keeps 8 ps: at 3 ps, the flat
 # timing of both levels missed hold at the fast corner by 3.5 ps where sign-off of the

@@ -11,10 +11,10 @@ HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 
 # Routed databases
-# A0's top is the base run's ECO stage. B0's lane is the ECO flow variant b0_eco (ECO two
+# A0's top is the base run's final variant, after its metal fix. B0's lane is the ECO flow variant b0_eco (ECO two
 # and the lane's ECO stage), B0's top the variant b0.
 HANDOFF_FROM_A0_fgu_lane = $(FLOW_WORK)/fgu_lane/results/asap7/fgu_lane/base
-HANDOFF_FROM_A0_fgu = $(FLOW_WORK)/fgu/results/asap7/fgu/$(FGU_ECO_VARIANT)
+HANDOFF_FROM_A0_fgu = $(FLOW_TOP_FINAL_RESULTS)
 HANDOFF_FROM_B0_fgu_lane = $(FLOW_WORK)/fgu_lane/results/asap7/fgu_lane/b0_eco
 HANDOFF_FROM_B0_fgu = $(FLOW_WORK)/fgu/results/asap7/fgu/b0
 # B0's lane holds SLVT cells from its ECO stage, so its sessions load that library too

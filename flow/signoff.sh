@@ -137,7 +137,8 @@ lane=$!
   step top-cts "$key_base" $MAKE --no-print-directory flow-top-do-cts FLOW_CORES=$TOP_CORES &&
     step top-route "$key_base" $MAKE --no-print-directory flow-top-do-route FLOW_CORES=$TOP_ROUTE_CORES &&
     step top-fill "$key_base" $MAKE --no-print-directory flow-top-do-6_1_fill flow-top-do-6_1_fill.sdc FLOW_CORES=$TOP_CORES &&
-    step top-eco "$key_base" $MAKE --no-print-directory flow-top-eco FLOW_CORES=$TOP_CORES
+    step top-eco "$key_base" $MAKE --no-print-directory flow-top-eco FLOW_CORES=$TOP_CORES &&
+    step top-fix "$key_base" $MAKE --no-print-directory flow-top-fix FLOW_CORES=$TOP_ROUTE_CORES
 
   # Sign off the top, then time both base levels flat, beside the revisions
   (
@@ -151,6 +152,8 @@ lane=$!
 
   # Revisions A1 and B0 at the top: ECO one on the A0 top after its ECO stage, then the
   # A1 top's checks beside the B0 top, which is the A1 top merged with the B0 lane
+  # ECO one routes after the base's metal fix, since two routings of the top do not fit in
+  # memory together.
   if [ "$REVISIONS" = 1 ]; then
     step eco-one-route "$key_revisions" $MAKE --no-print-directory eco-one-route FLOW_CORES=$TOP_ROUTE_CORES &&
       step eco-one-stage "$key_revisions" $MAKE --no-print-directory eco-one-stage FLOW_CORES=$TOP_ROUTE_CORES &&

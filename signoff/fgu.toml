@@ -10,8 +10,9 @@ patience = 3
 # judges a build made elsewhere
 [vars]
 work = "build/flow"
-# The flow variant that holds the top's final database (make flow-top-eco FGU_ECO_VARIANT=...)
-variant = "eco"
+# The flow variant that holds the top's final database: the metal fix's ECO stage (make
+# flow-top-fix)
+variant = "final"
 
 [[macro]]
 name = "fakeregfile_64x64"

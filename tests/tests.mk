@@ -14,4 +14,4 @@ scan-lane:
 
 # The top's final database is the ECO variant's (make flow-top-eco)
 scan-top:
-	$(PYTHON) tests/scan/scan_shift.py fgu --odb $(FLOW_TOP_ECO_RESULTS)/6_final.odb
+	$(PYTHON) tests/scan/scan_shift.py fgu --odb $(FLOW_TOP_FINAL_RESULTS)/6_final.odb

@@ -2,7 +2,7 @@
 
 TARGETS_RESULTS = $(CURDIR)/build/flow/$(1)/results/asap7/$(1)/base
 TARGETS_LANE_DB ?= $(call TARGETS_RESULTS,fgu_lane)/6_final.odb
-TARGETS_TOP_DB ?= $(FLOW_TOP_ECO_RESULTS)/6_final.odb
+TARGETS_TOP_DB ?= $(FLOW_TOP_FINAL_RESULTS)/6_final.odb
 TARGETS_THREADS ?= 4
 TARGETS_OUT ?= build/checks
 
