@@ -50,7 +50,8 @@ The views are read from these databases, under ``FLOW_WORK``:
      - Top
    * - A0
      - ``fgu_lane/results/asap7/fgu_lane/base/6_final.*``
-     - ``fgu/results/asap7/fgu/eco/6_final.*``, the base run after its ECO stage
+     - ``fgu/results/asap7/fgu/final/6_final.*``, the base run after its ECO stage, the metal fix
+       and the ECO stage again
    * - B0
      - ``fgu_lane/results/asap7/fgu_lane/b0_eco/6_final.*``, ECO two after the lane's ECO stage
      - ``fgu/results/asap7/fgu/b0/6_final.*``, A1's final top (``a1_final``: ECO one, its ECO
@@ -332,9 +333,9 @@ Clocks
 the block's pins. No path between the two clocks has a synchronizer. Every one is timed as a
 single-cycle path of ``clk``, so any skew between the two pins comes straight off the slack of
 those paths, which sign-off judged with both pins at the same ideal edge. In ``func`` the worst
-of them have these slacks in clean-7's second part (e7f46bf), timed with
+of them have these slacks on clean-8's fixed top (669c0d4), timed with
 ``runs/scripts/clock_pairs.tcl`` on that sign-off run's own database and extracted parasitics.
-That top failed sign-off on other checks, so the figures must be taken again from the layout
+That top failed sign-off on clock slew, so the figures must be taken again from the layout
 that is handed off:
 
 .. list-table::
@@ -344,15 +345,15 @@ that is handed off:
      - Setup slack at SS
      - Hold slack at FF
    * - From ``clk`` to ``aclk``
-     - +320.2 ps
-     - +17.3 ps
+     - +299.5 ps
+     - +25.1 ps
    * - From ``aclk`` to ``clk``
-     - +275.2 ps
-     - +26.1 ps
+     - +308.8 ps
+     - +32.3 ps
 
 An ``aclk`` that reaches its pin late adds to the setup slack of the paths from ``clk`` and
 takes from their hold slack, and does the opposite to the paths from ``aclk``. ``aclk`` may
-therefore reach its pin at most 17.3 ps after ``clk`` and at most 26.1 ps before it, and the
+therefore reach its pin at most 25.1 ps after ``clk`` and at most 32.3 ps before it, and the
 chip must hold the skew between the two pins within these figures at every corner. The slacks
 are after the constraints' clock uncertainty (35 ps for setup, 8 ps for hold), so these figures
 come on top of it. The constraints give
@@ -543,15 +544,16 @@ timing. Power and static drop count each macro at 3 mW, not from its view. The b
 layout either (the flow allows ``fake.*`` to be empty in the GDS merge), so the GDS holds an
 empty cell for each, and DRC and LVS treat them as black boxes.
 
-The RTL of 704d867 changes the top in every revision, so the layouts signed off before it
-(clean-4's A0, a1-signoff-4's A1, b0-top-signoff-3's B0 top) and the views written from them
-(handoff-3 to handoff-5) are of the earlier RTL, and you should not integrate them. The new
-layout comes from clean-7, one ``make signoff`` from a clean clone (``runs/clean_signoff.rst``).
-Its lane gave SIGNOFF PASS (setup +76.8 ps at SS, hold +16.3 ps at FF), and so did B0's lane
-(setup +5.7 ps, hold +13.6 ps, no cell moved). Its first top, at 704d867, failed sign-off on
-its die area, ten clock pins over the slew limit and one port register's skew, and missed flat
-timing by 8.2 ps. Its second top, at e7f46bf with the frozen outline, failed sign-off on six port registers 1.1 ps over the skew limit (59.96 ps against 58.82), with setup +20.4 ps and hold +10.0 ps. The rest of its checks had not ended at the last update of this page. No hand-off view has yet been written from clean-7, and A1's and
-B0's tops are not yet laid out on the repaired RTL.
+The RTL of 704d867 and 605d137 changes the top in every revision, so the layouts signed off
+before them (clean-4's A0, a1-signoff-4's A1, b0-top-signoff-3's B0 top) and the views written
+from them (handoff-3 to handoff-5) are of the earlier RTL, and you should not integrate them.
+The latest layout on the repaired RTL is clean-8's (``runs/clean_signoff.rst``). Its lane gave
+SIGNOFF PASS (setup +76.8 ps at SS, hold +16.3 ps at FF), and so did B0's lane (setup +20.8 ps,
+hold +13.6 ps, no cell moved). Its top failed sign-off, first on one data pin over its slew
+limit, and after the metal fix on twelve store-buffer clock pins over the clock slew limit at TT
+(69.3 ps against 60), with setup +23.1 ps and hold +8.1 ps. The A0 views that ``make handoff``
+wrote from it are a trial, not a hand-off. A1's and B0's tops are not yet laid out on the
+repaired RTL.
 
 B0's lane may take cells of the SLVT flavour from its ECO stage, so a session that reads B0's
 lane netlist loads the SLVT Liberty as well. The frozen check of B0's top stays open with a

@@ -1,6 +1,204 @@
 Clean sign-off runs
 ===================
 
+Clean sign-off run clean-8
+--------------------------
+
+clean-8 is ``make signoff SIGNOFF_FLAGS=--record REVISIONS=0`` from a clean clone of ae6568c with
+an empty ``build/`` on a newly laid machine, started at 23:28 UTC on 2026-12-23, and then carried
+on by hand with the commands of ``flow/signoff.sh``, as below. The RTL of 605d137 (the release
+pointer, :doc:`rtl_repair`) was copied into its working tree before the top's synthesis, and the
+flow of 080deef before the top's last clock tree. The checkout was moved to 080deef once those
+commits were made, so the lane's and the top's layout are those of 080deef. Only the lane's
+synthesis read ae6568c's ``fgu_pick.sv``, which no lane module instantiates.
+
+Steps
+^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start (UTC)
+     - Duration
+     - Result
+   * - lane-place, lane-route, top-place
+     - 23:28
+     - 3 min 50 s, 26 min 32 s, 7 min 11 s
+     - pass
+   * - top-cts (first)
+     - 00:00
+     - 3 min 35 s
+     - FAIL: a trial form of the port-skew step that moved clock gates stopped on a clock
+       arrival read before the timing was updated; not kept
+   * - top-cts by hand on eight threads, with the port-skew trial (ICGx1), then with 080deef's
+       flow (ICGx2); top global route by hand on eight threads
+     - 00:11, 00:21, 00:25
+     - about 4 min each, 7 min 50 s
+     - pass, top-taggate-1 below
+   * - lane-signoff, scan-lane, targets-lane at 080deef
+     - 00:42
+     - 10 min 48 s, 7 s, 2 s
+     - SIGNOFF PASS, 28 checks (setup +76.8 ps, hold +16.3 ps, as clean-4); pass; pass
+   * - top-route (detailed routing on twelve threads from the global route above), top-fill,
+       top-eco
+     - 00:42
+     - 1 h 2 min, 14 s, 4 min 56 s
+     - pass; 11,415, 1,332, 934, 13, 3, 3 and 0 violations after passes 1 to 7
+   * - eco-two-layout, eco-two-views, lane-b0-signoff, scan-lane-b0
+     - 00:53
+     - 51 min 8 s, 1 min 17 s, 30 min 49 s, 8 s
+     - pass, SIGNOFF PASS 29 checks (setup +20.8 ps, hold +13.6 ps, 0 moved), pass
+   * - top-signoff on the ECO stage's database (``eco``), scan-top, targets-top, flat-timing
+     - 01:49
+     - 26 min 42 s, 44 s, 3 s, 12 min 20 s
+     - SIGNOFF FAIL on electrical alone (below); scan shift and targets pass; flat timing passes
+       (setup +8.8 ps at SS, hold +8.6 ps at FF)
+   * - eco-one-route (ECO one's routing of the top)
+     - 01:49
+     - stopped at 03:11
+     - see below
+   * - top-fix at 669c0d4: the metal fix, every net routed again on twelve threads, the ECO
+       stage again
+     - 02:18
+     - 1 h 49 min with 11 min held
+     - pass; 10,525, 1,316, 825, 12, 4, 4 and 0 violations after passes 1 to 7
+
+Tag gates and the port skew
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+clean-7's top failed on port skew alone: six staging-queue tag registers 60.0 ps after the
+registers' mean clock arrival (limit 58.8). clean-8's first tree showed the cause. The tree
+builder sizes each of the 64 tag gates ICGx1 and balances its subtree, and the spread step then
+moves the gate's root and branch buffers over the tag array, up to 40 um from the gate. Five
+gates read took 52 to 73 ps from their clock pin to their gated clock at SS, and some hang
+behind the tree builder's delay buffers. On the placement estimate the tag registers lay from
+20.1 ps before to 50.3 ps after the mean.
+
+Two mends were tried on that tree (top-taggate-1, own probe scripts on ``4_cts.odb``, not
+committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag gates
+     - Mean (ps)
+     - Tag registers from the mean (ps)
+     - Farthest port register (ps)
+   * - ICGx1 (as built)
+     - 402.8
+     - -20.1 to +50.3
+     - +50.3, ``g_tags[63].stored[8]``
+   * - ICGx2, R
+     - 396.8
+     - -26.8 to +26.6
+     - +29.8, ``complete_late_thread[2]``
+   * - ICGx3, R
+     - 395.4
+     - -27.2 to +20.5
+     - +31.3
+   * - ICGx2, L
+     - 393.9
+     - -32.3 to +16.4
+     - +32.7
+   * - ICGx3, SL
+     - 391.1
+     - -35.8 to +7.4
+     - -35.8
+
+A form of the port-skew step that moved a late gate's clock pin to a net higher in the tree was
+also tried and not kept: the added loads slowed the shared nets, and ``g_tags[63]`` came out
+later than before (+57.2 ps against +50.3). 080deef swaps the 64 tag gates to ICGx2 (R) in the
+spread step. With it the tree put the farthest port register at +30.0 ps, and global routing had
+no overflow, setup +3.4 ps and hold +15.0 ps, with the farthest register behind a gate 40.6 ps
+before the mean.
+
+Sign-off of the ECO stage's database
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The top's sign-off at 080deef passed every check but electrical. Port skew read 39.8 ps (limit
+58.8) and clock slew 53.2 ps at TT (limit 60), with setup +18.8 ps at SS and hold +7.4 ps at FF,
+25,701 placed cells and the die at its frozen 170.532 by 260.82 um. One pin was over its slew
+limit at SS in both modes:
+
+.. code-block:: text
+
+   u_store_buffer/place2976/A              0.320000    0.327079   -0.007079 (VIOLATED)
+
+Its driver, ``u_store_buffer/_2190_``, is a NAND2x1 at SL already, with seven loads beside it and
+the repair buffer ``place2976`` 75 um away, so the ECO stage had no faster flavour for it
+(``ECO: driver u_store_buffer/_2190_ has no faster flavour``). 669c0d4 runs the metal fix that
+A1 uses on the base as well (``make flow-top-fix``): it added five BUFx4f (SL), after
+``_2190_``, after ``g_entry[0].stored[84]`` and on three clock-gate enables with under 30 ps of
+setup and over 60 ps of slew, placed them with every old cell held, routed every signal net
+again and ran the ECO stage once more (setup +21.3 ps at SS, hold +8.1 ps at FF on the stage's
+extraction).
+
+Memory
+^^^^^^
+
+ECO one's routing of the top started beside the top's sign-off at 01:49, as ``flow/signoff.sh``
+runs it, and the base's fix routing beside it at about 02:29. Each detailed router grew to about
+22 GB, and the machine has 47. The base's fix router was held (``SIGSTOP``) from 02:42 to 02:53,
+then ECO one's router from 02:53, and ECO one's router was stopped at 03:11 in its fourth pass,
+with 4 GB left. So A1 and B0 have no top on this RTL. 669c0d4 runs ECO one's routing after the
+base's fix.
+
+Sign-off of the fixed top
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``signoff run signoff/fgu.toml --record`` at 669c0d4 on the variant ``final`` (04:08 to 04:23)
+passed 28 checks, electrical among them, and failed clocks on clock slew at TT:
+
+.. code-block:: text
+
+   fail slew/func/TT  69.315 ps (at most 60), u_store_buffer/g_entry[0].stored[77]$_DFF_P_/CLK;
+        12 of 4965 pins over
+
+Setup was +23.1 ps at SS and hold +8.1 ps at FF, port skew 43.1 ps, static IR drop 1.47%,
+25,706 placed cells. The scan shift through every chain and the top's targets passed. So no
+top of this RTL is signed off.
+
+The twelve pins are the registers of store-buffer entry 0 on one leaf, driven by
+``clkbuf_4_6_0_u_store_buffer/g_entry[0].u_gate.gated_clk``, a BUFx24 that the first ECO
+stage had already swapped to SL. The fix's routing of every net gave that leaf almost the same
+length as the base's routing but put it on thinner metal (own odb count of the leaf's wire):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - M2
+     - M3
+     - M4
+     - M5
+     - Total
+   * - ECO stage (``eco``), clock slew 53.2 ps
+     - 0.2 um
+     - 14.2 um
+     - 25.9 um
+     - 39.1 um
+     - 79.5 um
+   * - after the fix (``final``), 69.3 ps
+     - 2.3 um
+     - 44.8 um
+     - 23.9 um
+     - 9.9 um
+     - 80.9 um
+
+The store buffer's leaves are the slowest on the top at TT in every run (62.2 ps on entry 2 in
+clean-7's first part), so a routing that moves one of them off M5 breaks the limit, and the ECO
+stage has no faster flavour left for its driver. Not yet tried: a smaller leaf for the store
+buffer's gates, or a clock layer range from M5 (``MIN_CLK_ROUTING_LAYER``) in both the base's
+and the fix's routing, judged at global route on the leaf's estimated slew.
+
+The hand-off views of A0 were written from these databases (``make handoff
+HANDOFF_REVISIONS=A0 HANDOFF_CORES=2``, 04:08 to 04:16, own SDC check ``PASS endpoints of all
+modes``), but they are not a hand-off, since the top is not signed off.
+``runs/scripts/clock_pairs.tcl`` on the sign-off run read setup +299.5 ps (``clk`` to ``aclk``) and
++308.8 ps (``aclk`` to ``clk``) at SS, and hold +25.1 ps and +32.3 ps at FF.
+``doc/pictures/fgu_routed.png`` shows this top (``flow/scripts/layout_picture.py``).
+
 Clean sign-off run clean-7
 --------------------------
 
@@ -886,5 +1084,4 @@ violations, since the router repeats at a fixed thread count), then top-fill, to
 - With the lane's SIGNOFF PASS of the same run, both levels of 32309e2 are signed off.
   The run was resumed, not one uninterrupted ``make signoff``; top hold room 2.1 ps is
   under the 5 ps aim, and the top's routing (3 h 48 min resumed) misses the one-hour aim.
-- ``runs/signoff.csv`` holds this run's figures; ``doc/pictures/fgu_routed.png`` is its
-  routed top.
+- ``runs/signoff.csv`` held this run's figures.

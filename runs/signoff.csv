@@ -1,21 +1,21 @@
 name,figure,value
-fgu,bench_cycles,3672
+fgu,bench_cycles,3694
 fgu,bench_issue_rate_permille,1000
 fgu,bench_latency_cycles,13
-fgu,bench_window_end_ns,3741
-fgu,bench_window_start_ns,1154
-fgu,cell_area_um2,4027.48
+fgu,bench_window_end_ns,3740
+fgu,bench_window_start_ns,1152
+fgu,cell_area_um2,4151
 fgu,core_area_um2,43579
 fgu,die_area_um2,44478.2
 fgu,excepted_endpoints,0
 fgu,exceptions,2
-fgu,hold_slack_ns,0.002107
+fgu,hold_slack_ns,0.008071
 fgu,period_ns,1.1764
-fgu,power_mw,169.892
-fgu,setup_slack_ns,0.014352
-fgu,synth_cells,21680
-fgu,timed_endpoints,21470
-fgu,wire_length_um,311685
+fgu,power_mw,169.855
+fgu,setup_slack_ns,0.023133
+fgu,synth_cells,22284
+fgu,timed_endpoints,22034
+fgu,wire_length_um,318575
 fgu_a1,bench_cycles,3694
 fgu_a1,bench_issue_rate_permille,1000
 fgu_a1,bench_latency_cycles,13
@@ -51,11 +51,11 @@ fgu_b0,setup_slack_ns,0.006183
 fgu_b0,synth_cells,21427
 fgu_b0,timed_endpoints,21506
 fgu_b0,wire_length_um,322537
-fgu_lane,bench_cycles,3672
+fgu_lane,bench_cycles,3694
 fgu_lane,bench_issue_rate_permille,1000
 fgu_lane,bench_latency_cycles,13
-fgu_lane,bench_window_end_ns,3741
-fgu_lane,bench_window_start_ns,1154
+fgu_lane,bench_window_end_ns,3740
+fgu_lane,bench_window_start_ns,1152
 fgu_lane,cell_area_um2,2438.42
 fgu_lane,core_area_um2,6511.91
 fgu_lane,die_area_um2,6876.58
@@ -63,16 +63,16 @@ fgu_lane,excepted_endpoints,0
 fgu_lane,exceptions,2
 fgu_lane,hold_slack_ns,0.016273
 fgu_lane,period_ns,1.1764
-fgu_lane,power_mw,36.5944
+fgu_lane,power_mw,36.5437
 fgu_lane,setup_slack_ns,0.076791
 fgu_lane,synth_cells,16238
 fgu_lane,timed_endpoints,7508
 fgu_lane,wire_length_um,97425.9
-fgu_lane_b0,bench_cycles,3672
+fgu_lane_b0,bench_cycles,3694
 fgu_lane_b0,bench_issue_rate_permille,1000
 fgu_lane_b0,bench_latency_cycles,13
-fgu_lane_b0,bench_window_end_ns,3741
-fgu_lane_b0,bench_window_start_ns,1154
+fgu_lane_b0,bench_window_end_ns,3740
+fgu_lane_b0,bench_window_start_ns,1152
 fgu_lane_b0,cell_area_um2,2481.18
 fgu_lane_b0,core_area_um2,6511.91
 fgu_lane_b0,die_area_um2,6876.58
@@ -81,8 +81,8 @@ fgu_lane_b0,exceptions,2
 fgu_lane_b0,hold_slack_ns,0.013596
 fgu_lane_b0,moved_instances_pct,0
 fgu_lane_b0,period_ns,1.1764
-fgu_lane_b0,power_mw,36.7375
-fgu_lane_b0,setup_slack_ns,0.005718
+fgu_lane_b0,power_mw,36.6858
+fgu_lane_b0,setup_slack_ns,0.020826
 fgu_lane_b0,synth_cells,16728
 fgu_lane_b0,timed_endpoints,7540
 fgu_lane_b0,wire_length_um,105588

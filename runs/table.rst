@@ -1585,3 +1585,39 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
      - 24,605 (top)
      - 4,054.8 (top cells)
      - :doc:`clean_signoff`
+   * - rtl-repair-2
+     - fgu
+     - 605d137
+     - bench with the new test ``release_order``: FAIL on the RTL of ae6568c in A0, A1 and B0, PASS 16 of 16 on 605d137 in A0, A1 and B0
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`rtl_repair`
+   * - top-taggate-1
+     - fgu
+     - 080deef (tree)
+     - clock tree on clean-8's placement with the tag gates at ICGx1 to ICGx4 (R, L, SL), own probe; ICGx2 kept; then global route with ICGx2
+     - +3.4 (global route)
+     - not read
+     - +15.0 (global route)
+     - 0
+     - not run
+     - not read
+     - not read
+     - :doc:`clean_signoff`
+   * - clean-8
+     - all
+     - ae6568c, carried on at 080deef and 669c0d4
+     - ``make signoff SIGNOFF_FLAGS=--record REVISIONS=0`` from a clean clone, carried on by hand: lane SIGNOFF PASS (28 checks), B0 lane SIGNOFF PASS (29 checks); top SIGNOFF FAIL on one data pin's slew (327.1 ps), then after the metal fix on clock slew at TT (69.3 ps); ECO one's routing stopped for memory
+     - +23.1 (top, fixed)
+     - 0
+     - +8.1 (top, fixed)
+     - 0
+     - 0
+     - 25,706 (top)
+     - 4,151.0 (top cells)
+     - :doc:`clean_signoff`

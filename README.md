@@ -10,65 +10,71 @@ with 18 SRAM macros in all.
 
 ## Status
 
-The RTL of 704d867 repairs four faults of the top, in the base and in ECO one's patch, so in
-every revision: ties among saturated heads now alternate, a head held at the pick keeps its
-write slot from fills of later loads, a thread takes nothing new while its divide or square
-root is in flight, and the error counters ignore the status of an operation that `rst_n`
-discarded (`runs/rtl_repair.rst`). Every layout made before it (clean-4's base, A1's
-a1-signoff-4, B0's b0-top-signoff-3, release-1 and release-2) is of the earlier RTL and no
-longer signs off the design. Those runs stay in `runs/` as records. Release 1.0 is not made.
+The RTL of 704d867 repairs four faults of the top, and 605d137 a fifth, in the base and in ECO
+one's patch, so in every revision: ties among saturated heads alternate, parked heads are
+released round-robin from a pointer of their own, a head held at the pick keeps its write slot
+from fills of later loads, a thread takes nothing new while its divide or square root is in
+flight, and the error counters ignore the status of an operation that `rst_n` discarded
+(`runs/rtl_repair.rst`). Every layout made before 704d867 (clean-4's base, A1's a1-signoff-4,
+B0's b0-top-signoff-3, release-1 and release-2) is of the earlier RTL and no longer signs off
+the design. Those runs stay in `runs/` as records. Release 1.0 is not made.
 
-- RTL checks at 704d867 (CI): the bench passes 16 of 16 items in A0, A1 and B0, with 1000
+What is closed:
+
+- RTL checks at 080deef (CI): the bench passes 16 of 16 items in A0, A1 and B0, with 1000
   issues per 1000 cycles and 13 cycles to completion. Mutants 30 of 30 caught, 17 of 20 in
-  control, and coverage 100% of lines and branches. Each of the four new tests failed on the
-  RTL before 704d867. The four-state simulation passes for A0, A1 and B0.
-- clean-7 is `make signoff SIGNOFF_FLAGS=--record` from a clean clone
-  (`runs/clean_signoff.rst`). Its first part, at 704d867, gave `fgu_lane` SIGNOFF PASS (28
-  checks, figures equal to clean-4's) and `fgu` SIGNOFF FAIL. The die had grown past its limit
-  (44,732 against 44,478 um2), because the outline script sized the west band from the larger
-  top. Ten clock pins read 62.2 ps of slew at TT (limit 60), one port register sat 59.2 ps from
-  the mean (limit 58.8), and flat timing missed setup by 8.2 ps on an input-port path.
-  e7f46bf holds the west band at its frozen 31 um and gives the top's ECO stage 20 ps of setup
-  margin. The second part, at e7f46bf, started at 20:37 UTC in the same build.
-- The second part gave `fgu_lane` SIGNOFF PASS again (28 checks), the die back at 170.532 by
-  260.82 um, and B0's lane SIGNOFF PASS (29 checks, setup +20.8 ps, hold +13.6 ps, 0 cells
-  moved). Its top failed sign-off on port skew alone among the checks that had ended when
-  this page was written: six staging-queue tag registers 59.96 ps from the mean (limit 58.82), with setup
-  +20.4 ps at SS, hold +10.0 ps at FF and the clock slew passing. Its mutants, DRC and flat
-  timing had not ended, so the repaired design is not signed off at any top level.
-- Revisions: ECO one and ECO two run after the base in the same `make signoff`.
-  A1's and B0's tops are not yet laid out on the repaired RTL, so neither is signed off.
+  control, and coverage 100% of lines and branches. Each of the five directed tests
+  (`tie_order`, `release_order`, `pick_hazard`, `divide_order`, `reset_status`) failed on the
+  RTL before its repair. The four-state simulation passes for A0, A1 and B0.
+- The lane, `fgu_lane`: SIGNOFF PASS in clean-8 at 080deef (28 checks, setup +76.8 ps, hold
+  +16.3 ps), with its scan shift and targets.
+- B0's lane, `fgu_lane` with ECO two: SIGNOFF PASS in clean-8 (29 checks, setup +20.8 ps, hold
+  +13.6 ps, 0 cells moved).
+
+What is open:
+
+- The top, `fgu`, is not signed off on the repaired RTL. clean-8 (`runs/clean_signoff.rst`)
+  mended clean-7's port skew miss with the staging-queue tag gates at ICGx2 (080deef: 39.8 ps,
+  limit 58.8). Its top then failed sign-off on one data pin 7.1 ps over its slew limit, whose
+  driver had no faster flavour. The metal fix of 669c0d4 (`make flow-top-fix`) mended that pin,
+  but its routing of every net put one store-buffer clock leaf on thinner metal, and sign-off
+  failed on twelve clock pins at 69.3 ps of slew at TT (limit 60), with setup +23.1 ps at SS,
+  hold +8.1 ps at FF and every other check passing. The next step is a smaller leaf or a clock
+  layer range from M5 for the store buffer's gates, judged at global route.
+- A1's and B0's tops are not laid out on the repaired RTL. ECO one's routing in clean-8 was
+  stopped for memory beside the base's fix routing, and 669c0d4 now runs it after the fix.
+- The integration guide's `clk` to `aclk` figures come from clean-8's failing top, so they are
+  not yet from a handed-off layout.
 - `signoff/pending` still holds `fgu_b0`'s frozen check and its moved-instance goal with a
   `tool:` reason, from b0-top-signoff-3 on the earlier RTL. `signoff` 1.6d refused a frozen
   start equal to the final layout there, and B0's top database is A1's byte for byte. These
-  rows are not yet tried on the new layout.
-- Aims: the top's detailed routing took 58 min 47 s on twelve threads in clean-7's first part
-  (aim: about an hour on eight threads). The top's hold room was +8.2 ps there and +10.0 ps in
-  the second part (aim: 5 ps).
+  rows are not yet tried on a new layout.
+- Aims: the top's detailed routing took 1 h 2 min on twelve threads in clean-8 (aim: about an
+  hour on eight threads). The top's hold room was +8.1 ps (aim: 5 ps).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Issue rate, conflict-free | 1000 per 1000 cycles | 1000 | bench `test=workload`, CI on 704d867 |
-| Issue to completion, no bank conflict | at most 14 cycles | 13 | bench `test=workload`, CI on 704d867 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 17 of 20 | CI on 704d867 |
-| Coverage, lines and branches | 90% | 100%, 100% | CI on 704d867 |
-| Setup and hold, SS and FF, both modes, lane | no negative slack | +76.8 ps, +16.3 ps | clean-7 |
-| Setup and hold, SS and FF, both modes, top | no negative slack | +20.4 ps, +10.0 ps | clean-7, second part |
-| Static IR drop, lane and top | 1% and 2% shares of 3% | top 1.31% | clean-7, first part |
-| Clock slew at register pins, TT | at most 60 ps | top 62.2 ps, missed, then passing | clean-7, both parts |
-| Port register skew, `clk` | at most 58.8 ps from the mean | top 59.2 ps, then 60.0 ps, missed | clean-7, both parts |
-| Outline | lane 117.428 by 58.56 um, top 170.532 by 260.82 um | top 171.504 by 260.82 um in the first part, 170.532 by 260.82 um in the second | clean-7 |
-| Power, workload, TT | | lane 36.5 mW, top 169.8 mW with the lanes | clean-7, first part |
-| Flat timing, both levels, SS and FF | no negative slack | setup -8.2 ps at SS, missed | clean-7, first part |
-| Whole sign-off, each level | SIGNOFF PASS | lane SIGNOFF PASS, top SIGNOFF FAIL | clean-7, first part |
-| Revision B0, lane | SIGNOFF PASS, at most 2% of instances moved | SIGNOFF PASS, setup +20.8 ps, hold +13.6 ps, 0 moved | clean-7, second part |
-| Revisions A1 and B0, top | SIGNOFF PASS, at most 2% of instances moved | not laid out on 704d867 | |
-| Top detailed routing | about an hour on eight threads (aim) | 58 min 47 s on twelve threads | clean-7, first part |
+| Issue rate, conflict-free | 1000 per 1000 cycles | 1000 | bench `test=workload`, CI on 080deef |
+| Issue to completion, no bank conflict | at most 14 cycles | 13 | bench `test=workload`, CI on 080deef |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 17 of 20 | CI on 080deef |
+| Coverage, lines and branches | 90% | 100%, 100% | CI on 080deef |
+| Setup and hold, SS and FF, both modes, lane | no negative slack | +76.8 ps, +16.3 ps | clean-8 |
+| Setup and hold, SS and FF, both modes, top | no negative slack | +23.1 ps, +8.1 ps | clean-8, fixed top |
+| Static IR drop, lane and top | 1% and 2% shares of 3% | lane 0.66%, top 1.47% | clean-8 |
+| Clock slew at register pins, TT | at most 60 ps | lane 27.1 ps, top 53.2 ps, then 69.3 ps after the fix, missed | clean-8 |
+| Port register skew, `clk` | at most 58.8 ps from the mean | lane 12.3 ps, top 39.8 ps, then 43.1 ps | clean-8 |
+| Outline | lane 117.428 by 58.56 um, top 170.532 by 260.82 um | as specified | clean-8 |
+| Power, workload, TT | | lane 36.5 mW, top 169.9 mW with the lanes | clean-8 |
+| Flat timing, both levels, SS and FF | no negative slack | setup +8.8 ps, hold +8.6 ps, before the fix | clean-8 |
+| Whole sign-off, each level | SIGNOFF PASS | lane SIGNOFF PASS, top SIGNOFF FAIL | clean-8 |
+| Revision B0, lane | SIGNOFF PASS, at most 2% of instances moved | SIGNOFF PASS, setup +20.8 ps, hold +13.6 ps, 0 moved | clean-8 |
+| Revisions A1 and B0, top | SIGNOFF PASS, at most 2% of instances moved | not laid out on the repaired RTL | |
+| Top detailed routing | about an hour on eight threads (aim) | 1 h 2 min on twelve threads | clean-8 |
 
-All figures are at the commit of the run (704d867 for clean-7's first part, e7f46bf for its
-second part). Figures that rest
-on the banks' typical-only Liberty are estimates. Every run is listed in `runs/table.rst`, with
-a record of each that decided something.
+clean-8 started at ae6568c and was carried on by hand at 080deef (the layout of both levels)
+and 669c0d4 (the top's metal fix and its sign-off), as its record gives. All figures are from
+those commits. Figures that rest on the banks' typical-only Liberty are estimates. Every run is
+listed in `runs/table.rst`, with a record of each that decided something.
 
 ## What you need
 
@@ -78,7 +84,7 @@ a record of each that decided something.
 
 ## Building
 
-The test command, which CI runs (12 min 33 s on a clean clone of 704d867, beside a routing run):
+The test command, which CI runs (10 min 25 s on a clean clone of 080deef, beside a routing run):
 
     make ci
 
@@ -90,19 +96,21 @@ The whole build, which is the project's sign-off:
 
     make signoff SIGNOFF_FLAGS=--record
 
-It places the lane, places the top on the placed lane's abstract while the lane routes,
-builds the top's clock tree on the routed lane's views, routes the top and closes it by its
-ECO stage, runs `signoff` on each level, and then the four-state simulation, the scan shift
-through every chain of both final netlists, the targets of both levels and flat timing. After
-the base it runs the revisions: ECO two and the lane's ECO stage on the routed lane (B0),
+It places the lane, places the top on the placed lane's abstract while the lane routes, builds
+the top's clock tree on the routed lane's views, routes the top and closes it by its ECO stage
+and a metal fix (`make flow-top-fix`: buffers where no flavour reaches, every net routed again,
+the ECO stage again), runs `signoff` on each level, and then the four-state simulation, the scan
+shift through every chain of both final netlists, the targets of both levels and flat timing.
+After the base it runs the revisions: ECO two and the lane's ECO stage on the routed lane (B0),
 beside the top's routing at a lower priority; ECO one, the top's ECO stage, the metal fix with
-every net routed again and the ECO stage once more on the routed top (A1), beside the base
-top's checks; then A1's checks beside the B0 top; and each revision's sign-off run, four-state
-simulation, scan shift, targets and flat timing. `REVISIONS=0` leaves the revisions out. Each
-step's start and end go to `build/signoff/times.txt`, and it fails at the end if any step
-failed. In clean-4 the base took 2 h 41 min, the top's detailed routing 1 h 32 min on twelve
-threads, and each of ECO one's two routings takes about an hour on twelve threads, so the
-whole run takes five to six hours.
+every net routed again and the ECO stage once more on the routed top (A1), after the base's
+metal fix and beside the base top's checks; then A1's checks beside the B0 top; and each
+revision's sign-off run, four-state simulation, scan shift, targets and flat timing.
+`REVISIONS=0` leaves the revisions out. Each step's start and end go to
+`build/signoff/times.txt`, and it fails at the end if any step failed. In clean-8 the base took
+about 2 h 20 min to the ECO stage, the top's detailed routing 1 h 2 min on twelve threads, and
+the metal fix's routing, like each of ECO one's two, takes about an hour and a quarter, so the
+whole run takes six to seven hours.
 
 A stopped run goes on with
 
@@ -127,6 +135,7 @@ Other targets:
 | `make flow-lane-place`, `make flow-top-place` | a level through placement (any ORFS target works after `flow-lane-` or `flow-top-`) |
 | `make flow-lane-views` | the lane's abstract, Liberty views and clock insertion for the top |
 | `make flow-top-eco`, `make flow-lane-eco` | the metal-neutral ECO stage (threshold voltage only) on the routed top, or on a routed lane variant, then its final report and GDS |
+| `make flow-top-fix` | the base top's metal fix after its ECO stage: a buffer after each driver that no flavour brings within its slew limit or setup margin, every net routed again, the ECO stage again, as the variant `final` that sign-off reads |
 | `make fourstate`, `make scan-lane`, `make scan-top` | the four-state simulation and the scan shift through every chain |
 | `make targets-lane`, `make targets-top`, `make flat-timing` | the targets that `signoff` does not measure, and flat timing across the hierarchy |
 | `make eco-one-src`, `make eco-two-src`, `make eco-b0-src` | a copy of the sources with a revision's patches applied |
