@@ -21,7 +21,7 @@ the design. Those runs stay in `runs/` as records. Release 1.0 is not made.
 
 What is closed:
 
-- RTL checks at 080deef (CI): the bench passes 16 of 16 items in A0, A1 and B0, with 1000
+- RTL checks at 080deef and 669c0d4 (CI): the bench passes 16 of 16 items in A0, A1 and B0, with 1000
   issues per 1000 cycles and 13 cycles to completion. Mutants 30 of 30 caught, 17 of 20 in
   control, and coverage 100% of lines and branches. Each of the five directed tests
   (`tie_order`, `release_order`, `pick_hazard`, `divide_order`, `reset_status`) failed on the
@@ -84,7 +84,7 @@ listed in `runs/table.rst`, with a record of each that decided something.
 
 ## Building
 
-The test command, which CI runs (10 min 25 s on a clean clone of 080deef, beside a routing run):
+The test command, which CI runs (15 min 25 s on a clean clone of 669c0d4, beside the top's sign-off):
 
     make ci
 
