@@ -333,26 +333,30 @@ Clocks
 the block's pins. No path between the two clocks has a synchronizer. Every one is timed as a
 single-cycle path of ``clk``, so any skew between the two pins comes straight off the slack of
 those paths, which sign-off judged with both pins at the same ideal edge. In ``func`` the worst
-of them have these slacks on A0's signed-off top of clean-9 (a143482), the layout that
-``make handoff`` writes out, timed with ``runs/scripts/clock_pairs.tcl`` on that sign-off run's
-own database and extracted parasitics:
+of them have these slacks on each revision's signed-off top that ``make handoff`` writes out,
+timed with ``runs/scripts/clock_pairs.tcl`` on that sign-off run's own database and extracted
+parasitics. A0's top is clean-9's (a143482). B0 has no figure yet, since no B0 top on the RTL of
+b08352c is signed off.
 
 .. list-table::
    :header-rows: 1
 
-   * - Paths
+   * - Revision
+     - Paths
      - Setup slack at SS
      - Hold slack at FF
-   * - From ``clk`` to ``aclk``
+   * - A0
+     - From ``clk`` to ``aclk``
      - +304.3 ps
      - +31.1 ps
-   * - From ``aclk`` to ``clk``
+   * - A0
+     - From ``aclk`` to ``clk``
      - +268.6 ps
      - +39.2 ps
 
 An ``aclk`` that reaches its pin late adds to the setup slack of the paths from ``clk`` and
-takes from their hold slack, and does the opposite to the paths from ``aclk``. ``aclk`` may
-therefore reach its pin at most 31.1 ps after ``clk`` and at most 39.2 ps before it, and the
+takes from their hold slack, and does the opposite to the paths from ``aclk``. In A0, ``aclk``
+may therefore reach its pin at most 31.1 ps after ``clk`` and at most 39.2 ps before it, and the
 chip must hold the skew between the two pins within these figures at every corner. The slacks
 are after the constraints' clock uncertainty (35 ps for setup, 8 ps for hold), so these figures
 come on top of it. The constraints give
@@ -543,16 +547,12 @@ timing. Power and static drop count each macro at 3 mW, not from its view. The b
 layout either (the flow allows ``fake.*`` to be empty in the GDS merge), so the GDS holds an
 empty cell for each, and DRC and LVS treat them as black boxes.
 
-The RTL of 704d867 and 605d137 changes the top in every revision, so the layouts signed off
-before them (clean-4's A0, a1-signoff-4's A1, b0-top-signoff-3's B0 top) and the views written
-from them (handoff-3 to handoff-5) are of the earlier RTL, and you should not integrate them.
-The latest layout on the repaired RTL is clean-8's (``runs/clean_signoff.rst``). Its lane gave
-SIGNOFF PASS (setup +76.8 ps at SS, hold +16.3 ps at FF), and so did B0's lane (setup +20.8 ps,
-hold +13.6 ps, no cell moved). Its top failed sign-off, first on one data pin over its slew
-limit, and after the metal fix on twelve store-buffer clock pins over the clock slew limit at TT
-(69.3 ps against 60), with setup +23.1 ps and hold +8.1 ps. The A0 views that ``make handoff``
-wrote from it are a trial, not a hand-off. A1's and B0's tops are not yet laid out on the
-repaired RTL.
+The RTL of b08352c changes the top in every revision, so the layouts signed off before it
+(clean-4's A0, a1-signoff-4's A1, b0-top-signoff-3's B0 top) and the views written from them
+(handoff-3 to handoff-5) are of the earlier RTL, and you should not integrate them. The latest
+layout on it is clean-9's (``runs/clean_signoff.rst``). Its lane, B0's lane and A0's top passed
+sign-off, and ``make handoff`` writes A0's views from it. A1's and B0's tops are not laid out on
+this RTL, and B0 has no views to integrate.
 
 B0's lane may take cells of the SLVT flavour from its ECO stage, so a session that reads B0's
 lane netlist loads the SLVT Liberty as well. The frozen check of B0's top stays open with a
