@@ -19,7 +19,7 @@ status of an operation that `rst_n` discarded (`runs/rtl_repair.rst`). Release 1
 
 What is closed:
 
-- RTL checks (bench on b08352c with the tests of 5ddb307; CI last passed on 669c0d4): the bench
+- RTL checks (bench on b08352c with the tests of 5ddb307; CI last passed on 784348f): the bench
   passes 16 of 16 items in A0, A1 and B0, with 1000 issues per 1000 cycles and 13 cycles to
   completion. Each of the six directed tests (`tie_order`, `release_order`, `release_restart`,
   `pick_hazard`, `divide_order`, `reset_status`) failed on the RTL before its repair.
@@ -39,7 +39,6 @@ What is open:
   `tool:` reason, from b0-top-signoff-3 on the earlier RTL. They are not retried, because there
   is no B0 top on this RTL.
 - The `fgu_a1` and `fgu_b0` rows of `runs/signoff.csv` are from layouts of the earlier RTL.
-- CI has not yet run on the commits after 669c0d4.
 - Aims: the top's detailed routing took 1 h 36 min on twelve threads in clean-9 (aim: about an
   hour on eight threads).
 
