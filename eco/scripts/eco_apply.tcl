@@ -113,6 +113,17 @@ puts "ECO: [llength $records] patch records from $::env(ECO_PATCH)"
 # Nets that a patch record names
 # A net never takes an instance's name: a Verilog netlist has one scope for both.
 set ties 0
+# The net that an input port's buffer drives, where the port's net has that buffer as its
+# one load; else the port's net itself
+proc eco_port_buffered {net} {
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+      if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+  }
+  return $net
+}
 proc eco_net {kind reference {pin ""}} {
   switch -- $kind {
     new {
@@ -120,6 +131,16 @@ proc eco_net {kind reference {pin ""}} {
     }
     net {
       set net [eco_find_net $reference]
+      # A record may name an input port's net by the port's name: its loads go behind the
+      # port's buffer as well, or the port meets logic with no buffer between
+      if {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getIoType] eq "INPUT"} {
+            set net [eco_port_buffered $net]
+            break
+          }
+        }
+      }
     }
     port {
       set bterm [$::block findBTerm $reference]
@@ -133,10 +154,7 @@ proc eco_net {kind reference {pin ""}} {
       # could get no hold delay.
       set loads [$net getITerms]
       if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-        set buffer [[lindex $loads 0] getInst]
-        foreach iterm [$buffer getITerms] {
-          if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
-        }
+        set net [eco_port_buffered $net]
       } elseif {![llength $loads]} {
         set buffer [odb::dbInst_create $::block [$::db findMaster BUFx2_ASAP7_75t_R] ${::stem}_input[incr ::ties]]
         [$buffer findITerm A] connect $net
