@@ -551,8 +551,8 @@ The RTL of b08352c changes the top in every revision, so the layouts signed off 
 (clean-4's A0, a1-signoff-4's A1, b0-top-signoff-3's B0 top) and the views written from them
 (handoff-3 to handoff-5) are of the earlier RTL, and you should not integrate them. The latest
 layout on it is clean-9's (``runs/clean_signoff.rst``). Its lane, B0's lane and A0's top passed
-sign-off, and ``make handoff`` writes A0's views from it. A1's and B0's tops are not laid out on
-this RTL, and B0 has no views to integrate.
+sign-off, and ``make handoff`` writes A0's views from it. A1's and B0's tops of clean-10 (784348f)
+failed sign-off on ``port_buffers`` alone, and B0 has no views to integrate.
 
 B0's lane may take cells of the SLVT flavour from its ECO stage, so a session that reads B0's
 lane netlist loads the SLVT Liberty as well. The frozen check of B0's top stays open with a

@@ -1,6 +1,64 @@
 Clean sign-off runs
 ===================
 
+Clean sign-off run clean-10
+---------------------------
+
+clean-10 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of 784348f with an empty
+``build/`` on a newly laid machine, started at 23:46 UTC on 2026-12-25. The RTL is that of
+b08352c in every step. Its base repeats clean-9's figures exactly: the lane, B0's lane and the
+A0 top gave the same slacks, cells, power and drop, the top's first detailed pass the same
+12,224 violations, and ``runs/scripts/clock_pairs.tcl`` the same ``clk`` and ``aclk`` slacks.
+The A0 hand-off views were written from it (``make handoff HANDOFF_REVISIONS=A0``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start (UTC)
+     - Duration
+     - Result
+   * - lane-place, lane-route, top-place
+     - 23:46
+     - 3 min 34 s, 23 min 33 s, 7 min 1 s
+     - pass
+   * - lane-signoff, scan-lane, targets-lane
+     - 00:15
+     - 10 min 25 s, 7 s, 2 s
+     - SIGNOFF PASS (setup +76.8 ps, hold +16.3 ps); pass; pass
+   * - eco-two-layout, eco-two-views, lane-b0-signoff, scan-lane-b0
+     - 00:25
+     - 51 min 48 s, 1 min 36 s, 16 min 56 s, 9 s
+     - pass; pass; SIGNOFF PASS (setup +20.8 ps, hold +13.6 ps, 0 cells moved); pass
+   * - top-cts, top-route, top-fill, top-eco, top-fix
+     - 00:15
+     - 6 min 30 s, 1 h 27 min 31 s, 14 s, 5 min 59 s, 7 min 27 s
+     - 12,224, 1,498, 1,127 and then 0 violations; nothing to fix, routed database kept
+   * - top-signoff, scan-top, targets-top, flat-timing
+     - 02:03
+     - 26 min 22 s, 47 s, 2 s, 9 min 50 s
+     - SIGNOFF PASS, 34 checks (setup +22.0 ps, hold +8.8 ps); pass; pass; pass
+   * - eco-one-route, eco-one-stage, eco-one-fix at 784348f
+     - 02:03
+     - 1 h 39 min 26 s, 7 min 44 s, 7 min 29 s
+     - 1,360 cells added, 1,057 removed, 17 moved; 13,057 violations after the first
+       detailed pass, then 0; nothing to fix, routed database kept
+   * - a1-signoff, eco-b0-layout, b0-signoff at 784348f
+     - 03:57
+     - 19 min 27 s, 5 min 52 s, 20 min 57 s
+     - SIGNOFF FAIL, both on ``port_buffers``; 0 of 30,090 instances moved from A1 to B0
+
+A1's and B0's tops of 784348f failed sign-off on one item alone: ``port_buffers`` found
+``issue_valid``, ``issue_thread[0]`` and ``issue_thread[1]`` meeting logic with no buffer
+between. ECO one's patch names those ports' nets by the ports' names, and ``eco_apply.tcl``
+connected two new gates (``eco_a1_cell350`` and ``eco_a1_cell351``) to them ahead of the port
+buffers, which the records that name a port took. Every other check passed on A1: setup
++14.1 ps at SS, hold +9.2 ps at FF, clock slew 52.5 ps at TT, drop 1.31%, 25,792 placed cells,
+169.9 mW, 0.07% of instances moved. B0 had the same slacks, 170.5 mW, and its two ``tool:``
+rows (frozen, with "frozen.start is the final layout itself" again, and the moved-instance goal
+that frozen's figure feeds) open. bc2f606 connects such records behind the port's buffer; its
+patched database has only the port buffers on the three nets.
+
 Clean sign-off run clean-9
 --------------------------
 

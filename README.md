@@ -23,23 +23,29 @@ What is closed:
   passes 16 of 16 items in A0, A1 and B0, with 1000 issues per 1000 cycles and 13 cycles to
   completion. Each of the six directed tests (`tie_order`, `release_order`, `release_restart`,
   `pick_hazard`, `divide_order`, `reset_status`) failed on the RTL before its repair.
-- A0, both levels, in clean-9 (`runs/clean_signoff.rst`, figures of a143482): the lane
+- A0, both levels, in clean-9 and again in clean-10 with the same figures
+  (`runs/clean_signoff.rst`, figures of a143482 and 784348f): the lane
   `fgu_lane` SIGNOFF PASS (setup +76.8 ps, hold +16.3 ps) and the top `fgu` SIGNOFF PASS
   (34 checks, setup +22.0 ps, hold +8.8 ps), with scan shift, targets, flat timing (setup
   +13.8 ps, hold +8.8 ps) and the A0 hand-off views.
-- B0's lane, `fgu_lane` with ECO two: SIGNOFF PASS in clean-9 (setup +20.8 ps, hold +13.6 ps,
-  0 cells moved).
+- B0's lane, `fgu_lane` with ECO two: SIGNOFF PASS in clean-9 and clean-10 (setup +20.8 ps,
+  hold +13.6 ps, 0 cells moved).
 
 What is open:
 
-- A1's and B0's tops are not laid out on the repaired RTL. clean-9 did not reach ECO one's
-  routing. `make signoff` runs it after the base's metal fix, which now routes again only for a
-  hold, slew or setup miss.
-- `signoff/pending` still holds `fgu_b0`'s frozen check and its moved-instance goal with a
-  `tool:` reason, from b0-top-signoff-3 on the earlier RTL. They are not retried, because there
-  is no B0 top on this RTL.
-- The `fgu_a1` and `fgu_b0` rows of `runs/signoff.csv` are from layouts of the earlier RTL.
-- Aims: the top's detailed routing took 1 h 36 min on twelve threads in clean-9 (aim: about an
+- A1's and B0's tops: clean-10 laid them out on the repaired RTL at 784348f, and both gave
+  SIGNOFF FAIL on `port_buffers` alone: ECO one's patch connected two new gates straight to the
+  input ports `issue_valid`, `issue_thread[0]` and `issue_thread[1]`. Every other check of A1
+  passed (setup +14.1 ps, hold +9.2 ps, 0.07% of instances moved), and so did B0's but its two
+  pending rows below (0 instances moved from A1). bc2f606
+  connects them behind the ports' buffers; the A1 and B0 tops of bc2f606 are not signed off,
+  and B0 has no hand-off views on the repaired RTL.
+- `signoff/pending` holds `fgu_b0`'s frozen check and its moved-instance goal with a `tool:`
+  reason. clean-10's B0 sign-off tried them again on the repaired RTL, and frozen refused the
+  start again.
+- The `fgu_a1` and `fgu_b0` rows of `runs/signoff.csv` are from clean-10's A1 and B0 tops of
+  784348f, which failed sign-off as above.
+- Aims: the top's routing step took 1 h 27 min on twelve threads in clean-10 (aim: about an
   hour on eight threads).
 
 | Target | Specification | Measured | Run |
@@ -57,11 +63,11 @@ What is open:
 | Flat timing, both levels, SS and FF | no negative slack | setup +13.8 ps, hold +8.8 ps | clean-9 |
 | Whole sign-off, each level, A0 | SIGNOFF PASS | lane and top SIGNOFF PASS | clean-9 |
 | Revision B0, lane | SIGNOFF PASS, at most 2% of instances moved | SIGNOFF PASS, 0 moved | clean-9 |
-| Revisions A1 and B0, top | SIGNOFF PASS, at most 2% of instances moved | not laid out on the repaired RTL | |
-| Top detailed routing | about an hour on eight threads (aim) | 1 h 36 min on twelve threads | clean-9 |
+| Revisions A1 and B0, top | SIGNOFF PASS, at most 2% of instances moved | SIGNOFF FAIL on `port_buffers` (784348f); setup +14.1 ps, hold +9.2 ps; A1 0.07% moved, B0 0 | clean-10 |
+| Top routing | about an hour on eight threads (aim) | 1 h 27 min on twelve threads | clean-10 |
 
 clean-9 started at ba3f449 and was carried on by hand at 0528e5a and a143482, as its record
-gives. Its layout figures are those of a143482. Figures that rest on the banks' typical-only
+gives. Its layout figures are those of a143482. clean-10 ran from 784348f and repeated them. Figures that rest on the banks' typical-only
 Liberty are estimates. Every run is listed in `runs/table.rst`.
 
 ## What you need
