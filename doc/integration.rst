@@ -333,10 +333,9 @@ Clocks
 the block's pins. No path between the two clocks has a synchronizer. Every one is timed as a
 single-cycle path of ``clk``, so any skew between the two pins comes straight off the slack of
 those paths, which sign-off judged with both pins at the same ideal edge. In ``func`` the worst
-of them have these slacks on each revision's signed-off top that ``make handoff`` writes out,
-timed with ``runs/scripts/clock_pairs.tcl`` on that sign-off run's own database and extracted
-parasitics. A0's top is clean-9's (a143482). B0 has no figure yet, since no B0 top on the RTL of
-b08352c is signed off.
+of them have these slacks on each revision's top that ``make handoff`` writes out, as timed
+with ``runs/scripts/clock_pairs.tcl`` on that sign-off run's own database and extracted
+parasitics. A0's top is clean-10's, as clean-9's (a143482), and B0's is clean-10's at bc2f606.
 
 .. list-table::
    :header-rows: 1
@@ -353,11 +352,20 @@ b08352c is signed off.
      - From ``aclk`` to ``clk``
      - +268.6 ps
      - +39.2 ps
+   * - B0
+     - From ``clk`` to ``aclk``
+     - +288.3 ps
+     - +32.0 ps
+   * - B0
+     - From ``aclk`` to ``clk``
+     - +261.6 ps
+     - +19.5 ps
 
 An ``aclk`` that reaches its pin late adds to the setup slack of the paths from ``clk`` and
-takes from their hold slack, and does the opposite to the paths from ``aclk``. In A0, ``aclk``
-may therefore reach its pin at most 31.1 ps after ``clk`` and at most 39.2 ps before it, and the
-chip must hold the skew between the two pins within these figures at every corner. The slacks
+takes from their hold slack, and does the opposite to the paths from ``aclk``. ``aclk`` may
+therefore reach its pin at most 31.1 ps after ``clk`` and at most 39.2 ps before it in A0, and at
+most 32.0 ps after and 19.5 ps before in B0, and the chip must hold the skew between the two
+pins within these figures at every corner. The slacks
 are after the constraints' clock uncertainty (35 ps for setup, 8 ps for hold), so these figures
 come on top of it. The constraints give
 ``aclk`` exactly twice ``clk``'s period (the specification's 425 MHz is 2,352.9 ps), because
@@ -550,11 +558,12 @@ empty cell for each, and DRC and LVS treat them as black boxes.
 The RTL of b08352c changes the top in every revision, so the layouts signed off before it
 (clean-4's A0, a1-signoff-4's A1, b0-top-signoff-3's B0 top) and the views written from them
 (handoff-3 to handoff-5) are of the earlier RTL, and you should not integrate them. The latest
-layout on it is clean-9's (``runs/clean_signoff.rst``). Its lane, B0's lane and A0's top passed
-sign-off, and ``make handoff`` writes A0's views from it. A1's and B0's tops of clean-10 (784348f)
-failed sign-off on ``port_buffers`` alone, and B0 has no views to integrate.
+layout on it is clean-10's (``runs/clean_signoff.rst``), whose base repeats clean-9's. Its lane,
+B0's lane and A0's top passed sign-off, and so did A1's top at bc2f606. B0's top at bc2f606
+passed every check but its frozen check and the goal that this feeds, which stay open with a
+fault of the sign-off tool (below). ``make handoff`` writes A0's and B0's views from it.
 
 B0's lane may take cells of the SLVT flavour from its ECO stage, so a session that reads B0's
 lane netlist loads the SLVT Liberty as well. The frozen check of B0's top stays open with a
-fault of the sign-off tool, which refused a start equal to the final layout on the earlier
-RTL, where B0's top database was A1's byte for byte.
+fault of the sign-off tool, which refuses a start equal to the final layout: B0's top database
+is A1's, with B0's lanes (clean-10, bc2f606).

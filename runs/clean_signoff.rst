@@ -5,7 +5,8 @@ Clean sign-off run clean-10
 ---------------------------
 
 clean-10 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of 784348f with an empty
-``build/`` on a newly laid machine, started at 23:46 UTC on 2026-12-25. The RTL is that of
+``build/`` on a newly laid machine, started at 23:46 UTC on 2026-12-25, and carried on by hand
+with the commands of ``flow/signoff.sh`` at bc2f606 from ECO one's routing. The RTL is that of
 b08352c in every step. Its base repeats clean-9's figures exactly: the lane, B0's lane and the
 A0 top gave the same slacks, cells, power and drop, the top's first detailed pass the same
 12,224 violations, and ``runs/scripts/clock_pairs.tcl`` the same ``clk`` and ``aclk`` slacks.
@@ -47,6 +48,19 @@ The A0 hand-off views were written from it (``make handoff HANDOFF_REVISIONS=A0`
      - 03:57
      - 19 min 27 s, 5 min 52 s, 20 min 57 s
      - SIGNOFF FAIL, both on ``port_buffers``; 0 of 30,090 instances moved from A1 to B0
+   * - eco-one-route, eco-one-stage, eco-one-fix at bc2f606
+     - 04:25
+     - 1 h 37 min 44 s, 8 min 29 s, 8 min 26 s
+     - 0 violations after the last pass; nothing to fix, routed database kept
+   * - a1-signoff, scan-a1, targets-a1 at bc2f606
+     - 06:20
+     - 26 min 43 s, 1 min 35 s, 4 s
+     - SIGNOFF PASS, 34 checks (setup +20.4 ps, hold +7.2 ps); pass; pass
+   * - eco-b0-layout, b0-signoff, B0 hand-off at bc2f606
+     - 06:20
+     - 6 min 4 s, 29 min 17 s, 8 min 56 s
+     - 0 of 30,090 instances moved; SIGNOFF OPEN: every check passes but the two ``tool:``
+       rows of ``signoff/pending``; views written
 
 A1's and B0's tops of 784348f failed sign-off on one item alone: ``port_buffers`` found
 ``issue_valid``, ``issue_thread[0]`` and ``issue_thread[1]`` meeting logic with no buffer
@@ -58,6 +72,17 @@ buffers, which the records that name a port took. Every other check passed on A1
 rows (frozen, with "frozen.start is the final layout itself" again, and the moved-instance goal
 that frozen's figure feeds) open. bc2f606 connects such records behind the port's buffer; its
 patched database has only the port buffers on the three nets.
+
+On bc2f606, A1's top gave SIGNOFF PASS with 34 checks: setup +20.4 ps at SS, hold +7.2 ps at
+FF, clock slew 56.1 ps at TT (limit 60), drop 1.31%, 25,794 placed cells, 170.0 mW, and 18
+instances moved (0.07% against 2%). B0's top, A1's database with B0's lanes, gave the same
+slacks, 170.5 mW and drop 1.32%, and SIGNOFF OPEN: frozen refused the start again ("frozen.start
+is the final layout itself", signoff 1.6d), so the moved-instance goal has no figure, and both
+stay in ``signoff/pending``; ``eco/scripts/moved_instances.py`` counts 0 moved. Every other
+check passed. ``runs/scripts/clock_pairs.tcl`` on B0's sign-off gives setup +288.3 ps and hold
++32.0 ps from ``clk`` to ``aclk``, and +261.6 ps and +19.5 ps from ``aclk`` to ``clk``.
+``flat-timing-a1``, ``scan-b0``, ``targets-b0`` and ``flat-timing-b0`` had not ended when this
+record was written.
 
 Clean sign-off run clean-9
 --------------------------

@@ -21,36 +21,36 @@ fgu_a1,bench_issue_rate_permille,1000
 fgu_a1,bench_latency_cycles,13
 fgu_a1,bench_window_end_ns,3740
 fgu_a1,bench_window_start_ns,1152
-fgu_a1,cell_area_um2,4182.2
+fgu_a1,cell_area_um2,4182.33
 fgu_a1,core_area_um2,43579
 fgu_a1,die_area_um2,44478.2
 fgu_a1,excepted_endpoints,0
 fgu_a1,exceptions,2
-fgu_a1,hold_slack_ns,0.009248
-fgu_a1,moved_instances_pct,0.0659119
+fgu_a1,hold_slack_ns,0.007164
+fgu_a1,moved_instances_pct,0.0697837
 fgu_a1,period_ns,1.1764
-fgu_a1,power_mw,169.931
-fgu_a1,setup_slack_ns,0.014068
+fgu_a1,power_mw,169.96
+fgu_a1,setup_slack_ns,0.020382
 fgu_a1,synth_cells,22357
 fgu_a1,timed_endpoints,22062
-fgu_a1,wire_length_um,332584
+fgu_a1,wire_length_um,332741
 fgu_b0,bench_cycles,3694
 fgu_b0,bench_issue_rate_permille,1000
 fgu_b0,bench_latency_cycles,13
 fgu_b0,bench_window_end_ns,3740
 fgu_b0,bench_window_start_ns,1152
-fgu_b0,cell_area_um2,4182.2
+fgu_b0,cell_area_um2,4182.33
 fgu_b0,core_area_um2,43579
 fgu_b0,die_area_um2,44478.2
 fgu_b0,excepted_endpoints,0
 fgu_b0,exceptions,2
-fgu_b0,hold_slack_ns,0.009248
+fgu_b0,hold_slack_ns,0.007164
 fgu_b0,period_ns,1.1764
-fgu_b0,power_mw,170.499
-fgu_b0,setup_slack_ns,0.014068
+fgu_b0,power_mw,170.529
+fgu_b0,setup_slack_ns,0.020382
 fgu_b0,synth_cells,22357
 fgu_b0,timed_endpoints,22070
-fgu_b0,wire_length_um,332584
+fgu_b0,wire_length_um,332741
 fgu_lane,bench_cycles,3694
 fgu_lane,bench_issue_rate_permille,1000
 fgu_lane,bench_latency_cycles,13

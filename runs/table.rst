@@ -1636,12 +1636,12 @@ runs predate the last edit of the pixel unit in that commit, which the lane's ne
    * - clean-10
      - all
      - 784348f; ECO one again from its routing at bc2f606
-     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone: lane, B0 lane and A0 top SIGNOFF PASS as clean-9, A0 hand-off written; A1 and B0 tops of 784348f SIGNOFF FAIL on ``port_buffers`` alone (three input ports into ECO one's gates unbuffered)
-     - +22.0 (top A0), +14.1 (A1)
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone: lane, B0 lane and A0 top SIGNOFF PASS as clean-9, A0 hand-off written; A1 and B0 tops of 784348f SIGNOFF FAIL on ``port_buffers`` alone (three input ports into ECO one's gates unbuffered); at bc2f606 A1 top SIGNOFF PASS, B0 top SIGNOFF OPEN on its two ``tool:`` rows, B0 hand-off written
+     - +22.0 (top A0), +20.4 (A1 and B0, bc2f606)
      - 0
-     - +8.8 (top A0), +9.2 (A1)
+     - +8.8 (top A0), +7.2 (A1 and B0, bc2f606)
      - 0
      - 0
-     - 25,378 (A0), 25,792 (A1)
-     - 4,138.9 (A0 cells), 4,182.2 (A1 cells)
+     - 25,378 (A0), 25,794 (A1, bc2f606)
+     - 4,138.9 (A0 cells), 4,182.3 (A1 cells, bc2f606)
      - :doc:`clean_signoff`

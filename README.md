@@ -30,21 +30,23 @@ What is closed:
   +13.8 ps, hold +8.8 ps) and the A0 hand-off views.
 - B0's lane, `fgu_lane` with ECO two: SIGNOFF PASS in clean-9 and clean-10 (setup +20.8 ps,
   hold +13.6 ps, 0 cells moved).
+- A1's top, in clean-10 at bc2f606: SIGNOFF PASS (34 checks, setup +20.4 ps, hold +7.2 ps,
+  clock slew 56.1 ps, 0.07% of instances moved), with scan shift and targets.
+- B0's top and its hand-off views, in clean-10 at bc2f606: every check passes but the two rows
+  of `signoff/pending` below, with the same slacks as A1's top.
 
 What is open:
 
-- A1's and B0's tops: clean-10 laid them out on the repaired RTL at 784348f, and both gave
-  SIGNOFF FAIL on `port_buffers` alone: ECO one's patch connected two new gates straight to the
-  input ports `issue_valid`, `issue_thread[0]` and `issue_thread[1]`. Every other check of A1
-  passed (setup +14.1 ps, hold +9.2 ps, 0.07% of instances moved), and so did B0's but its two
-  pending rows below (0 instances moved from A1). bc2f606
-  connects them behind the ports' buffers; the A1 and B0 tops of bc2f606 are not signed off,
-  and B0 has no hand-off views on the repaired RTL.
-- `signoff/pending` holds `fgu_b0`'s frozen check and its moved-instance goal with a `tool:`
-  reason. clean-10's B0 sign-off tried them again on the repaired RTL, and frozen refused the
-  start again.
+- B0's top gives SIGNOFF OPEN, not PASS: `signoff/pending` holds its frozen check and
+  moved-instance goal with a `tool:` reason. clean-10's B0 sign-off tried them again on the
+  repaired RTL, and frozen refused the start again ("frozen.start is the final layout itself");
+  `eco/scripts/moved_instances.py` counts 0 of 30,090 instances moved from A1's top.
+- A1's flat timing and B0's scan shift, targets and flat timing at bc2f606 had not ended when
+  these figures were written. The tops of 784348f failed sign-off on `port_buffers` alone,
+  since ECO one's patch connected two gates straight to `issue_valid` and `issue_thread[1:0]`;
+  bc2f606 connects them behind the ports' buffers.
 - The `fgu_a1` and `fgu_b0` rows of `runs/signoff.csv` are from clean-10's A1 and B0 tops of
-  784348f, which failed sign-off as above.
+  bc2f606.
 - Aims: the top's routing step took 1 h 27 min on twelve threads in clean-10 (aim: about an
   hour on eight threads).
 
@@ -63,11 +65,12 @@ What is open:
 | Flat timing, both levels, SS and FF | no negative slack | setup +13.8 ps, hold +8.8 ps | clean-9 |
 | Whole sign-off, each level, A0 | SIGNOFF PASS | lane and top SIGNOFF PASS | clean-9 |
 | Revision B0, lane | SIGNOFF PASS, at most 2% of instances moved | SIGNOFF PASS, 0 moved | clean-9 |
-| Revisions A1 and B0, top | SIGNOFF PASS, at most 2% of instances moved | SIGNOFF FAIL on `port_buffers` (784348f); setup +14.1 ps, hold +9.2 ps; A1 0.07% moved, B0 0 | clean-10 |
+| Revisions A1 and B0, top | SIGNOFF PASS, at most 2% of instances moved | A1 SIGNOFF PASS (setup +20.4 ps, hold +7.2 ps, 0.07% moved); B0 open on two `tool:` rows, 0 moved | clean-10, bc2f606 |
 | Top routing | about an hour on eight threads (aim) | 1 h 27 min on twelve threads | clean-10 |
 
 clean-9 started at ba3f449 and was carried on by hand at 0528e5a and a143482, as its record
-gives. Its layout figures are those of a143482. clean-10 ran from 784348f and repeated them. Figures that rest on the banks' typical-only
+gives. Its layout figures are those of a143482. clean-10 ran from 784348f and repeated them, and
+its A1 and B0 tops are of bc2f606. Figures that rest on the banks' typical-only
 Liberty are estimates. Every run is listed in `runs/table.rst`.
 
 ## What you need
