@@ -81,8 +81,9 @@ is the final layout itself", signoff 1.6d), so the moved-instance goal has no fi
 stay in ``signoff/pending``; ``eco/scripts/moved_instances.py`` counts 0 moved. Every other
 check passed. ``runs/scripts/clock_pairs.tcl`` on B0's sign-off gives setup +288.3 ps and hold
 +32.0 ps from ``clk`` to ``aclk``, and +261.6 ps and +19.5 ps from ``aclk`` to ``clk``.
-``flat-timing-a1``, ``scan-b0``, ``targets-b0`` and ``flat-timing-b0`` had not ended when this
-record was written.
+After them, on bc2f606: flat-timing-a1 (06:48, 11 min 37 s) passed with setup +12.6 ps at SS and
+hold +7.4 ps at FF; scan-b0, targets-b0 and flat-timing-b0 (06:55, 12 min 33 s in all) passed,
+B0's flat timing with setup +10.3 ps at SS and hold +8.1 ps at FF.
 
 Clean sign-off run clean-9
 --------------------------

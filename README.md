@@ -31,9 +31,11 @@ What is closed:
 - B0's lane, `fgu_lane` with ECO two: SIGNOFF PASS in clean-9 and clean-10 (setup +20.8 ps,
   hold +13.6 ps, 0 cells moved).
 - A1's top, in clean-10 at bc2f606: SIGNOFF PASS (34 checks, setup +20.4 ps, hold +7.2 ps,
-  clock slew 56.1 ps, 0.07% of instances moved), with scan shift and targets.
+  clock slew 56.1 ps, 0.07% of instances moved), with scan shift, targets and flat timing
+  (setup +12.6 ps, hold +7.4 ps).
 - B0's top and its hand-off views, in clean-10 at bc2f606: every check passes but the two rows
-  of `signoff/pending` below, with the same slacks as A1's top.
+  of `signoff/pending` below, with the same slacks as A1's top; scan shift, targets and flat
+  timing pass.
 
 What is open:
 
@@ -41,12 +43,6 @@ What is open:
   moved-instance goal with a `tool:` reason. clean-10's B0 sign-off tried them again on the
   repaired RTL, and frozen refused the start again ("frozen.start is the final layout itself");
   `eco/scripts/moved_instances.py` counts 0 of 30,090 instances moved from A1's top.
-- A1's flat timing and B0's scan shift, targets and flat timing at bc2f606 had not ended when
-  these figures were written. The tops of 784348f failed sign-off on `port_buffers` alone,
-  since ECO one's patch connected two gates straight to `issue_valid` and `issue_thread[1:0]`;
-  bc2f606 connects them behind the ports' buffers.
-- The `fgu_a1` and `fgu_b0` rows of `runs/signoff.csv` are from clean-10's A1 and B0 tops of
-  bc2f606.
 - Aims: the top's routing step took 1 h 27 min on twelve threads in clean-10 (aim: about an
   hour on eight threads).
 
@@ -70,7 +66,7 @@ What is open:
 
 clean-9 started at ba3f449 and was carried on by hand at 0528e5a and a143482, as its record
 gives. Its layout figures are those of a143482. clean-10 ran from 784348f and repeated them, and
-its A1 and B0 tops are of bc2f606. Figures that rest on the banks' typical-only
+its A1 and B0 tops, and the `fgu_a1` and `fgu_b0` rows of `runs/signoff.csv`, are of bc2f606. Figures that rest on the banks' typical-only
 Liberty are estimates. Every run is listed in `runs/table.rst`.
 
 ## What you need
