@@ -19,7 +19,7 @@ status of an operation that `rst_n` discarded (`runs/rtl_repair.rst`). Release 1
 
 What is closed:
 
-- RTL checks (bench on b08352c with the tests of 5ddb307; CI last passed on ca613c0): the bench
+- RTL checks (bench on b08352c with the tests of 5ddb307; CI last passed on 01b210a): the bench
   passes 16 of 16 items in A0, A1 and B0, with 1000 issues per 1000 cycles and 13 cycles to
   completion. Each of the six directed tests (`tie_order`, `release_order`, `release_restart`,
   `pick_hazard`, `divide_order`, `reset_status`) failed on the RTL before its repair.
